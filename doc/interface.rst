@@ -258,7 +258,11 @@ or retry message with the same node and address, as follows.
 - A request that differs from the held result discards that result, is
   answered retry, and starts its own access.
 
-A ring master therefore repeats a request until it sees done. An access is
+A ring master therefore repeats a request until it sees done, and keeps at
+most one request for this node on the ring: it sends a repeat only after the
+answer to the previous copy has come back. A repeat sent while an earlier copy
+is still on the ring can find the node idle after its done, and starts the
+access again. An access is
 performed exactly once for each done, and at most once more if the master
 abandons a request before its done. A write repeated after a retry is not
 performed twice.
@@ -348,9 +352,11 @@ Reset           Minimum length                   Effect when asserted alone
 No port accepts or offers a transfer while the logic behind it is in reset.
 After ``core_rst_n`` is released, ``lookup_ready`` and ``update_ready`` stay low
 until the table is clear. The first request can be accepted at the first edge
-at which ready is high. The ring node answers the first message after
-``ring_rst_n`` is released, and the TAP follows ``tms`` from the first ``tck``
-edge after ``trst_n`` is released.
+at which ready is high. The ring and TAP resets are released through two-stage
+synchronizers, so the ring node answers messages from the third ``ring_clk``
+edge after ``ring_rst_n`` rises, and the TAP follows ``tms`` from the third
+``tck`` edge after ``trst_n`` rises. Messages before that are lost, and the TAP
+stays in Test-Logic-Reset.
 
 Test
 ====

@@ -1,0 +1,165 @@
+=========================
+Boulia-MGT Design Review
+=========================
+
+The plan of Boulia-MGT was reviewed before design work by working concrete
+cases through it and recomputing its budgets. Every fault that could be shown
+with a failing case is listed in the table below, with its severity, the fix
+that the Boulia-MGT Specification now carries, and the test or run that
+covers it. R1 to R15 come from that review, and S1 to S3 from a further
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two copy buffer entries per slice, one slice expanding a
+       128-member group gets half a beat per cycle through its four-cycle
+       credit loop, so the entry takes 64 cycles instead of 32.
+     - serious
+     - Four buffer entries per slice in the top.
+     - bench run single_slice
+   * - R1a
+     - After R1 the top has about 5,600 scan flops against 4,200 per slice.
+       Chains kept inside their partition put about 1,400 flops on each top
+       chain against a mean near 1,090, far over 105%.
+     - serious
+     - Each slice chain starts with a segment of top flops beside its slice
+       and enters the slice through a lockup latch.
+     - chain report, scan shift simulation
+   * - R2
+     - A lone requesting slice granted both buses in one cycle frees two
+       buffer entries, but ``copy_credit`` carries one pulse per cycle. After
+       two such cycles the slice holds no credit and stops for good.
+     - serious
+     - The arbiter never grants one slice both buses in a cycle.
+     - bench run single_slice
+   * - R3
+     - A beat without ``last`` waits on a stalled bus while the slice's next
+       beat, with ``last``, is taken on the other bus. The packet is freed
+       before all its copies have left.
+     - serious
+     - While a slice's beat waits in a bus output register, only that bus
+       takes the slice's next beat.
+     - bench run bus_stall
+   * - R4
+     - With a bank queue full, an update accepted one cycle before a lookup
+       to the same group is overtaken when a credit returns and the lookup is
+       sent first.
+     - serious
+     - Age tags on both skid buffers, the older head sent first, and a
+       younger request to a blocked older one's bank held.
+     - bench run ordering
+   * - R5
+     - A clear-entry op writes both bitmaps, but a join to the other bitmap
+       read one cycle later does not match the bypass and writes the old
+       members back.
+     - serious
+     - Every op acts on one bitmap. Op 11 is invalid, dropped and counted.
+     - bench run updates, bank pipeline model
+   * - R6
+     - ``core_rst_n`` falls mid-cycle with ``lookup_valid`` high. The
+       synchronously reset ``lookup_ready`` is still 1 at the next edge,
+       which also clears the skid buffer, so the lookup is accepted and lost.
+     - serious
+     - Ready and valid outputs are gated by the reset synchronizer output,
+       which asserts asynchronously.
+     - bench run reset_alone
+   * - R7
+     - A centre column for the dispatcher and arbiter leaves a 60 um gap
+       between slices 3 and 4, over the 10 um channel limit.
+     - serious
+     - No centre column. The dispatcher sits in a 20 um north band and the
+       arbiter and copy buffers in a 36 um south band, with 6 um channels.
+     - top placement run (CI floorplan check)
+   * - R8
+     - Fed from one source point per bump, the top's grid drops about 2.7%,
+       over the 1.8% share it then had, while the slice needs only about
+       0.2%.
+     - serious
+     - Shares of 0.4% for the slice and 2.0% for the top, one bump array
+       with VDD and VSS alternating, and sources placed across each bump's
+       landing on M9.
+     - signoff run (ir) at both levels
+   * - R9
+     - A very short core reset pulse resets the top two cycles before the
+       slices, and a credit still in flight lands on a counter already reset
+       to full.
+     - minor
+     - The top's credit counters and crossing receivers take the slices'
+       delayed reset, and the reset has a stated minimum length.
+     - bench run reset_min
+   * - R10
+     - Two macros of one slice that fail on the same read give one record,
+       so one failing macro is never reported.
+     - minor
+     - A sticky fail bit per macro, and the first failure's macro and
+       address.
+     - bench run bist, final-netlist BIST simulation with two failing macros
+       in one slice
+   * - R11
+     - ``LANES`` of 5 or 6 cannot raise the copy rate, because a slice beat
+       carries four descriptors.
+     - minor
+     - ``LANES`` is limited to 2 to 4.
+     - first synthesis report, with the chosen value
+   * - R12
+     - An ASAP7 clock gate whose test enable is held at 1 passes no edge in
+       OpenSTA, so the flow's shift repair leaves gated registers untimed.
+     - minor
+     - The flow repairs with ``test_mode`` and ``scan_enable`` free.
+     - signoff run (shift hold at FF)
+   * - R13
+     - Slice timing views written from the functional constraints hide the
+       scan and BIST arcs from the top.
+     - minor
+     - Views from constraints with no case analysis and no driving cell, one
+       corner per session, and flat timing in every mode at both corners.
+     - flat timing report
+   * - R14
+     - The first copy is accepted at edge 12, so one stage is spare against
+       the limit of 13, not two.
+     - minor
+     - ``first_copy_cycles`` counts from acceptance to acceptance, and the
+       specification states one spare stage.
+     - every bench run (``first_copy_cycles``), bench run workload
+   * - R15
+     - 24,000 cells in 2,890 um2 would need 0.120 um2 per cell, while the
+       4,200 scan flops alone take 0.365 um2 each. The slice outline was too
+       small.
+     - minor
+     - The slice outline, about 11,400 um2, is fixed from the first placed
+       and repaired slice.
+     - slice placement run (utilization report)
+   * - S1
+     - In the shift mode's constraints ``test_mode`` is held at 1, and it
+       drives the test enable of every clock gate. No edge passes those gates
+       in OpenSTA, so shift hold between flops behind different gates is
+       never checked.
+     - serious
+     - In shift only ``scan_enable`` and the clock-mux selects are set by
+       case analysis, and ``test_mode`` stays free at the clock gates. Every
+       scan flop and lockup latch must have a ``tck`` clock.
+     - signoff run (shift hold at FF), clock check (both still to run)
+   * - S2
+     - With synchronous resets only, an asserted ``trst_n`` resets nothing
+       while ``tck`` is stopped. A TAP request flop that powers up at 1
+       starts BIST.
+     - serious
+     - The TAP's state, instruction and request flops reset asynchronously
+       from the synchronized ``trst_n``.
+     - bench run tap (power-up with ``trst_n`` low and ``tck`` stopped)
+   * - S3
+     - A BIST start takes the macros while accepted lookups are still queued
+       in the slices, so their copies are lost or read from test patterns.
+     - serious
+     - The controller closes the ports and waits for the block to drain
+       (slice ``idle`` outputs, skid buffers, dispatcher and copy buffers)
+       before it asserts ``bist_active``.
+     - bench run bist (with lookups queued)

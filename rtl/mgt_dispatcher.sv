@@ -1,0 +1,158 @@
+// =============================================================================
+// mgt_dispatcher.sv
+// Request ordering, bank credits and slice broadcast
+// =============================================================================
+
+module mgt_dispatcher
+  import mgt_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         credit_rst_n,
+
+  // Skid buffer heads
+  input  logic                         lookup_valid,
+  input  logic [LOOKUP_BITS-1:0]       lookup_data,
+  input  logic [1:0]                   lookup_older,
+  output logic                         lookup_pop,
+  input  logic                         update_valid,
+  input  logic [UPDATE_BITS-1:0]       update_data,
+  input  logic [1:0]                   update_older,
+  output logic                         update_pop,
+
+  // Slice broadcast, west half slices 0 to 3, east half slices 4 to 7
+  output logic [SLICES-1:0]            slice_lookup_valid,
+  output logic [SLICE_LOOKUP_BITS-1:0] west_lookup_data,
+  output logic [SLICE_LOOKUP_BITS-1:0] east_lookup_data,
+  output logic [SLICES-1:0]            slice_update_valid,
+  output logic [SLICE_UPDATE_BITS-1:0] west_update_data,
+  output logic [SLICE_UPDATE_BITS-1:0] east_update_data,
+  input  logic [SLICES*BANKS-1:0]      queue_credit,
+
+  // Events and status
+  output logic                         update_applied,
+  output logic                         parity_drop,
+  output logic                         op_drop,
+  output logic                         empty
+);
+
+  localparam int HALF = SLICES / 2;
+
+  logic [2:0] credit [SLICES*BANKS];
+
+  logic [2:0]                   lookup_slice;
+  logic                         lookup_bank;
+  logic [2:0]                   update_slice;
+  logic                         update_bank;
+  logic                         same_bank;
+  logic                         lookup_credit;
+  logic                         update_credit;
+  logic                         update_credit_two;
+  logic                         parity_ok;
+  logic                         op_ok;
+  logic                         update_good;
+  logic                         lookup_first;
+  logic                         lookup_go;
+  logic                         update_go;
+  logic [SLICE_LOOKUP_BITS-1:0] lookup_payload;
+  logic [SLICE_UPDATE_BITS-1:0] update_payload;
+
+  // Head decode
+  assign lookup_slice  = lookup_data[2:0];
+  assign lookup_bank   = lookup_data[3];
+  assign update_slice  = update_data[66:64];
+  assign update_bank   = update_data[67];
+  assign same_bank     = (lookup_slice == update_slice) && (lookup_bank == update_bank);
+
+  assign lookup_credit     = credit[{lookup_slice, lookup_bank}] != 3'd0;
+  assign update_credit     = credit[{update_slice, update_bank}] != 3'd0;
+  assign update_credit_two = credit[{update_slice, update_bank}] > 3'd1;
+
+  // Update checks
+  assign parity_ok   = ~^update_data;
+  assign op_ok       = update_data[78:77] != OP_INVALID;
+  assign update_good = parity_ok & op_ok;
+
+  // Age order
+  // A head with no older request on the other port is the oldest. A request
+  // may pass an older one of the other port only when that older one is the
+  // other head and bound for a different bank, or is leaving in the same cycle.
+  assign lookup_first = lookup_valid && lookup_older == 2'd0;
+
+  always_comb begin
+    lookup_go = 1'b0;
+    update_go = 1'b0;
+    if (lookup_first) begin
+      lookup_go = lookup_credit;
+      if (update_valid && update_good && update_older == 2'd1) begin
+        if (same_bank) begin
+          update_go = lookup_credit & update_credit_two;
+        end else begin
+          update_go = update_credit;
+        end
+      end
+    end else if (update_valid) begin
+      update_go = update_good & update_credit;
+      if (lookup_valid && lookup_older == 2'd1) begin
+        lookup_go = lookup_credit & ~(update_good & same_bank);
+      end
+    end
+  end
+
+  assign lookup_pop = lookup_go;
+  assign update_pop = update_valid & (update_go | ~update_good);
+
+  // Bank credits
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < SLICES*BANKS; queue++) begin
+      if (!credit_rst_n) begin
+        credit[queue] <= 3'(QUEUE_DEPTH);
+      end else begin
+        credit[queue] <= credit[queue]
+                       + {2'b00, queue_credit[queue]}
+                       - {2'b00, lookup_go && {lookup_slice, lookup_bank} == 4'(queue)}
+                       - {2'b00, update_go && {update_slice, update_bank} == 4'(queue)};
+      end
+    end
+  end
+
+  // Slice payloads
+  assign lookup_payload = {lookup_data[47:12], lookup_data[11:3]};
+  assign update_payload = {update_data[78:77], update_data[76], update_data[75:67], update_data[63:0]};
+
+  // Broadcast registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_lookup_valid <= '0;
+      slice_update_valid <= '0;
+      west_lookup_data   <= '0;
+      east_lookup_data   <= '0;
+      west_update_data   <= '0;
+      east_update_data   <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_lookup_valid[slice] <= lookup_go && lookup_slice == 3'(slice);
+        slice_update_valid[slice] <= update_go && update_slice == 3'(slice);
+      end
+      if (lookup_go && lookup_slice < 3'(HALF)) begin
+        west_lookup_data <= lookup_payload;
+      end
+      if (lookup_go && lookup_slice >= 3'(HALF)) begin
+        east_lookup_data <= lookup_payload;
+      end
+      if (update_go && update_slice < 3'(HALF)) begin
+        west_update_data <= update_payload;
+      end
+      if (update_go && update_slice >= 3'(HALF)) begin
+        east_update_data <= update_payload;
+      end
+    end
+  end
+
+  // Events
+  assign update_applied = update_go;
+  assign parity_drop    = update_pop & ~parity_ok;
+  assign op_drop        = update_pop & parity_ok & ~op_ok;
+  assign empty          = ~lookup_valid & ~update_valid & ~(|slice_lookup_valid) & ~(|slice_update_valid);
+
+endmodule

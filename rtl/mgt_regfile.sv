@@ -1,0 +1,241 @@
+// =============================================================================
+// mgt_regfile.sv
+// Registers, counters and ring and TAP access
+// =============================================================================
+
+module mgt_regfile
+  import mgt_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                ring_link_rst_n,
+  input  logic                                tap_link_rst_n,
+
+  // Ring access, held by the ring node while its request is high
+  input  logic                                ring_request,
+  input  logic                                ring_write,
+  input  logic [7:0]                          ring_address,
+  input  logic [31:0]                         ring_write_data,
+  output logic                                ring_acknowledge,
+  output logic [31:0]                         ring_read_data,
+
+  // TAP access, held by the TAP while its request is high
+  input  logic                                tap_request,
+  input  logic                                tap_write,
+  input  logic [7:0]                          tap_address,
+  input  logic [31:0]                         tap_write_data,
+  output logic                                tap_acknowledge,
+  output logic [31:0]                         tap_read_data,
+
+  // Events
+  input  logic                                lookup_accepted,
+  input  logic                                update_applied,
+  input  logic                                parity_drop,
+  input  logic                                op_drop,
+  input  logic [2:0]                          copies0,
+  input  logic [2:0]                          copies1,
+
+  // BIST controller
+  input  logic                                status_ready,
+  input  logic                                status_clearing,
+  input  logic                                status_bist_busy,
+  input  logic                                status_bist_done,
+  input  logic                                status_bist_fail,
+  input  logic [SLICES*MACROS-1:0]            bist_fail,
+  input  logic [SLICES-1:0]                   bist_first_fail,
+  input  logic [SLICES*2-1:0]                 bist_first_macro,
+  input  logic [SLICES*WORD_BITS-1:0]         bist_first_address,
+  output logic                                bist_start_write
+);
+
+  logic        ring_pending;
+  logic        tap_pending;
+  logic        ring_serve;
+  logic        tap_serve;
+  logic        serve;
+  logic        serve_write;
+  logic [7:0]  serve_address;
+  logic [31:0] serve_data;
+  logic [31:0] read_value;
+  logic        count_enable;
+  logic        clear_lookups;
+  logic        clear_updates;
+  logic        clear_parity;
+  logic        clear_op;
+  logic        clear_copies;
+
+  logic        lookup_event;
+  logic        update_event;
+  logic        parity_event;
+  logic        op_event;
+  logic [3:0]  copies_event;
+
+  logic [31:0] lookups;
+  logic [31:0] updates;
+  logic [31:0] parity_drops;
+  logic [31:0] op_drops;
+  logic [31:0] copies;
+
+  // Request synchronizers
+  mgt_sync u_ring_request_sync (
+    .clk      (clk),
+    .rst_n    (ring_link_rst_n),
+    .async_in (ring_request),
+    .sync_out (ring_pending)
+  );
+
+  mgt_sync u_tap_request_sync (
+    .clk      (clk),
+    .rst_n    (tap_link_rst_n),
+    .async_in (tap_request),
+    .sync_out (tap_pending)
+  );
+
+  // Access selection, ring first
+  // Nothing is served while the core is in reset, so an access in flight
+  // completes after the release.
+  assign ring_serve    = ring_pending & ~ring_acknowledge & rst_n;
+  assign tap_serve     = tap_pending & ~tap_acknowledge & ~ring_serve & rst_n;
+  assign serve         = ring_serve | tap_serve;
+  assign serve_write   = ring_serve ? ring_write      : tap_write;
+  assign serve_address = ring_serve ? ring_address    : tap_address;
+  assign serve_data    = ring_serve ? ring_write_data : tap_write_data;
+
+  // Read multiplexer
+  always_comb begin
+    read_value = 32'd0;
+    case (serve_address)
+      REG_ID:           read_value = BLOCK_ID;
+      REG_CONTROL:      read_value = {31'd0, count_enable};
+      REG_STATUS:       read_value = {27'd0, status_bist_fail, status_bist_done, status_bist_busy,
+                                      status_clearing, status_ready};
+      REG_BIST_FAIL:    read_value = bist_fail;
+      REG_LOOKUPS:      read_value = lookups;
+      REG_UPDATES:      read_value = updates;
+      REG_PARITY_DROPS: read_value = parity_drops;
+      REG_OP_DROPS:     read_value = op_drops;
+      REG_COPIES:       read_value = copies;
+      default: begin
+        if (serve_address[7:3] == REG_BIST_FIRST[7:3]) begin
+          read_value = {bist_first_fail[serve_address[2:0]], 21'd0,
+                        bist_first_macro[2*serve_address[2:0] +: 2],
+                        bist_first_address[WORD_BITS*serve_address[2:0] +: WORD_BITS]};
+        end
+      end
+    endcase
+  end
+
+  assign bist_start_write = serve & serve_write & serve_address == REG_BIST_START & serve_data[0];
+
+  // Handshake responses
+  // Each side of a handshake takes the reset of the domain that starts it,
+  // never the core reset. A core reset alone could otherwise clear an
+  // acknowledge that the ring or TAP has already sampled while its request
+  // is still high, and the access would be performed twice. The read data
+  // has no reset for the same reason.
+  always_ff @(posedge clk) begin
+    if (!ring_link_rst_n) begin
+      ring_acknowledge <= 1'b0;
+    end else if (ring_serve) begin
+      ring_acknowledge <= 1'b1;
+    end else if (!ring_pending) begin
+      ring_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tap_link_rst_n) begin
+      tap_acknowledge <= 1'b0;
+    end else if (tap_serve) begin
+      tap_acknowledge <= 1'b1;
+    end else if (!tap_pending) begin
+      tap_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_serve) begin
+      ring_read_data <= read_value;
+    end
+    if (tap_serve) begin
+      tap_read_data <= read_value;
+    end
+  end
+
+  // Control register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_enable <= 1'b1;
+    end else if (serve && serve_write && serve_address == REG_CONTROL) begin
+      count_enable <= serve_data[0];
+    end
+  end
+
+  // Counter clears
+  assign clear_lookups = serve & serve_write & serve_address == REG_LOOKUPS;
+  assign clear_updates = serve & serve_write & serve_address == REG_UPDATES;
+  assign clear_parity  = serve & serve_write & serve_address == REG_PARITY_DROPS;
+  assign clear_op      = serve & serve_write & serve_address == REG_OP_DROPS;
+  assign clear_copies  = serve & serve_write & serve_address == REG_COPIES;
+
+  // Counter events
+  // Events are registered before they are added, so a clearing write also
+  // drops the registered events and those of its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_event <= 1'b0;
+      update_event <= 1'b0;
+      parity_event <= 1'b0;
+      op_event     <= 1'b0;
+      copies_event <= 4'd0;
+    end else begin
+      lookup_event <= lookup_accepted & ~clear_lookups;
+      update_event <= update_applied & ~clear_updates;
+      parity_event <= parity_drop & ~clear_parity;
+      op_event     <= op_drop & ~clear_op;
+      copies_event <= clear_copies ? 4'd0 : {1'b0, copies0} + {1'b0, copies1};
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookups      <= 32'd0;
+      updates      <= 32'd0;
+      parity_drops <= 32'd0;
+      op_drops     <= 32'd0;
+      copies       <= 32'd0;
+    end else begin
+      if (clear_lookups) begin
+        lookups <= 32'd0;
+      end else if (count_enable) begin
+        lookups <= lookups + {31'd0, lookup_event};
+      end
+
+      if (clear_updates) begin
+        updates <= 32'd0;
+      end else if (count_enable) begin
+        updates <= updates + {31'd0, update_event};
+      end
+
+      if (clear_parity) begin
+        parity_drops <= 32'd0;
+      end else if (count_enable) begin
+        parity_drops <= parity_drops + {31'd0, parity_event};
+      end
+
+      if (clear_op) begin
+        op_drops <= 32'd0;
+      end else if (count_enable) begin
+        op_drops <= op_drops + {31'd0, op_event};
+      end
+
+      if (clear_copies) begin
+        copies <= 32'd0;
+      end else if (count_enable) begin
+        copies <= copies + {28'd0, copies_event};
+      end
+    end
+  end
+
+endmodule

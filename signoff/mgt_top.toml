@@ -1,0 +1,53 @@
+# =============================================================================
+# mgt_top.toml
+# Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/mgt_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/mgt_top/results/1_synth.v"
+odb   = "build/mgt_top/final.odb"
+gds   = "build/mgt_top/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mgt_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mgt_top.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/mgt_top.sdc"]
+vars = { MODE = "bist" }
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "mgt_slice"
+lef  = "build/mgt_slice/views/mgt_slice.lef"
+gds  = "build/mgt_slice/final.gds"
+lib  = { slow = "build/mgt_slice/views/mgt_slice_slow.lib", fast = "build/mgt_slice/views/mgt_slice_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement by the project's scan script"
