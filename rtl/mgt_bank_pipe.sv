@@ -161,7 +161,7 @@ module mgt_bank_pipe
     endcase
   end
 
-  // Fixed path: SRAM output, bypass select, merge, write-data register
+  // SRAM output to write-data register
   assign old_word = ({BITMAP_BITS{merge_source[0]}} & fabric_rdata)
                   | ({BITMAP_BITS{merge_source[1]}} & local_rdata)
                   | ({BITMAP_BITS{merge_source[2]}} & write_data);

@@ -13,7 +13,7 @@ module mgt_entry_buffer
   input  logic             rst_n,
   input  logic             test_mode,
 
-  // A slot is reserved when the read issues and filled when the data returns
+  // Reservation and fill
   input  logic             reserve,
   output logic             space,
   input  logic             write,
@@ -26,7 +26,7 @@ module mgt_entry_buffer
   output logic             empty
 );
 
-  // Three slots let one bank start a lookup every cycle
+  // Three slots let one bank start a lookup every cycle.
   localparam int DEPTH        = 3;
   localparam int POINTER_BITS = 2;
   localparam int COUNT_BITS   = 2;

@@ -162,7 +162,7 @@ module mgt_expand
   assign chosen_bits = entry_bits[bank];
   assign chosen_info = entry_info[bank];
 
-  // Exclusions: fabric index in bits 63:0, local index in bits 127:64
+  // Exclusions
   always_comb begin
     for (int i = 0; i < BITMAP_BITS; i++) begin
       excluded[i]               = chosen_info[28] && chosen_info[27:22] == INDEX_BITS'(i);

@@ -79,8 +79,8 @@ module mgt_slice
   // ---------------------------------------------------------------------------
   // Queue entries
   // ---------------------------------------------------------------------------
-  // Entry: {update, word, payload}. A lookup payload holds its exclusions and
-  // tag, an update payload holds {op, bitmap, mask}.
+  // A queue entry is {update, word, payload}. A lookup payload holds its
+  // exclusions and tag, and an update payload holds {op, bitmap, mask}.
   logic                  lookup_bank;
   logic                  update_bank;
   logic [QUEUE_BITS-1:0] lookup_entry;
