@@ -18,17 +18,14 @@ gds   = "build/mgt_top/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/mgt_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/mgt_top.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "bist"
 sdc  = ["flow/constraints/mgt_top.sdc"]
-vars = { MODE = "bist" }
 
 # -----------------------------------------------------------------------------
 # Macros

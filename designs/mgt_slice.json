@@ -1,0 +1,76 @@
+{
+  "top": "mgt_slice",
+  "files": [
+    "rtl/mgt_pkg.sv",
+    "rtl/mgt_clock_gate.sv",
+    "rtl/mgt_sram.sv",
+    "rtl/mgt_bank_queue.sv",
+    "rtl/mgt_bank_pipe.sv",
+    "rtl/mgt_entry_buffer.sv",
+    "rtl/mgt_expand.sv",
+    "rtl/mgt_copy_pack.sv",
+    "rtl/mgt_copy_fifo.sv",
+    "rtl/mgt_bist_engine.sv",
+    "rtl/mgt_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mgt_tb",
+    "files": [
+      "rtl/mgt_bist_control.sv",
+      "rtl/mgt_clock_mux.sv",
+      "rtl/mgt_copy_arbiter.sv",
+      "rtl/mgt_copy_buffer.sv",
+      "rtl/mgt_copy_output.sv",
+      "rtl/mgt_dispatcher.sv",
+      "rtl/mgt_regfile.sv",
+      "rtl/mgt_reset_control.sv",
+      "rtl/mgt_reset_sync.sv",
+      "rtl/mgt_ring_node.sv",
+      "rtl/mgt_skid_buffer.sv",
+      "rtl/mgt_sync.sv",
+      "rtl/mgt_tap.sv",
+      "rtl/mgt_top.sv",
+      "tb/mgt_model.sv",
+      "tb/mgt_ring_agent.sv",
+      "tb/mgt_tap_agent.sv",
+      "tb/mgt_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mgt_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mgt_slice/config.mk",
+    "sdc": [
+      "flow/constraints/mgt_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

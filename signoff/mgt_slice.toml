@@ -1,0 +1,44 @@
+# =============================================================================
+# mgt_slice.toml
+# Sign-off configuration of the slice partition
+# =============================================================================
+
+include  = "signoff/mgt_slice.limits.toml"
+design   = "designs/mgt_slice.json"
+patience = 2
+
+[files]
+synth = "build/mgt_slice/results/1_synth.v"
+odb   = "build/mgt_slice/final.odb"
+gds   = "build/mgt_slice/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mgt_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mgt_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/mgt_slice.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement by the project's scan script"
