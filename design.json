@@ -74,7 +74,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single_slice",
+      "+test=bus_stall",
+      "+test=queue_order",
+      "+test=update_hazards",
+      "+test=empty_groups",
+      "+test=reset_each",
+      "+test=reset_min",
+      "+test=registers",
+      "+test=bist",
+      "+test=bist_fault +sram_fault0=u_slice3.u_sram_b1_local:42 +sram_fault1=u_slice3.u_sram_b0_local:42 +sram_fault2=u_slice6.u_sram_b0_fabric:200",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
