@@ -27,6 +27,7 @@ module mgt_ring_agent
   int                   next_id         = 1;
   int                   foreign_percent = 0;
   bit                   master_busy     = 1'b0;
+  int                   repeat_gap      = -1;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -76,6 +77,7 @@ module mgt_ring_agent
   bit                   lost      [int];
   int                   answered       = 0;
   int                   passed         = 0;
+  int                   release_edges  = 0;
 
   function automatic logic [RING_BITS-1:0] request_key(logic [RING_BITS-1:0] message);
     if (message[47:46] == RING_READ)
@@ -141,10 +143,23 @@ module mgt_ring_agent
       if (ring_in_valid && driven_id != 0)
         lost[driven_id] = 1'b1;
       sampled_valid = 1'b0;
+      release_edges = 0;
       idle_possible = 1'b1;
       held_possible.delete();
     end else if (live) begin
-      if (!sampled_valid) begin
+      if (release_edges < 4)
+        release_edges++;
+
+      // ring_rst_n is released through a two-stage synchronizer. Messages
+      // sampled at the first two edges after it rises are lost, so nothing
+      // leaves the node before the fourth edge.
+      if (release_edges <= 3) begin
+        if (ring_out_valid)
+          fail($sformatf("ring_out_valid high at the ring_clk edge %0d after ring_rst_n rose",
+                         release_edges));
+        if (sampled_valid && sampled_id != 0)
+          lost[sampled_id] = 1'b1;
+      end else if (!sampled_valid) begin
         if (ring_out_valid)
           fail("ring_out_valid high one cycle after an empty slot");
       end else if (!ring_out_valid) begin
@@ -214,7 +229,7 @@ module mgt_ring_agent
                          kind, address, tries));
           break;
         end
-        repeat ($urandom_range(2))
+        repeat (repeat_gap >= 0 ? repeat_gap : $urandom_range(2))
           @(posedge ring_clk);
       end
       master_busy = 1'b0;

@@ -43,12 +43,13 @@ module mgt_tap_agent
   // ---------------------------------------------------------------------------
   // State follower and tdo checker
   // ---------------------------------------------------------------------------
-  tap_state_t state        = RESET;
-  logic [3:0] current_ir   = IR_IDCODE;
-  bit         live         = 1'b0;
-  bit         aborted      = 1'b0;
-  int         updates_seen = 0;
-  real        update_time  = 0.0;
+  tap_state_t state         = RESET;
+  logic [3:0] current_ir    = IR_IDCODE;
+  bit         live          = 1'b0;
+  bit         aborted       = 1'b0;
+  int         updates_seen  = 0;
+  real        update_time   = 0.0;
+  int         release_edges = 0;
 
   function automatic tap_state_t next_state(tap_state_t from, bit mode);
     case (from)
@@ -71,16 +72,22 @@ module mgt_tap_agent
     endcase
   endfunction
 
+  // trst_n is released through a two-stage synchronizer, so the TAP stays in
+  // Test-Logic-Reset at the first two tck edges after trst_n rises.
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      state      = RESET;
-      current_ir = IR_IDCODE;
-      live       = 1'b1;
-      aborted    = 1'b1;
+      state         = RESET;
+      current_ir    = IR_IDCODE;
+      live          = 1'b1;
+      aborted       = 1'b1;
+      release_edges = 0;
     end else begin
       if (live && state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, state.name()));
-      state = next_state(state, tms);
+      if (release_edges < 2)
+        release_edges++;
+      else
+        state = next_state(state, tms);
       if (state == RESET)
         current_ir = IR_IDCODE;
       if (state == UPDATE_DR) begin
@@ -153,7 +160,7 @@ module mgt_tap_agent
 
     task to_idle();
       bit sampled;
-      if (state == RESET)
+      for (int i = 0; i < 3 && state == RESET; i++)
         step(1'b0, 1'b0, sampled);
       expect_state(IDLE);
     endtask
@@ -222,16 +229,25 @@ module mgt_tap_agent
         fail($sformatf("IDCODE read %h, expected %h", captured[31:0], IDCODE));
     endtask
 
-    // Called with trst_n just released and no tck edge since, so that the scan
-    // starts at the first edge and shows whether the TAP missed it.
-    task idcode_from_first_edge();
+    // Called with trst_n just released and no tck edge since. tms is low at
+    // the first two edges, which a TAP out of reset too early would follow
+    // into Run-Test/Idle, and high at the third, which keeps a TAP still in
+    // Test-Logic-Reset there. Only a TAP that follows tms from the third edge
+    // then shifts out IDCODE.
+    task idcode_after_release();
       bit          sampled;
       logic [63:0] captured;
       @(posedge tck);
       #(0.1);
+      step(1'b0, 1'b0, sampled);
+      expect_state(RESET);
+      step(1'b1, 1'b0, sampled);
+      expect_state(RESET);
+      step(1'b0, 1'b0, sampled);
       step(1'b1, 1'b0, sampled);
       step(1'b0, 1'b0, sampled);
       step(1'b0, 1'b0, sampled);
+      expect_state(SHIFT_DR);
       for (int i = 0; i < 32; i++) begin
         step(i == 31, 1'b0, sampled);
         captured[i] = sampled;
@@ -239,7 +255,7 @@ module mgt_tap_agent
       step(1'b1, 1'b0, sampled);
       step(1'b0, 1'b0, sampled);
       if (captured[31:0] != IDCODE)
-        fail($sformatf("IDCODE from the first tck edge after trst_n read %h, expected %h",
+        fail($sformatf("IDCODE from the third tck edge after trst_n read %h, expected %h",
                        captured[31:0], IDCODE));
     endtask
 

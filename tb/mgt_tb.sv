@@ -276,6 +276,25 @@ module mgt_tb;
                                            model.parity_drops, model.op_drops, model.copies_count};
   end
 
+  // Lookups taken by each edge, and the core edges that follow the ring
+  // edges at which master messages are sampled, to find the edge at which a
+  // register access was served
+  localparam int TRACE = 512;
+  longint taken_trace [TRACE];
+  bit     ring_watch = 1'b0;
+  longint ring_edges [$];
+
+  always @(posedge core_clk) begin
+    #(0.01);
+    if (model != null)
+      taken_trace[cycle % TRACE] = model.lookups_taken;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_watch && ring_in_valid)
+      ring_edges.push_back(cycle + 1);
+  end
+
   function automatic void check_held(int bus, logic valid, logic [127:0] data);
     if (copy_waiting[bus] && !reset_since_edge) begin
       if (!valid)
@@ -639,15 +658,15 @@ module mgt_tb;
       trst_level = 1'b1;
     endtask
 
-    // Release trst_n after a falling tck edge with tms low, then read IDCODE
-    // from the first rising edge.
+    // Release trst_n after a falling tck edge with tms low, then check that
+    // the TAP follows tms from the third rising edge.
     task trst_release_and_check();
       tap.driver.prepare_first_edge();
       @(negedge tck);
       #(2.0);
       tap.driver.clear_abort();
       trst_level = 1'b1;
-      tap.driver.idcode_from_first_edge();
+      tap.driver.idcode_after_release();
     endtask
 
     // Returns just after the rising tck edge that enters Update-DR
@@ -657,6 +676,16 @@ module mgt_tb;
         @(posedge tck);
         #(0.2);
       end
+    endtask
+
+    // An eight-edge core reset asserted 'offset' core edges from now
+    task core_reset_later(input int offset);
+      repeat (offset)
+        @(posedge core_clk);
+      core_reset_level = 1'b0;
+      repeat (8)
+        @(posedge core_clk);
+      core_reset_level = 1'b1;
     endtask
 
     task power_up(input bit hold_tap);
@@ -802,6 +831,282 @@ module mgt_tb;
         end
         tap.driver.flush();
       end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Serve edges of register accesses
+    // -------------------------------------------------------------------------
+
+    // Empty groups in every bank, so that a lookup can be taken at every edge
+    function void quiet_groups(ref logic [11:0] groups [$]);
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int bank = 0; bank < BANKS; bank++)
+          groups.push_back(group_of(slice, bank, 240 + slice));
+    endfunction
+
+    task count_every_edge();
+      logic [11:0] empty [$];
+      quiet_groups(empty);
+      feed_groups          = empty;
+      feed_depth           = 4;
+      feed_update_percent  = 0;
+      feed_exclude_percent = 0;
+      lookup_percent       = 100;
+      withdraw_percent     = 0;
+      ring.foreign_percent = 0;
+      set_ready(100, 100);
+      requests_on          = 1'b1;
+      feed_on              = 1'b1;
+      cycles(20);
+    endtask
+
+    // A clearing write of LOOKUPS, served at edge e, leaves the lookups taken
+    // after e. With one lookup taken at every edge, the count read once they
+    // stop gives e, counted from 'start'.
+    task find_clear_edge(input longint start, input string what, output int clear_edge);
+      logic [31:0] value;
+      longint      stopped;
+      int          found = 0;
+      requests_on = 1'b0;
+      cycles(30);
+      stopped = model.lookups_taken;
+      ring.master.read(REG_LOOKUPS, value);
+      clear_edge = -1000;
+      for (longint t = start - 16; t <= cycle && t < start + 160; t++) begin
+        if (stopped - taken_trace[t % TRACE] == value) begin
+          clear_edge = int'(t - start);
+          found++;
+        end
+      end
+      if (found == 0)
+        fail($sformatf("LOOKUPS read %0d after a clearing write from the %s, which matches no edge", value, what));
+      else if (found > 1)
+        fail($sformatf("testbench: lookups were not taken at every edge around a clearing write from the %s", what));
+      model.lookups_count = value;
+      requests_on = 1'b1;
+    endtask
+
+    // Counted from the ring edge that samples the first copy. The write is
+    // repeated 'gap' ring cycles after each retry.
+    task ring_clear_edge(input int gap, output int clear_edge, output int repeat_edge);
+      longint first;
+      cycles(20);
+      ring.repeat_gap = gap;
+      ring_edges.delete();
+      ring_watch = 1'b1;
+      ring.master.write(REG_LOOKUPS, $urandom());
+      ring_watch = 1'b0;
+      ring.repeat_gap = -1;
+      first       = ring_edges[0];
+      repeat_edge = ring_edges.size() > 1 ? int'(ring_edges[1] - first) : -1;
+      find_clear_edge(first, "ring", clear_edge);
+    endtask
+
+    // Counted from the tck edge that enters Update-DR
+    task tap_clear_edge(output int clear_edge);
+      logic [40:0] previous;
+      longint      update_edge;
+      cycles(20);
+      tap.driver.scan_access(1'b1, REG_LOOKUPS, $urandom(), 1'b1, previous);
+      fork
+        tap.driver.unpark();
+        begin
+          wait_update_dr();
+          update_edge = cycle + 1;
+        end
+      join
+      tap.driver.idle(4);
+      find_clear_edge(update_edge, "TAP", clear_edge);
+    endtask
+
+    // A ring write repeated after retries must be performed once, by its
+    // first copy. The edge must not move with the repeat gap and must come
+    // before the first repeat was sampled.
+    task ring_repeats(output int clear_edge);
+      int gaps [3] = '{1, 4, 8};
+      int edges [3];
+      int repeat_edge;
+      count_every_edge();
+      foreach (gaps[i]) begin
+        ring_clear_edge(gaps[i], edges[i], repeat_edge);
+        if (repeat_edge < 0)
+          fail("testbench: a clearing write was done without a retry");
+        else if (edges[i] >= repeat_edge)
+          fail($sformatf("clearing write from the ring served at edge %0d after its first copy, not before its first repeat at edge %0d",
+                         edges[i], repeat_edge));
+        if (edges[i] != edges[0])
+          fail($sformatf("clearing write from the ring served at edge %0d after its first copy with repeats %0d ring cycles apart, but at edge %0d with %0d",
+                         edges[i], gaps[i], edges[0], gaps[0]));
+      end
+      clear_edge = edges[0];
+      $display("NOTE ring write served at core edge %0d after its first copy was sampled", clear_edge + 1);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring and TAP together
+    // -------------------------------------------------------------------------
+
+    // One TAP access and one ring access, with the ring copy placed so that,
+    // by the serve edges found alone, the ring access is served 'lag' or a few
+    // more core edges after the TAP access. Returns whether the ring access
+    // was served last. When both arrive at one edge, the ring's is served
+    // first.
+    task access_pair(input bit tap_write, input logic [7:0] tap_address, input logic [31:0] tap_data,
+                     input logic [1:0] ring_kind, input logic [7:0] ring_address,
+                     input logic [31:0] ring_data, input int ring_edge, input int tap_edge,
+                     input int lag, output logic [31:0] ring_result, output bit ring_last);
+      logic [40:0] previous;
+      longint      tap_serve;
+      longint      ring_serve;
+      int          tick      = int'(TCK_PERIOD / core_period);
+      int          ring_tick = int'(RING_PERIOD / core_period);
+
+      tap.driver.scan_access(tap_write, tap_address, tap_data, 1'b1, previous);
+      fork
+        tap.driver.unpark();
+        begin
+          // Exit2-DR now, Update-DR one tck later
+          @(posedge tck);
+          tap_serve = cycle + tick + 1 + tap_edge;
+          do begin
+            @(posedge ring_clk);
+            ring_serve = cycle + ring_tick + 1 + ring_edge;
+          end while (ring_serve < tap_serve + lag);
+          ring.master.access(ring_kind, ring_address, ring_data, ring_result);
+        end
+      join
+      tap.driver.idle(4);
+      ring_last = ring_serve > tap_serve;
+      $display("NOTE ring access served %0d core edges after the TAP access", ring_serve - tap_serve);
+    endtask
+
+    // The later of two writes of CONTROL must stay, and a read must see the
+    // write served before it.
+    task ring_beside_tap(input int ring_edge, input int tap_edge);
+      logic [31:0] value;
+      logic [31:0] control;
+      bit          ring_last;
+      int          lags [4] = '{1, -3, 1, 1};
+
+      ring.master.read(REG_CONTROL, control);
+      foreach (lags[i]) begin
+        case (i)
+          0, 1: begin
+            access_pair(1'b1, REG_CONTROL, {31'd0, control[0]}, RING_WRITE, REG_CONTROL,
+                        {31'd0, !control[0]}, ring_edge, tap_edge, lags[i], value, ring_last);
+            ring.master.read(REG_CONTROL, value);
+            if (value !== (ring_last ? 32'(!control[0]) : control))
+              fail($sformatf("CONTROL is %h after a TAP write of %0d and a ring write of %0d served %s",
+                             value, control[0], !control[0], ring_last ? "last" : "first"));
+          end
+          2: begin
+            access_pair(1'b0, REG_CONTROL, '0, RING_WRITE, REG_CONTROL, {31'd0, !control[0]},
+                        ring_edge, tap_edge, lags[i], value, ring_last);
+            tap.driver.expect_pending(ring_last ? control : 32'(!control[0]),
+                                      "CONTROL beside a ring write");
+            ring.master.read(REG_CONTROL, value);
+          end
+          default: begin
+            access_pair(1'b1, REG_CONTROL, {31'd0, !control[0]}, RING_READ, REG_CONTROL, '0,
+                        ring_edge, tap_edge, lags[i], value, ring_last);
+            if (value !== (ring_last ? 32'(!control[0]) : control))
+              fail($sformatf("ring read CONTROL %h beside a TAP write of %0d, served %s", value,
+                             !control[0], ring_last ? "last" : "first"));
+            ring.master.read(REG_CONTROL, value);
+          end
+        endcase
+        if (value > 1)
+          fail($sformatf("CONTROL read %h", value));
+        control            = value;
+        model.count_enable = value[0];
+      end
+      tap.driver.expect_read(REG_ID, BLOCK_ID, "ID after accesses beside the ring");
+      tap.driver.flush();
+      ring_write(REG_CONTROL, 32'd1);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Core reset in a register access
+    // -------------------------------------------------------------------------
+
+    // A core reset that falls after the register file has served an access,
+    // while the requester may already have taken the acknowledge, must not let
+    // the access be served again after release. The second acknowledge would
+    // answer the next request, which the ring node model found when the
+    // register file's end of the handshake took the core reset.
+    //
+    // A reset at offset k is first seen at edge k + 1, so the access is served
+    // before it when k is past the serve edge found without a reset. Every
+    // access is followed by a different one.
+    task ring_access_reset(input logic [1:0] kind, input int offset, output logic [31:0] value);
+      fork
+        ring.master.access(kind, REG_CONTROL, '0, value);
+        begin
+          @(posedge ring_clk iff ring_in_valid);
+          core_reset_later(offset);
+        end
+      join
+    endtask
+
+    // CONTROL is read with 0 preset, which returns 0 only when the read is
+    // served before the reset, and written with 0, which leaves the reset
+    // value 1 only when the write is served before it.
+    task ring_sweep(input int clear_edge, input int offsets [$]);
+      logic [31:0] value;
+      bit          served_before;
+      foreach (offsets[i]) begin
+        served_before = offsets[i] > clear_edge;
+        ring_write(REG_CONTROL, 32'd0);
+        ring_access_reset(RING_READ, offsets[i], value);
+        if (value !== 32'(!served_before))
+          fail($sformatf("ring read of CONTROL with a core reset at offset %0d returned %h, expected %0d (served %s the reset)",
+                         offsets[i], value, !served_before, served_before ? "once, before" : "after"));
+        ring_access_reset(RING_WRITE, offsets[i], value);
+        ring.master.read(REG_CONTROL, value);
+        if (value !== 32'(served_before))
+          fail($sformatf("CONTROL is %h after a ring write of 0 with a core reset at offset %0d, expected %0d (served %s the reset)",
+                         value, offsets[i], served_before, served_before ? "once, before" : "after"));
+        model.count_enable = value[0];
+      end
+    endtask
+
+    task tap_access_reset(input bit write, input logic [7:0] address, input int offset,
+                          output logic [40:0] previous);
+      tap.driver.scan_access(write, address, '0, 1'b1, previous);
+      fork
+        tap.driver.unpark();
+        begin
+          wait_update_dr();
+          core_reset_later(offset);
+        end
+      join
+      tap.driver.idle(4);
+    endtask
+
+    // STATUS reads READY before a reset and CLEARING after it, because the
+    // scans are longer than the table clear. Each scan captures the access of
+    // the scan before.
+    task tap_sweep(input int clear_edge, input int offsets [$]);
+      logic [40:0] previous;
+      logic [31:0] value;
+      logic [31:0] status;
+      bit          served_before;
+      tap.driver.flush();
+      foreach (offsets[i]) begin
+        served_before = offsets[i] > clear_edge;
+        status = served_before ? model.status_idle() : 32'h2;
+        tap_access_reset(1'b0, REG_STATUS, offsets[i], previous);
+        tap_access_reset(1'b1, REG_CONTROL, offsets[i], previous);
+        if (previous[31:0] !== status)
+          fail($sformatf("TAP read of STATUS with a core reset at offset %0d returned %h, expected %h (served %s the reset)",
+                         offsets[i], previous[31:0], status, served_before ? "once, before" : "after"));
+        ring.master.read(REG_CONTROL, value);
+        if (value !== 32'(served_before))
+          fail($sformatf("CONTROL is %h after a TAP write of 0 with a core reset at offset %0d, expected %0d (served %s the reset)",
+                         value, offsets[i], served_before, served_before ? "once, before" : "after"));
+        model.count_enable = value[0];
+      end
+      tap.driver.flush();
     endtask
 
     // -------------------------------------------------------------------------
@@ -1208,6 +1513,10 @@ module mgt_tb;
 
     task run_reset_min();
       int          offsets [$];
+      int          ring_offsets [$];
+      int          tap_offsets [$];
+      int          clear_edge;
+      int          tick;
       logic [40:0] previous;
 
       purpose("reset_min", "resets at minimum length alone and together from a random state, and at each cycle of a crossing");
@@ -1272,21 +1581,25 @@ module mgt_tb;
       check_counters("after all resets");
       ring.foreign_percent = 0;
 
-      // Core reset at each core cycle of a ring access
-      for (int offset = 0; offset < 24; offset++) begin
+      // Minimum core reset at each core cycle of a ring access, from its
+      // first copy until the node has taken the acknowledge
+      ring_repeats(clear_edge);
+      drain();
+      for (int offset = 1; offset <= clear_edge + 13; offset++)
+        ring_offsets.push_back(offset);
+      ring_sweep(clear_edge, ring_offsets);
+
+      // The same with the request abandoned after its first copy
+      offsets = '{clear_edge - 2, clear_edge + 1, clear_edge + 5, clear_edge + 12};
+      foreach (offsets[i]) begin
         fork
-          ring.master.abandon(RING_READ, REG_ID, 32'($urandom()));
+          ring.master.abandon(RING_READ, REG_CONTROL, 32'($urandom()));
           begin
             @(posedge ring_clk iff ring_in_valid);
-            repeat (offset)
-              @(posedge core_clk);
-            core_reset_level = 1'b0;
-            repeat (8)
-              @(posedge core_clk);
-            core_reset_level = 1'b1;
+            core_reset_later(offsets[i]);
           end
         join
-        ring.master.expect_read(REG_ID, BLOCK_ID, $sformatf("ID with core reset %0d cycles into the access", offset));
+        ring.master.expect_read(REG_ID, BLOCK_ID, $sformatf("ID after an abandoned read with a core reset at offset %0d", offsets[i]));
       end
       ring_write(REG_CONTROL, 32'd1);
       ring_expect_register(REG_CONTROL);
@@ -1311,33 +1624,17 @@ module mgt_tb;
         ring_expect_register(REG_CONTROL);
       end
 
-      // Core reset at core cycles through a TAP access, counted from the tck
-      // edge that enters Update-DR. An access completes within four tck
-      // cycles, so the first tck cycle is covered densely and the later ones
-      // coarsely. Each scan checks the read of ID parked by the scan before.
-      offsets = '{10, 18, 20, 21, 22, 23, 24, 26, 45, 65};
-      tap.driver.scan_access(1'b0, REG_ID, '0, 1'b1, previous);
-      tap.driver.expect_pending(BLOCK_ID, "ID with a core reset after Update-DR");
-      foreach (offsets[i]) begin
-        fork
-          tap.driver.unpark();
-          begin
-            wait_update_dr();
-            repeat (offsets[i])
-              @(posedge core_clk);
-            core_reset_level = 1'b0;
-            repeat (8)
-              @(posedge core_clk);
-            core_reset_level = 1'b1;
-          end
-        join
-        tap.driver.idle(8);
-        tap.driver.scan_access(1'b0, REG_ID, '0, 1'b1, previous);
-        tap.driver.expect_pending(BLOCK_ID, "ID with a core reset after Update-DR");
-      end
-      tap.driver.unpark();
-      tap.driver.idle(4);
-      tap.driver.flush();
+      // Minimum core reset around the serve edge of a TAP access, and after
+      // each of the next two tck edges, at which the TAP samples the
+      // acknowledge
+      count_every_edge();
+      tap_clear_edge(clear_edge);
+      drain();
+      wait_open();
+      tick = int'(TCK_PERIOD / core_period);
+      tap_offsets = '{clear_edge - 1, clear_edge, clear_edge + 1, clear_edge + 2, clear_edge + 4,
+                      clear_edge + 1 + tick, clear_edge + 1 + 2 * tick};
+      tap_sweep(clear_edge, tap_offsets);
 
       // TAP reset at several core cycles of a TAP access, then a checked read
       offsets = '{20, 22, 24, 45};
@@ -1372,6 +1669,9 @@ module mgt_tb;
     task run_registers();
       logic [7:0] unmapped [$] = '{8'h05, 8'h06, 8'h07, 8'h15, 8'h16, 8'h1F, 8'h20, 8'h41, 8'h80, 8'hC3, 8'hFF};
       logic [7:0] counters [5] = '{REG_LOOKUPS, REG_UPDATES, REG_PARITY_DROPS, REG_OP_DROPS, REG_COPIES};
+      int         ring_edge;
+      int         tap_edge;
+      int         repeat_edge;
 
       purpose("registers", "ring and TAP access to every register, retries, pass-through, counters; TAP held in reset at power-up");
 
@@ -1470,23 +1770,16 @@ module mgt_tb;
       tap_write(REG_UPDATES, $urandom());
       tap.driver.expect_read(REG_UPDATES, 32'h0, "UPDATES cleared by the TAP");
 
-      // Ring and TAP at the same time, with traffic
-      feed_on = 1'b1;
-      fork
-        begin
-          for (int i = 0; i < 8; i++) begin
-            ring.master.expect_read(REG_ID, BLOCK_ID, "ID beside the TAP");
-            ring.master.write(8'h33, $urandom());
-            ring.master.expect_read(REG_CONTROL, 32'h1, "CONTROL beside the TAP");
-          end
-        end
-        begin
-          tap.driver.expect_read(REG_ID, BLOCK_ID, "ID beside the ring");
-          tap.driver.write(REG_CONTROL, 32'h1);
-          tap.driver.expect_read(REG_STATUS, 32'h1, "STATUS beside the ring");
-          tap.driver.flush();
-        end
-      join
+      // Ring and TAP accesses served at neighbouring edges
+      count_every_edge();
+      ring_clear_edge(2, ring_edge, repeat_edge);
+      tap_clear_edge(tap_edge);
+      drain();
+      ring.foreign_percent = 40;
+      ring_beside_tap(ring_edge, tap_edge);
+      feed_groups = groups;
+      feed_on     = 1'b1;
+      cycles(200);
       drain();
       ring.foreign_percent = 0;
       check_counters("after register accesses");
