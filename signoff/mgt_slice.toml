@@ -8,7 +8,7 @@ design   = "designs/mgt_slice.json"
 patience = 2
 
 [files]
-synth = "build/mgt_slice/results/1_synth.v"
+synth = "build/mgt_slice/results/asap7/mgt_slice/base/1_2_yosys.v"
 odb   = "build/mgt_slice/final.odb"
 gds   = "build/mgt_slice/final.gds"
 
@@ -42,3 +42,16 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement by the project's scan script"
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every slice port meets a register on both sides of the boundary. Until the
+# placed top gives the crossing delays, each side takes 350 ps of the cycle
+# for clock-to-output and wire (Boulia-MGT Specification, slice port budgets).
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0

@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/mgt_top/results/1_synth.v"
+synth = "build/mgt_top/results/asap7/mgt_top/base/1_2_yosys.v"
 odb   = "build/mgt_top/final.odb"
 gds   = "build/mgt_top/final.gds"
 
@@ -39,6 +39,20 @@ name = "mgt_slice"
 lef  = "build/mgt_slice/views/mgt_slice.lef"
 gds  = "build/mgt_slice/final.gds"
 lib  = { slow = "build/mgt_slice/views/mgt_slice_slow.lib", fast = "build/mgt_slice/views/mgt_slice_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Test port budgets
+# -----------------------------------------------------------------------------
+# Test control and the scan inputs come from the tester through the TAP's
+# pins, so they take the TAP's 8 ns in every mode where the SDC times them.
+[[timing.port]]
+name     = ["test_mode", "scan_enable"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func", "bist"]
+input_ns = [0.0, 8.0]
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,111 @@
+# =============================================================================
+# flow.mk
+# Synthesis and physical stages of both levels
+# =============================================================================
+
+# Included by the top Makefile and run from the project root. Every stage
+# reads the previous stage's database under build/LEVEL and writes its own.
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+ASAP7_USE_VT ?= LVT
+
+export FLOW_HOME NUM_CORES ASAP7_USE_VT
+
+# -----------------------------------------------------------------------------
+# Tools
+# -----------------------------------------------------------------------------
+# The platform assigns DONT_USE_CELLS itself, so it is given on the command
+# line. DFFHQx4 has no scan twin, and every flop must become an SDFH.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Run one stage script of a level, with its log beside the databases.
+# $(1) level, $(2) stage name, $(3) script, $(4) extra environment
+define run_stage
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(4) $(OPENROAD) $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
+	@grep -h '^STAGE' build/$(1)/logs/$(2).log || true
+endef
+
+SLICE_SYNTH = build/mgt_slice/results/asap7/mgt_slice/base/1_synth.odb
+TOP_SYNTH   = build/mgt_top/results/asap7/mgt_top/base/1_synth.odb
+
+SLICE_SCRIPTS = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
+                flow/constraints/mgt_slice.sdc flow/mgt_slice/port_budget.tcl
+TOP_SCRIPTS   = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
+                flow/constraints/mgt_top.sdc
+
+SLICE_VIEWS = build/mgt_slice/mgt_slice.lef \
+              build/mgt_slice/mgt_slice_slow.lib \
+              build/mgt_slice/mgt_slice_fast.lib
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-image
+.PHONY: flow-ci flow-clean
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+slice-synth: $(SLICE_SYNTH)
+slice-floorplan: build/mgt_slice/2_floorplan.odb
+slice-pdn: build/mgt_slice/3_pdn.odb
+slice-place: build/mgt_slice/4_place.odb
+slice-views: $(SLICE_VIEWS)
+slice-image: build/mgt_slice/mgt_slice.png
+
+$(SLICE_SYNTH): $(wildcard rtl/*.sv) flow/mgt_slice/config.mk
+	$(ORFS) DESIGN_CONFIG=flow/mgt_slice/config.mk synth
+
+build/mgt_slice/2_floorplan.odb: $(SLICE_SYNTH) flow/mgt_slice/floorplan.tcl $(SLICE_SCRIPTS)
+	$(call run_stage,mgt_slice,2_floorplan,flow/mgt_slice/floorplan.tcl)
+
+build/mgt_slice/3_pdn.odb: build/mgt_slice/2_floorplan.odb flow/mgt_slice/pdn.tcl
+	$(call run_stage,mgt_slice,3_pdn,flow/mgt_slice/pdn.tcl)
+
+build/mgt_slice/4_place.odb: build/mgt_slice/3_pdn.odb flow/scripts/place.tcl $(SLICE_SCRIPTS)
+	$(call run_stage,mgt_slice,4_place,flow/scripts/place.tcl)
+
+$(SLICE_VIEWS) &: build/mgt_slice/4_place.odb flow/scripts/views.tcl $(SLICE_SCRIPTS)
+	$(call run_stage,mgt_slice,views_slow,flow/scripts/views.tcl,CORNER=slow)
+	$(call run_stage,mgt_slice,views_fast,flow/scripts/views.tcl,CORNER=fast)
+
+build/mgt_slice/mgt_slice.png: build/mgt_slice/4_place.odb flow/scripts/image.tcl
+	$(call run_stage,mgt_slice,image,flow/scripts/image.tcl)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+top-synth: $(TOP_SYNTH)
+top-floorplan: build/mgt_top/2_floorplan.odb
+top-pdn: build/mgt_top/3_pdn.odb
+top-place: build/mgt_top/4_place.odb
+top-image: build/mgt_top/mgt_top.png
+
+$(TOP_SYNTH): $(wildcard rtl/*.sv) flow/mgt_top/config.mk flow/mgt_top/canonicalize.tcl $(SLICE_VIEWS)
+	$(ORFS) DESIGN_CONFIG=flow/mgt_top/config.mk synth
+
+build/mgt_top/2_floorplan.odb: $(TOP_SYNTH) flow/mgt_top/floorplan.tcl $(TOP_SCRIPTS)
+	$(call run_stage,mgt_top,2_floorplan,flow/mgt_top/floorplan.tcl)
+
+build/mgt_top/3_pdn.odb: build/mgt_top/2_floorplan.odb flow/mgt_top/pdn.tcl
+	$(call run_stage,mgt_top,3_pdn,flow/mgt_top/pdn.tcl)
+
+build/mgt_top/4_place.odb: build/mgt_top/3_pdn.odb flow/scripts/place.tcl $(TOP_SCRIPTS)
+	$(call run_stage,mgt_top,4_place,flow/scripts/place.tcl)
+
+build/mgt_top/mgt_top.png: build/mgt_top/4_place.odb flow/scripts/image.tcl
+	$(call run_stage,mgt_top,image,flow/scripts/image.tcl)
+
+# -----------------------------------------------------------------------------
+# CI and cleaning
+# -----------------------------------------------------------------------------
+flow-ci: slice-place
+
+flow-clean:
+	rm -rf build/mgt_slice build/mgt_top
