@@ -47,6 +47,7 @@ module mgt_bist_control
     RECOVER
   } state_t;
 
+  logic                             reset_n;
   state_t                           state;
   logic                             start_pending;
   logic [4:0]                       quiet_count;
@@ -61,10 +62,17 @@ module mgt_bist_control
   logic [SLICES*WORD_BITS-1:0]      first_address;
   logic [SLICES-1:0]                done_seen;
   logic                             result_valid;
+  logic [SLICES-1:0]                capture;
+
+  // Local reset copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Slice status registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle          <= '0;
       done          <= '0;
       fail          <= '0;
@@ -90,7 +98,7 @@ module mgt_bist_control
 
   // Sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state         <= CLEAR;
       quiet_count   <= 5'd0;
       start_pending <= 1'b0;
@@ -180,8 +188,14 @@ module mgt_bist_control
   end
 
   // Results
+  // The slice outputs reach this point through the status registers above,
+  // so each capture is a plain enable on registered values.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_capture
+    assign capture[slice] = state == RUN && quiet && done[slice] && !done_seen[slice];
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bist_fail          <= '0;
       bist_first_fail    <= '0;
       bist_first_macro   <= '0;
@@ -191,9 +205,9 @@ module mgt_bist_control
       bist_first_fail    <= '0;
       bist_first_macro   <= '0;
       bist_first_address <= '0;
-    end else if (state == RUN && quiet) begin
+    end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (done[slice] && !done_seen[slice]) begin
+        if (capture[slice]) begin
           bist_fail[MACROS*slice +: MACROS] <= fail[MACROS*slice +: MACROS];
           bist_first_fail[slice]            <= |fail[MACROS*slice +: MACROS];
           if (|fail[MACROS*slice +: MACROS]) begin

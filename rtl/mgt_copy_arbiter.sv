@@ -29,12 +29,19 @@ module mgt_copy_arbiter
   output logic [BEAT_BITS-1:0]              grant1_data
 );
 
+  logic              reset_n;
   logic [SLICES-1:0] unbound;
   logic [SLICES-1:0] eligible0;
   logic [SLICES-1:0] eligible1;
   logic [SLICES-1:0] priority0;
   logic [SLICES-1:0] priority1;
   logic [SLICES-1:0] share0;
+
+  // Local reset copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Lowest set bit
   function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] candidates);
@@ -91,7 +98,7 @@ module mgt_copy_arbiter
 
   // Round-robin masks and bus split
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       priority0 <= '1;
       priority1 <= '1;
       share0    <= {(SLICES/2){2'b01}};

@@ -23,6 +23,7 @@ module mgt_copy_buffer
 
   localparam int DEPTH = COPY_BUFFER_DEPTH;
 
+  logic                 reset_n;
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
   logic [2:0]           count;
@@ -32,11 +33,17 @@ module mgt_copy_buffer
   logic [DEPTH-1:0]     entry_clk;
   logic [BEAT_BITS-1:0] entry [DEPTH];
 
+  // Local reset copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Pointers and count
   assign count_next = count + {2'b00, write_valid} - {2'b00, pop};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;
@@ -58,10 +65,10 @@ module mgt_copy_buffer
   // Gated entries
   // The clock of an entry is enabled during reset as well, so the zero load
   // acts as the synchronous reset of the entry.
-  assign entry_input = rst_n ? write_data : '0;
+  assign entry_input = reset_n ? write_data : '0;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    assign entry_enable[index] = ~rst_n | (write_valid && write_pointer == 2'(index));
+    assign entry_enable[index] = ~reset_n | (write_valid && write_pointer == 2'(index));
 
     mgt_clock_gate u_clock_gate (
       .clk         (clk),

@@ -8,13 +8,13 @@ module mgt_dispatcher
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         credit_rst_n,
 
   // Skid buffer heads
   input  logic                         lookup_valid,
   input  logic [LOOKUP_BITS-1:0]       lookup_data,
   input  logic [1:0]                   lookup_older,
   output logic                         lookup_pop,
+  output logic                         lookup_early_pop,
   input  logic                         update_valid,
   input  logic [UPDATE_BITS-1:0]       update_data,
   input  logic [1:0]                   update_older,
@@ -38,6 +38,7 @@ module mgt_dispatcher
 
   localparam int HALF = SLICES / 2;
 
+  logic       reset_n;
   logic [2:0] credit [SLICES*BANKS];
 
   logic [2:0]                   lookup_slice;
@@ -56,6 +57,14 @@ module mgt_dispatcher
   logic                         update_go;
   logic [SLICE_LOOKUP_BITS-1:0] lookup_payload;
   logic [SLICE_UPDATE_BITS-1:0] update_payload;
+
+  // Local reset copy
+  // Credits and broadcasts share it, so the credit counters leave reset at the
+  // same edge as the slices.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Head decode
   assign lookup_slice  = lookup_data[2:0];
@@ -99,13 +108,16 @@ module mgt_dispatcher
     end
   end
 
-  assign lookup_pop = lookup_go;
-  assign update_pop = update_valid & (update_go | ~update_good);
+  // The early pop needs the lookup head alone, so the update head's parity
+  // and age stay off the lookup ready register.
+  assign lookup_pop       = lookup_go;
+  assign lookup_early_pop = lookup_first & lookup_credit;
+  assign update_pop       = update_valid & (update_go | ~update_good);
 
   // Bank credits
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < SLICES*BANKS; queue++) begin
-      if (!credit_rst_n) begin
+      if (!reset_n) begin
         credit[queue] <= 3'(QUEUE_DEPTH);
       end else begin
         credit[queue] <= credit[queue]
@@ -122,7 +134,7 @@ module mgt_dispatcher
 
   // Broadcast registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slice_lookup_valid <= '0;
       slice_update_valid <= '0;
       west_lookup_data   <= '0;

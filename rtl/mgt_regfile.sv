@@ -8,6 +8,7 @@ module mgt_regfile
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                commit_rst_n,
   input  logic                                ring_link_rst_n,
   input  logic                                tap_link_rst_n,
 
@@ -48,15 +49,26 @@ module mgt_regfile
   output logic                                bist_start_write
 );
 
+  logic        reset_n;
   logic        ring_pending;
   logic        tap_pending;
-  logic        ring_serve;
-  logic        tap_serve;
-  logic        serve;
-  logic        serve_write;
-  logic [7:0]  serve_address;
-  logic [31:0] serve_data;
+  logic        ring_waiting;
+  logic        tap_waiting;
+  logic        stage_open;
+  logic        ring_select;
+  logic        tap_select;
+  logic        select;
+  logic        select_write;
+  logic [7:0]  select_address;
+  logic [31:0] select_data;
   logic [31:0] read_value;
+  logic [31:0] read_staged;
+  logic        ring_staged;
+  logic        tap_staged;
+  logic        ring_commit;
+  logic        tap_commit;
+  logic        write_control;
+  logic        control_value;
   logic        count_enable;
   logic        clear_lookups;
   logic        clear_updates;
@@ -76,6 +88,12 @@ module mgt_regfile
   logic [31:0] op_drops;
   logic [31:0] copies;
 
+  // Local reset copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Request synchronizers
   mgt_sync u_ring_request_sync (
     .clk      (clk),
@@ -92,19 +110,23 @@ module mgt_regfile
   );
 
   // Access selection, ring first
-  // Nothing is served while the core is in reset, so an access in flight
-  // completes after the release.
-  assign ring_serve    = ring_pending & ~ring_acknowledge & rst_n;
-  assign tap_serve     = tap_pending & ~tap_acknowledge & ~ring_serve & rst_n;
-  assign serve         = ring_serve | tap_serve;
-  assign serve_write   = ring_serve ? ring_write      : tap_write;
-  assign serve_address = ring_serve ? ring_address    : tap_address;
-  assign serve_data    = ring_serve ? ring_write_data : tap_write_data;
+  // An access is selected and read at one edge and committed at the next.
+  // Only one access is in the stage at a time, so a read always sees the
+  // writes committed before it. The address select carries no reset term.
+  assign ring_waiting   = ring_pending & ~ring_acknowledge;
+  assign tap_waiting    = tap_pending & ~tap_acknowledge;
+  assign stage_open     = ~ring_staged & ~tap_staged & reset_n;
+  assign ring_select    = ring_waiting & stage_open;
+  assign tap_select     = tap_waiting & ~ring_waiting & stage_open;
+  assign select         = ring_select | tap_select;
+  assign select_write   = ring_waiting ? ring_write      : tap_write;
+  assign select_address = ring_waiting ? ring_address    : tap_address;
+  assign select_data    = ring_waiting ? ring_write_data : tap_write_data;
 
   // Read multiplexer
   always_comb begin
     read_value = 32'd0;
-    case (serve_address)
+    case (select_address)
       REG_ID:           read_value = BLOCK_ID;
       REG_CONTROL:      read_value = {31'd0, count_enable};
       REG_STATUS:       read_value = {27'd0, status_bist_fail, status_bist_done, status_bist_busy,
@@ -116,16 +138,65 @@ module mgt_regfile
       REG_OP_DROPS:     read_value = op_drops;
       REG_COPIES:       read_value = copies;
       default: begin
-        if (serve_address[7:3] == REG_BIST_FIRST[7:3]) begin
-          read_value = {bist_first_fail[serve_address[2:0]], 21'd0,
-                        bist_first_macro[2*serve_address[2:0] +: 2],
-                        bist_first_address[WORD_BITS*serve_address[2:0] +: WORD_BITS]};
+        if (select_address[7:3] == REG_BIST_FIRST[7:3]) begin
+          read_value = {bist_first_fail[select_address[2:0]], 21'd0,
+                        bist_first_macro[2*select_address[2:0] +: 2],
+                        bist_first_address[WORD_BITS*select_address[2:0] +: WORD_BITS]};
         end
       end
     endcase
   end
 
-  assign bist_start_write = serve & serve_write & serve_address == REG_BIST_START & serve_data[0];
+  // Access stage
+  always_ff @(posedge clk) begin
+    read_staged <= read_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ring_link_rst_n) begin
+      ring_staged <= 1'b0;
+    end else begin
+      ring_staged <= ring_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tap_link_rst_n) begin
+      tap_staged <= 1'b0;
+    end else begin
+      tap_staged <= tap_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_control    <= 1'b0;
+      control_value    <= 1'b0;
+      bist_start_write <= 1'b0;
+      clear_lookups    <= 1'b0;
+      clear_updates    <= 1'b0;
+      clear_parity     <= 1'b0;
+      clear_op         <= 1'b0;
+      clear_copies     <= 1'b0;
+    end else begin
+      write_control    <= select & select_write & select_address == REG_CONTROL;
+      control_value    <= select_data[0];
+      bist_start_write <= select & select_write & select_address == REG_BIST_START & select_data[0];
+      clear_lookups    <= select & select_write & select_address == REG_LOOKUPS;
+      clear_updates    <= select & select_write & select_address == REG_UPDATES;
+      clear_parity     <= select & select_write & select_address == REG_PARITY_DROPS;
+      clear_op         <= select & select_write & select_address == REG_OP_DROPS;
+      clear_copies     <= select & select_write & select_address == REG_COPIES;
+    end
+  end
+
+  // Commit
+  // The synchronizer output asserts without a clock, so no access is answered
+  // at an edge inside a core reset. A write made at such an edge is undone by
+  // the local reset two edges later, and the access is served again after the
+  // release.
+  assign ring_commit = ring_staged & commit_rst_n & reset_n;
+  assign tap_commit  = tap_staged & commit_rst_n & reset_n;
 
   // Handshake responses
   // Each side of a handshake takes the reset of the domain that starts it,
@@ -136,7 +207,7 @@ module mgt_regfile
   always_ff @(posedge clk) begin
     if (!ring_link_rst_n) begin
       ring_acknowledge <= 1'b0;
-    end else if (ring_serve) begin
+    end else if (ring_commit) begin
       ring_acknowledge <= 1'b1;
     end else if (!ring_pending) begin
       ring_acknowledge <= 1'b0;
@@ -146,7 +217,7 @@ module mgt_regfile
   always_ff @(posedge clk) begin
     if (!tap_link_rst_n) begin
       tap_acknowledge <= 1'b0;
-    end else if (tap_serve) begin
+    end else if (tap_commit) begin
       tap_acknowledge <= 1'b1;
     end else if (!tap_pending) begin
       tap_acknowledge <= 1'b0;
@@ -154,35 +225,28 @@ module mgt_regfile
   end
 
   always_ff @(posedge clk) begin
-    if (ring_serve) begin
-      ring_read_data <= read_value;
+    if (ring_staged) begin
+      ring_read_data <= read_staged;
     end
-    if (tap_serve) begin
-      tap_read_data <= read_value;
+    if (tap_staged) begin
+      tap_read_data <= read_staged;
     end
   end
 
   // Control register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       count_enable <= 1'b1;
-    end else if (serve && serve_write && serve_address == REG_CONTROL) begin
-      count_enable <= serve_data[0];
+    end else if (write_control) begin
+      count_enable <= control_value;
     end
   end
-
-  // Counter clears
-  assign clear_lookups = serve & serve_write & serve_address == REG_LOOKUPS;
-  assign clear_updates = serve & serve_write & serve_address == REG_UPDATES;
-  assign clear_parity  = serve & serve_write & serve_address == REG_PARITY_DROPS;
-  assign clear_op      = serve & serve_write & serve_address == REG_OP_DROPS;
-  assign clear_copies  = serve & serve_write & serve_address == REG_COPIES;
 
   // Counter events
   // Events are registered before they are added, so a clearing write also
   // drops the registered events and those of its own cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookup_event <= 1'b0;
       update_event <= 1'b0;
       parity_event <= 1'b0;
@@ -199,7 +263,7 @@ module mgt_regfile
 
   // Counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lookups      <= 32'd0;
       updates      <= 32'd0;
       parity_drops <= 32'd0;

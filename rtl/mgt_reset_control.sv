@@ -12,14 +12,13 @@ module mgt_reset_control (
   input  logic trst_n,
 
   output logic core_reset_n,
+  output logic distribution_reset_n,
   output logic slice_reset_n,
   output logic ring_reset_n,
   output logic tap_reset_n,
   output logic ring_link_reset_n,
   output logic tap_link_reset_n
 );
-
-  logic distribution_reset_n;
 
   // Domain synchronizers
   mgt_reset_sync u_core_reset_sync (
@@ -54,11 +53,17 @@ module mgt_reset_control (
   );
 
   // Core reset distribution
-  // The slices and both ends of every credit loop take this delayed copy, so
-  // they enter and leave reset at the same edge.
+  // Every core unit of the top registers its own copy of the distribution
+  // stage next to its flops, and the slices share the copy below, so all of
+  // them enter and leave reset at the same edge. The keep attribute stops
+  // synthesis from merging these copies.
   always_ff @(posedge core_clk) begin
     distribution_reset_n <= core_reset_n;
-    slice_reset_n        <= distribution_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    slice_reset_n <= distribution_reset_n;
   end
 
 endmodule

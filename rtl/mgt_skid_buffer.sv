@@ -21,10 +21,12 @@ module mgt_skid_buffer #(
   output logic [WIDTH-1:0] out_data,
   output logic [1:0]       out_older,
   input  logic             out_pop,
+  input  logic             early_pop,
   input  logic             older_done,
   output logic [1:0]       count
 );
 
+  logic             reset_n;
   logic             head_valid;
   logic [WIDTH-1:0] head_data;
   logic [1:0]       head_older;
@@ -36,6 +38,13 @@ module mgt_skid_buffer #(
   logic [1:0]       head_older_next;
   logic [1:0]       tail_older_next;
   logic             tail_valid_next;
+  logic             tail_valid_early;
+
+  // Local reset copy
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   assign push      = in_valid & in_ready;
   assign out_valid = head_valid;
@@ -57,7 +66,7 @@ module mgt_skid_buffer #(
 
   // Entries
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       head_data  <= '0;
       head_older <= 2'd0;
@@ -88,11 +97,22 @@ module mgt_skid_buffer #(
   end
 
   // Ready register
+  // Ready counts only on a pop that is settled early in the cycle, a subset
+  // of out_pop. It may then drop for a cycle while the tail slot frees, which
+  // keeps the other port's head off this path.
+  always_comb begin
+    if (early_pop) begin
+      tail_valid_early = tail_valid & push;
+    end else begin
+      tail_valid_early = tail_valid | (head_valid & push);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= open & ~tail_valid_next;
+      in_ready <= open & ~tail_valid_early;
     end
   end
 

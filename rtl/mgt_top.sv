@@ -56,6 +56,7 @@ module mgt_top
   logic core_clock;
   logic ring_clock;
   logic core_reset_n;
+  logic distribution_reset_n;
   logic slice_reset_n;
   logic ring_reset_n;
   logic tap_reset_n;
@@ -77,18 +78,19 @@ module mgt_top
   );
 
   mgt_reset_control u_reset_control (
-    .core_clk          (core_clock),
-    .core_rst_n        (core_rst_n),
-    .ring_clk          (ring_clock),
-    .ring_rst_n        (ring_rst_n),
-    .tck               (tck),
-    .trst_n            (trst_n),
-    .core_reset_n      (core_reset_n),
-    .slice_reset_n     (slice_reset_n),
-    .ring_reset_n      (ring_reset_n),
-    .tap_reset_n       (tap_reset_n),
-    .ring_link_reset_n (ring_link_reset_n),
-    .tap_link_reset_n  (tap_link_reset_n)
+    .core_clk             (core_clock),
+    .core_rst_n           (core_rst_n),
+    .ring_clk             (ring_clock),
+    .ring_rst_n           (ring_rst_n),
+    .tck                  (tck),
+    .trst_n               (trst_n),
+    .core_reset_n         (core_reset_n),
+    .distribution_reset_n (distribution_reset_n),
+    .slice_reset_n        (slice_reset_n),
+    .ring_reset_n         (ring_reset_n),
+    .tap_reset_n          (tap_reset_n),
+    .ring_link_reset_n    (ring_link_reset_n),
+    .tap_link_reset_n     (tap_link_reset_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -97,10 +99,12 @@ module mgt_top
   logic                   ports_open;
   logic                   lookup_ready_raw;
   logic                   lookup_accepted;
+  logic                   lookup_push;
   logic                   lookup_head_valid;
   logic [LOOKUP_BITS-1:0] lookup_head_data;
   logic [1:0]             lookup_head_older;
   logic                   lookup_pop;
+  logic                   lookup_early_pop;
   logic [1:0]             lookup_count;
   logic                   update_ready_raw;
   logic                   update_head_valid;
@@ -116,18 +120,20 @@ module mgt_top
   assign lookup_ready    = lookup_ready_raw & core_reset_n;
   assign update_ready    = update_ready_raw & core_reset_n;
   assign lookup_accepted = lookup_valid & lookup_ready;
+  assign lookup_push     = lookup_valid & lookup_ready_raw;
 
   // Arrival age
   // A new lookup counts the updates still waiting after this edge. A new
-  // update also counts a lookup of the same edge, which is ordered first.
+  // update also counts a lookup pushed at the same edge, which is ordered
+  // first.
   assign lookup_arrival_older = update_count - {1'b0, update_pop};
-  assign update_arrival_older = lookup_count - {1'b0, lookup_pop} + {1'b0, lookup_accepted};
+  assign update_arrival_older = lookup_count - {1'b0, lookup_pop} + {1'b0, lookup_push};
 
   mgt_skid_buffer #(
     .WIDTH (LOOKUP_BITS)
   ) u_lookup_skid (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (distribution_reset_n),
     .open       (ports_open),
     .in_valid   (lookup_valid),
     .in_ready   (lookup_ready_raw),
@@ -137,15 +143,17 @@ module mgt_top
     .out_data   (lookup_head_data),
     .out_older  (lookup_head_older),
     .out_pop    (lookup_pop),
+    .early_pop  (lookup_early_pop),
     .older_done (update_pop),
     .count      (lookup_count)
   );
 
+  // The update path to its own ready meets timing, so it counts its exact pop
   mgt_skid_buffer #(
     .WIDTH (UPDATE_BITS)
   ) u_update_skid (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (distribution_reset_n),
     .open       (ports_open),
     .in_valid   (update_valid),
     .in_ready   (update_ready_raw),
@@ -155,6 +163,7 @@ module mgt_top
     .out_data   (update_head_data),
     .out_older  (update_head_older),
     .out_pop    (update_pop),
+    .early_pop  (update_pop),
     .older_done (lookup_pop),
     .count      (update_count)
   );
@@ -176,12 +185,12 @@ module mgt_top
 
   mgt_dispatcher u_dispatcher (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
-    .credit_rst_n       (slice_reset_n),
+    .rst_n              (distribution_reset_n),
     .lookup_valid       (lookup_head_valid),
     .lookup_data        (lookup_head_data),
     .lookup_older       (lookup_head_older),
     .lookup_pop         (lookup_pop),
+    .lookup_early_pop   (lookup_early_pop),
     .update_valid       (update_head_valid),
     .update_data        (update_head_data),
     .update_older       (update_head_older),
@@ -430,7 +439,7 @@ module mgt_top
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_copy_buffer
     mgt_copy_buffer u_copy_buffer (
       .clk         (core_clock),
-      .rst_n       (slice_reset_n),
+      .rst_n       (distribution_reset_n),
       .test_mode   (test_mode),
       .write_valid (slice_copy_valid[slice]),
       .write_data  (slice_copy_data[slice*BEAT_BITS +: BEAT_BITS]),
@@ -443,7 +452,7 @@ module mgt_top
 
   mgt_copy_arbiter u_copy_arbiter (
     .clk          (core_clock),
-    .rst_n        (slice_reset_n),
+    .rst_n        (distribution_reset_n),
     .request      (buffer_valid),
     .head_data    (buffer_data),
     .pop          (buffer_pop),
@@ -461,7 +470,7 @@ module mgt_top
 
   mgt_copy_output u_copy0_output (
     .clk        (core_clock),
-    .rst_n      (slice_reset_n),
+    .rst_n      (distribution_reset_n),
     .port_rst_n (core_reset_n),
     .in_valid   (grant0_valid),
     .in_data    (grant0_data),
@@ -477,7 +486,7 @@ module mgt_top
 
   mgt_copy_output u_copy1_output (
     .clk        (core_clock),
-    .rst_n      (slice_reset_n),
+    .rst_n      (distribution_reset_n),
     .port_rst_n (core_reset_n),
     .in_valid   (grant1_valid),
     .in_data    (grant1_data),
@@ -561,7 +570,8 @@ module mgt_top
 
   mgt_regfile u_regfile (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (distribution_reset_n),
+    .commit_rst_n       (core_reset_n),
     .ring_link_rst_n    (ring_link_reset_n),
     .tap_link_rst_n     (tap_link_reset_n),
     .ring_request       (ring_request),
@@ -596,7 +606,7 @@ module mgt_top
 
   mgt_bist_control u_bist_control (
     .clk                      (core_clock),
-    .rst_n                    (slice_reset_n),
+    .rst_n                    (distribution_reset_n),
     .start_write              (bist_start_write),
     .top_empty                (top_empty),
     .slice_idle               (slice_idle),
