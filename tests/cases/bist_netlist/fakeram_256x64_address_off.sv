@@ -1,0 +1,71 @@
+// =============================================================================
+// fakeram_256x64_address_off.sv
+// SRAM model whose faults land one word above the one named
+// =============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  // Fault injection
+  // +sram_faultN=PATH:ADDRESS (N from 0 to 3) sticks bit 0 at 0 and bit 63 at 1
+  // in the word ADDRESS of every instance whose path contains PATH.
+  logic       faulty;
+  logic [7:0] fault_address;
+
+  initial begin
+    string setting;
+    string path;
+    string number;
+    string here;
+    int    colon;
+    int    address;
+    faulty        = 1'b0;
+    fault_address = 8'd0;
+    here          = $sformatf("%m");
+    for (int n = 0; n < 4; n++) begin
+      if ($value$plusargs($sformatf("sram_fault%0d=%%s", n), setting)) begin
+        colon = -1;
+        for (int i = 0; i < setting.len(); i++) begin
+          if (setting[i] == ":") colon = i;
+        end
+        if (colon > 0) begin
+          path    = setting.substr(0, colon - 1);
+          number  = setting.substr(colon + 1, setting.len() - 1);
+          address = number.atoi();
+          for (int i = 0; i + path.len() <= here.len(); i++) begin
+            if (here.substr(i, i + path.len() - 1) == path) begin
+              faulty        = 1'b1;
+              // Deliberate fault: the stuck bits land in the next word.
+              fault_address = address[7:0] + 8'd1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  function automatic logic [63:0] stored(input logic [7:0] address, input logic [63:0] value);
+    if (faulty && address == fault_address)
+      return {1'b1, value[62:1], 1'b0};
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= stored(addr_in, wd_in);
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
