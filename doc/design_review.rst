@@ -55,14 +55,14 @@ reading of the plan.
      - serious
      - Age tags on both skid buffers, the older head sent first, and a
        younger request to a blocked older one's bank held.
-     - bench run ordering
+     - bench run queue_order
    * - R5
      - A clear-entry op writes both bitmaps, but a join to the other bitmap
        read one cycle later does not match the bypass and writes the old
        members back.
      - serious
      - Every op acts on one bitmap. Op 11 is invalid, dropped and counted.
-     - bench run updates, bank pipeline model
+     - bench run update_hazards, bank pipeline model
    * - R6
      - ``core_rst_n`` falls mid-cycle with ``lookup_valid`` high. The
        synchronously reset ``lookup_ready`` is still 1 at the next edge,
@@ -70,7 +70,7 @@ reading of the plan.
      - serious
      - Ready and valid outputs are gated by the reset synchronizer output,
        which asserts asynchronously.
-     - bench run reset_alone
+     - bench run reset_each
    * - R7
      - A centre column for the dispatcher and arbiter leaves a 60 um gap
        between slices 3 and 4, over the 10 um channel limit.
@@ -101,7 +101,7 @@ reading of the plan.
      - minor
      - A sticky fail bit per macro, and the first failure's macro and
        address.
-     - bench run bist, final-netlist BIST simulation with two failing macros
+     - bench run bist_fault, final-netlist BIST simulation with two failing macros
        in one slice
    * - R11
      - ``LANES`` of 5 or 6 cannot raise the copy rate, because a slice beat
@@ -146,7 +146,8 @@ reading of the plan.
      - In shift only ``scan_enable`` and the clock-mux selects are set by
        case analysis, and ``test_mode`` stays free at the clock gates. Every
        scan flop and lockup latch must have a ``tck`` clock.
-     - signoff run (shift hold at FF), clock check (both still to run)
+     - early signoff run in shift mode at both levels (every register
+       clocked); signoff run shift hold at FF still to run
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1
@@ -154,7 +155,7 @@ reading of the plan.
      - serious
      - The TAP's state, instruction and request flops reset asynchronously
        from the synchronized ``trst_n``.
-     - bench run tap (power-up with ``trst_n`` low and ``tck`` stopped)
+     - bench run registers (power-up with ``trst_n`` low and ``tck`` stopped)
    * - S3
      - A BIST start takes the macros while accepted lookups are still queued
        in the slices, so their copies are lost or read from test patterns.

@@ -13,10 +13,12 @@ module mgt_bist_control
   input  logic                             start_write,
   input  logic                             top_empty,
 
-  // Slices
+  // Slices, west half slices 0 to 3, east half slices 4 to 7
   input  logic [SLICES-1:0]                slice_idle,
-  output logic                             bist_active,
-  output logic                             bist_start,
+  output logic                             west_bist_active,
+  output logic                             west_bist_start,
+  output logic                             east_bist_active,
+  output logic                             east_bist_start,
   input  logic [SLICES-1:0]                slice_bist_done,
   input  logic [SLICES*MACROS-1:0]         slice_bist_fail,
   input  logic [SLICES*2-1:0]              slice_bist_first_macro,
@@ -50,6 +52,8 @@ module mgt_bist_control
   logic                             reset_n;
   state_t                           state;
   logic                             start_pending;
+  logic                             bist_active;
+  logic                             bist_start;
   logic [4:0]                       quiet_count;
   logic                             quiet;
   logic                             quiet_hold;
@@ -184,6 +188,25 @@ module mgt_bist_control
           state <= CLEAR;
         end
       endcase
+    end
+  end
+
+  // Slice broadcast registers
+  // One copy per half of the strip, so each slice pin is driven straight from
+  // a register. Both signals take the same extra cycle, and the quiet timer
+  // covers it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      west_bist_active <= 1'b0;
+      west_bist_start  <= 1'b0;
+      east_bist_active <= 1'b0;
+      east_bist_start  <= 1'b0;
+    end else begin
+      west_bist_active <= bist_active;
+      west_bist_start  <= bist_start;
+      east_bist_active <= bist_active;
+      east_bist_start  <= bist_start;
     end
   end
 

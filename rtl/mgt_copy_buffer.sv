@@ -24,7 +24,10 @@ module mgt_copy_buffer
   localparam int DEPTH = COPY_BUFFER_DEPTH;
 
   logic                 reset_n;
+  logic                 arrived;
+  logic                 stored_valid;
   logic [1:0]           write_pointer;
+  logic [1:0]           write_slot;
   logic [1:0]           read_pointer;
   logic [2:0]           count;
   logic [2:0]           count_next;
@@ -39,26 +42,40 @@ module mgt_copy_buffer
     reset_n <= rst_n;
   end
 
+  // Slice valid landing register
+  // The entry enables below are the only logic that sees write_valid before
+  // it lands. A beat written at an edge counts from that edge through the
+  // landing register, so the buffer shows it as early as before.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= write_valid;
+    end
+  end
+
   // Pointers and count
-  assign count_next = count + {2'b00, write_valid} - {2'b00, pop};
+  assign count_next = count + {2'b00, arrived} - {2'b00, pop};
+  assign write_slot = write_pointer + {1'b0, arrived};
+  assign head_valid = stored_valid | arrived;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;
-      head_valid    <= 1'b0;
+      stored_valid  <= 1'b0;
       copy_credit   <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (arrived) begin
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count       <= count_next;
-      head_valid  <= count_next != 3'd0;
-      copy_credit <= pop;
+      count        <= count_next;
+      stored_valid <= count_next != 3'd0;
+      copy_credit  <= pop;
     end
   end
 
@@ -68,7 +85,7 @@ module mgt_copy_buffer
   assign entry_input = reset_n ? write_data : '0;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    assign entry_enable[index] = ~reset_n | (write_valid && write_pointer == 2'(index));
+    assign entry_enable[index] = ~reset_n | (write_valid && write_slot == 2'(index));
 
     mgt_clock_gate u_clock_gate (
       .clk         (clk),

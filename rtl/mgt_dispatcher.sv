@@ -38,8 +38,11 @@ module mgt_dispatcher
 
   localparam int HALF = SLICES / 2;
 
-  logic       reset_n;
-  logic [2:0] credit [SLICES*BANKS];
+  logic                    reset_n;
+  logic [2:0]              credit [SLICES*BANKS];
+  logic [SLICES*BANKS-1:0] returned;
+  logic [SLICES*BANKS-1:0] has_credit;
+  logic [SLICES*BANKS-1:0] has_two;
 
   logic [2:0]                   lookup_slice;
   logic                         lookup_bank;
@@ -73,19 +76,16 @@ module mgt_dispatcher
   assign update_bank   = update_data[67];
   assign same_bank     = (lookup_slice == update_slice) && (lookup_bank == update_bank);
 
-  assign lookup_credit     = credit[{lookup_slice, lookup_bank}] != 3'd0;
-  assign update_credit     = credit[{update_slice, update_bank}] != 3'd0;
-  assign update_credit_two = credit[{update_slice, update_bank}] > 3'd1;
-
-  // Update checks
-  assign parity_ok   = ~^update_data;
-  assign op_ok       = update_data[78:77] != OP_INVALID;
-  assign update_good = parity_ok & op_ok;
+  assign lookup_credit     = has_credit[{lookup_slice, lookup_bank}];
+  assign update_credit     = has_credit[{update_slice, update_bank}];
+  assign update_credit_two = has_two[{update_slice, update_bank}];
 
   // Age order
   // A head with no older request on the other port is the oldest. A request
   // may pass an older one of the other port only when that older one is the
   // other head and bound for a different bank, or is leaving in the same cycle.
+  // Every update head takes part as if it were good, so its checks stay off
+  // the pops and the skid buffer enables.
   assign lookup_first = lookup_valid && lookup_older == 2'd0;
 
   always_comb begin
@@ -93,7 +93,7 @@ module mgt_dispatcher
     update_go = 1'b0;
     if (lookup_first) begin
       lookup_go = lookup_credit;
-      if (update_valid && update_good && update_older == 2'd1) begin
+      if (update_valid && update_older == 2'd1) begin
         if (same_bank) begin
           update_go = lookup_credit & update_credit_two;
         end else begin
@@ -101,18 +101,42 @@ module mgt_dispatcher
         end
       end
     end else if (update_valid) begin
-      update_go = update_good & update_credit;
+      update_go = update_credit;
       if (lookup_valid && lookup_older == 2'd1) begin
-        lookup_go = lookup_credit & ~(update_good & same_bank);
+        lookup_go = lookup_credit & ~same_bank;
       end
     end
   end
 
-  // The early pop needs the lookup head alone, so the update head's parity
-  // and age stay off the lookup ready register.
+  // The early pop needs the lookup head alone, so the update head's age
+  // stays off the lookup ready register.
   assign lookup_pop       = lookup_go;
   assign lookup_early_pop = lookup_first & lookup_credit;
-  assign update_pop       = update_valid & (update_go | ~update_good);
+  assign update_pop       = update_go;
+
+  // Update checks
+  // A dropped update leaves the head like a good one but is stopped at the
+  // broadcast valid and takes no credit.
+  assign parity_ok   = ~^update_data;
+  assign op_ok       = update_data[78:77] != OP_INVALID;
+  assign update_good = parity_ok & op_ok;
+
+  // Credit return
+  // Returned credits land in a register next to the slice pins. A returned
+  // credit counts in the cycle it lands, which keeps the credit loop at five
+  // cycles.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      returned <= '0;
+    end else begin
+      returned <= queue_credit;
+    end
+  end
+
+  for (genvar queue = 0; queue < SLICES*BANKS; queue++) begin : g_credit
+    assign has_credit[queue] = credit[queue] != 3'd0 || returned[queue];
+    assign has_two[queue]    = credit[queue] > 3'd1 || (credit[queue] != 3'd0 && returned[queue]);
+  end
 
   // Bank credits
   always_ff @(posedge clk) begin
@@ -121,9 +145,9 @@ module mgt_dispatcher
         credit[queue] <= 3'(QUEUE_DEPTH);
       end else begin
         credit[queue] <= credit[queue]
-                       + {2'b00, queue_credit[queue]}
+                       + {2'b00, returned[queue]}
                        - {2'b00, lookup_go && {lookup_slice, lookup_bank} == 4'(queue)}
-                       - {2'b00, update_go && {update_slice, update_bank} == 4'(queue)};
+                       - {2'b00, update_go && update_good && {update_slice, update_bank} == 4'(queue)};
       end
     end
   end
@@ -144,7 +168,7 @@ module mgt_dispatcher
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         slice_lookup_valid[slice] <= lookup_go && lookup_slice == 3'(slice);
-        slice_update_valid[slice] <= update_go && update_slice == 3'(slice);
+        slice_update_valid[slice] <= update_go && update_good && update_slice == 3'(slice);
       end
       if (lookup_go && lookup_slice < 3'(HALF)) begin
         west_lookup_data <= lookup_payload;
@@ -162,9 +186,9 @@ module mgt_dispatcher
   end
 
   // Events
-  assign update_applied = update_go;
-  assign parity_drop    = update_pop & ~parity_ok;
-  assign op_drop        = update_pop & parity_ok & ~op_ok;
+  assign update_applied = update_go & update_good;
+  assign parity_drop    = update_go & ~parity_ok;
+  assign op_drop        = update_go & parity_ok & ~op_ok;
   assign empty          = ~lookup_valid & ~update_valid & ~(|slice_lookup_valid) & ~(|slice_update_valid);
 
 endmodule

@@ -215,8 +215,10 @@ module mgt_top
   logic [SLICES*BEAT_BITS-1:0]          slice_copy_data;
   logic [SLICES-1:0]                    slice_copy_credit;
   logic [SLICES-1:0]                    slice_idle;
-  logic                                 bist_active;
-  logic                                 bist_start;
+  logic                                 west_bist_active;
+  logic                                 west_bist_start;
+  logic                                 east_bist_active;
+  logic                                 east_bist_start;
   logic [SLICES-1:0]                    slice_bist_done;
   logic [SLICES*MACROS-1:0]             slice_bist_fail;
   logic [SLICES*2-1:0]                  slice_bist_first_macro;
@@ -235,8 +237,8 @@ module mgt_top
     .copy_data          (slice_copy_data[127:0]),
     .copy_credit        (slice_copy_credit[0]),
     .idle               (slice_idle[0]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (west_bist_active),
+    .bist_start         (west_bist_start),
     .bist_done          (slice_bist_done[0]),
     .bist_fail          (slice_bist_fail[3:0]),
     .bist_first_macro   (slice_bist_first_macro[1:0]),
@@ -259,8 +261,8 @@ module mgt_top
     .copy_data          (slice_copy_data[255:128]),
     .copy_credit        (slice_copy_credit[1]),
     .idle               (slice_idle[1]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (west_bist_active),
+    .bist_start         (west_bist_start),
     .bist_done          (slice_bist_done[1]),
     .bist_fail          (slice_bist_fail[7:4]),
     .bist_first_macro   (slice_bist_first_macro[3:2]),
@@ -283,8 +285,8 @@ module mgt_top
     .copy_data          (slice_copy_data[383:256]),
     .copy_credit        (slice_copy_credit[2]),
     .idle               (slice_idle[2]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (west_bist_active),
+    .bist_start         (west_bist_start),
     .bist_done          (slice_bist_done[2]),
     .bist_fail          (slice_bist_fail[11:8]),
     .bist_first_macro   (slice_bist_first_macro[5:4]),
@@ -307,8 +309,8 @@ module mgt_top
     .copy_data          (slice_copy_data[511:384]),
     .copy_credit        (slice_copy_credit[3]),
     .idle               (slice_idle[3]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (west_bist_active),
+    .bist_start         (west_bist_start),
     .bist_done          (slice_bist_done[3]),
     .bist_fail          (slice_bist_fail[15:12]),
     .bist_first_macro   (slice_bist_first_macro[7:6]),
@@ -331,8 +333,8 @@ module mgt_top
     .copy_data          (slice_copy_data[639:512]),
     .copy_credit        (slice_copy_credit[4]),
     .idle               (slice_idle[4]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (east_bist_active),
+    .bist_start         (east_bist_start),
     .bist_done          (slice_bist_done[4]),
     .bist_fail          (slice_bist_fail[19:16]),
     .bist_first_macro   (slice_bist_first_macro[9:8]),
@@ -355,8 +357,8 @@ module mgt_top
     .copy_data          (slice_copy_data[767:640]),
     .copy_credit        (slice_copy_credit[5]),
     .idle               (slice_idle[5]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (east_bist_active),
+    .bist_start         (east_bist_start),
     .bist_done          (slice_bist_done[5]),
     .bist_fail          (slice_bist_fail[23:20]),
     .bist_first_macro   (slice_bist_first_macro[11:10]),
@@ -379,8 +381,8 @@ module mgt_top
     .copy_data          (slice_copy_data[895:768]),
     .copy_credit        (slice_copy_credit[6]),
     .idle               (slice_idle[6]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (east_bist_active),
+    .bist_start         (east_bist_start),
     .bist_done          (slice_bist_done[6]),
     .bist_fail          (slice_bist_fail[27:24]),
     .bist_first_macro   (slice_bist_first_macro[13:12]),
@@ -403,8 +405,8 @@ module mgt_top
     .copy_data          (slice_copy_data[1023:896]),
     .copy_credit        (slice_copy_credit[7]),
     .idle               (slice_idle[7]),
-    .bist_active        (bist_active),
-    .bist_start         (bist_start),
+    .bist_active        (east_bist_active),
+    .bist_start         (east_bist_start),
     .bist_done          (slice_bist_done[7]),
     .bist_fail          (slice_bist_fail[31:28]),
     .bist_first_macro   (slice_bist_first_macro[15:14]),
@@ -610,8 +612,10 @@ module mgt_top
     .start_write              (bist_start_write),
     .top_empty                (top_empty),
     .slice_idle               (slice_idle),
-    .bist_active              (bist_active),
-    .bist_start               (bist_start),
+    .west_bist_active         (west_bist_active),
+    .west_bist_start          (west_bist_start),
+    .east_bist_active         (east_bist_active),
+    .east_bist_start          (east_bist_start),
     .slice_bist_done          (slice_bist_done),
     .slice_bist_fail          (slice_bist_fail),
     .slice_bist_first_macro   (slice_bist_first_macro),

@@ -46,12 +46,12 @@ reason = "scan chains are stitched after placement by the project's scan script"
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Every slice port meets a register on both sides of the boundary. Until the
-# placed top gives the crossing delays, each side takes 350 ps of the cycle
-# for clock-to-output and wire (Boulia-MGT Specification, slice port budgets).
+# Every slice port meets a register on both sides of the boundary. The placed
+# top delivers requests and the reset by about 560 ps, and takes copy beats
+# 332 ps before the edge (Boulia-MGT Specification, slice port budgets).
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.35]
+input_ns  = [0.0, 0.56]
 output_ns = [0.0, 0.35]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0

@@ -36,9 +36,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mgt_slice"
-lef  = "build/mgt_slice/views/mgt_slice.lef"
+lef  = "build/mgt_slice/mgt_slice.lef"
 gds  = "build/mgt_slice/final.gds"
-lib  = { slow = "build/mgt_slice/views/mgt_slice_slow.lib", fast = "build/mgt_slice/views/mgt_slice_fast.lib" }
+lib  = { slow = "build/mgt_slice/mgt_slice_slow.lib", fast = "build/mgt_slice/mgt_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Test port budgets

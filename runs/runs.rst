@@ -1,0 +1,74 @@
+=========
+Run table
+=========
+
+Every run of the flow that decided something is listed below, newest last.
+Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
+derates; placement runs use ideal clocks and placement parasitics, so hold is
+only indicative. Utilization is cells, taps and macros over the outline (the
+top counts the slices as macros). Overflow is the global placer's final
+overflow; no run has been routed, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - slice-synth-1
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,842
+     -
+   * - slice-place-1
+     - slice
+     - placement
+     - +27.7
+     - 0
+     - -7.9
+     - 0.19
+     - not routed
+     - 18,650
+     - 47.8%
+   * - slice-place-2
+     - slice
+     - placement
+     - -14.6
+     - -14.6
+     - -9.0
+     - 0.195
+     - not routed
+     - 22,804
+     - 53.1%
+   * - top-place-1
+     - top
+     - placement
+     - -904.7
+     - -538,853
+     - -9,991
+     -
+     - not routed
+     - 38,649
+     - 63.5%
+   * - top-place-2
+     - top
+     - placement
+     - -728.8
+     - -410,044
+     - +4.8
+     - 0.19
+     - not routed
+     - 40,867
+     - 63.5%
