@@ -50,7 +50,9 @@ rate of a slice is ``LANES`` per cycle and a full entry of 128 members takes
 ceil(128 / ``LANES``) cycles, which is 32 at the planned size. After the first
 synthesis ``LANES`` is set to the value whose slice cell count is nearest the
 estimate of 24,000 cells. If the count at 4 is still below the estimate, the
-estimate is corrected and the slice is not padded.
+estimate is corrected and the slice is not padded. The first complete
+synthesis gave 19,188 cells at 4 (run slice-synth-1), so ``LANES`` stays at 4
+and the slice estimate is corrected to about 19,200 cells at synthesis.
 
 Slice
 =====
@@ -426,9 +428,11 @@ Die height     172 um        20 + 116 + 36
 Aspect         5.0:1         866 / 172
 ============== ============= ==================================================
 
-The cell area and the slice outline are plan figures. The slice outline is
-fixed from the first placed and repaired slice, and the die outline follows
-from it.
+The cell area and the slice outline above are plan figures. The slice outline
+was fixed from the placed and repaired slice (run slice-place-2) at
+96.444 x 115.02 um, which gives 53.1% utilization, and the die follows from it
+at 858.5 x 172.0 um, still 5.0:1. The slice has 3,556 flops, not 4,200, so its
+four chains hold 889 flops each and the top segments grow to match.
 
 Macros and slice placement
 --------------------------
@@ -508,8 +512,19 @@ Slice port budgets
 ------------------
 
 The slice port budgets are derived from the placed top and are kept in the
-slice's sign-off configuration. The figures are entered there when the first
-top placement has run.
+slice's sign-off configuration. In the placed top (run top-place-2 of the run
+records), the lookup and update broadcasts and the slice reset reach the
+farthest slice pins by about 560 ps after the clock, and the top's copy buffer
+registers need a beat 332 ps before the edge. The slice therefore takes the
+budgets in the table below, with minimum delays of 0. They are plan figures
+until the top is routed and its clock tree is balanced to the slices.
+
+=========================== ============ =============
+Slice ports                 Input delay  Output delay
+=========================== ============ =============
+every input, clock aside    560 ps
+every output                             350 ps
+=========================== ============ =============
 
 Corners and margins
 -------------------

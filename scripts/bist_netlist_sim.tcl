@@ -83,7 +83,7 @@ while {[llength $pending] || [llength $running]} {
   while {[llength $pending] && [llength $running] < $threads} {
     lassign [lindex $pending 0] name faults arguments
     set pending [lrange $pending 1 end]
-    set channel [open |[concat [list $work/obj/bist_bench] $arguments [list >& $work/$name.log]] r]
+    set channel [open |[concat [list $work/obj/bist_bench] $arguments [list >& $work/$name.log]] w]
     lappend running [list $channel $name $faults $arguments [clock seconds]]
   }
 
@@ -94,11 +94,16 @@ while {[llength $pending] || [llength $running]} {
   set log [open $work/$name.log]
   set lines [split [read $log] \n]
   close $log
+  foreach line $lines {
+    regexp {walltime ([0-9.]+) s} $line -> seconds
+  }
+  set seconds [expr {round($seconds)}]
 
   if {[lsearch -exact $lines "BENCH PASS"] < 0 || [lsearch -glob $lines "*BENCH FAIL*"] >= 0} {
     lappend failed $name
     puts "bist_netlist_sim: run $name FAILED ($seconds s), see $work/$name.log"
-    foreach line [lrange [lsearch -all -inline -regexp $lines {FAIL|ERROR}] 0 9] {
+    foreach line [concat [lsearch -all -inline -glob $lines "*BENCH*"] \
+        [lrange [lsearch -all -inline -glob $lines "ERROR*"] 0 4]] {
       puts "  $line"
     }
     continue

@@ -317,14 +317,19 @@ if {$part eq "layout"} {
   set worst     0.0
   set worst_pin ""
   set pins      0
+  set repeaters 0
   set over      0
   set limit     [expr {[llength $clock_limits] ? [tcl::mathfunc::min {*}$clock_limits] : ""}]
   foreach inst [get_cells *] {
+    set repeater [regexp {^(BUF|INV|CKINV|HB)} [get_property $inst ref_name]]
     foreach pin [get_pins -of_objects $inst] {
       if {![sta::is_clock $pin]} {
         continue
       }
       incr pins
+      if {$repeater && [get_property $pin direction] eq "output"} {
+        incr repeaters
+      }
       set slew [get_property $pin slew_max]
       if {$slew > $worst} {
         set worst     $slew
@@ -348,7 +353,7 @@ if {$part eq "layout"} {
       failure [format "%s %s: %d clock pins over the %.1f ps clock-path limit" $mode $corner $over $limit]
     }
   }
-  figure "$mode $corner basis: $basis"
+  figure "$mode $corner basis: $basis, $repeaters buffers and inverters in the clock network"
 }
 
 # -----------------------------------------------------------------------------

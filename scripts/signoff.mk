@@ -232,7 +232,7 @@ project-checks-selftest:
 	  FIGURES_DB=$(SELFTEST)/unbalanced.odb FIGURES_SDC=tests/cases/layout_figures/clock_limit.sdc \
 	  FIGURES_OUT=$(SELFTEST)/unbalanced_clocks.txt FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/layout_figures.tcl)
-	$(call expect_failure,bist_address_off,BENCH FAIL, \
+	$(call expect_failure,bist_address_off,FAIL runs same_read, \
 	  tclsh scripts/bist_netlist_sim.tcl -work $(SELFTEST)/bist -threads $(CHECK_THREADS) -runs same_read \
 	  -sram_model tests/cases/bist_netlist/fakeram_256x64_address_off.sv \
 	  $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),-netlist $(file)))
