@@ -72,3 +72,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 40,867
      - 63.5%
+   * - top-place-3
+     - top
+     - placement
+     - -134.5
+     - -1,536
+     - +0.8
+     -
+     - not routed
+     - 40,919
+     - 63.6%

@@ -66,6 +66,27 @@ foreach port [$block getBTerms] {
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
   [$driver getInst] setLocation $x $y
 }
+
+# The same holds for a lockup latch that enters a slice: it is moved next to
+# the slice's scan_in pin, so its low phase is not spent crossing the band.
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$load getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+    set y [expr {min(max([$box yMax] + [ord::microns_to_dbu 0.6], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
+    $inst setLocation $x $y
+  }
+}
 estimate_parasitics -placement
 write_db $build/4_1_global_place.odb
 
