@@ -43,6 +43,7 @@ TOP_SCRIPTS   = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
 
 SLICE_VIEWS = build/mgt_slice/mgt_slice.lef \
               build/mgt_slice/mgt_slice_slow.lib \
+              build/mgt_slice/mgt_slice_typical.lib \
               build/mgt_slice/mgt_slice_fast.lib
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-image
@@ -73,6 +74,7 @@ build/mgt_slice/4_place.odb: build/mgt_slice/3_pdn.odb flow/scripts/place.tcl $(
 
 $(SLICE_VIEWS) &: build/mgt_slice/4_place.odb flow/scripts/views.tcl $(SLICE_SCRIPTS)
 	$(call run_stage,mgt_slice,views_slow,flow/scripts/views.tcl,CORNER=slow)
+	$(call run_stage,mgt_slice,views_typical,flow/scripts/views.tcl,CORNER=typical)
 	$(call run_stage,mgt_slice,views_fast,flow/scripts/views.tcl,CORNER=fast)
 
 build/mgt_slice/mgt_slice.png: build/mgt_slice/4_place.odb flow/scripts/image.tcl

@@ -38,7 +38,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "mgt_slice"
 lef  = "build/mgt_slice/mgt_slice.lef"
 gds  = "build/mgt_slice/final.gds"
-lib  = { slow = "build/mgt_slice/mgt_slice_slow.lib", fast = "build/mgt_slice/mgt_slice_fast.lib" }
+lib  = { slow = "build/mgt_slice/mgt_slice_slow.lib", typical = "build/mgt_slice/mgt_slice_typical.lib", fast = "build/mgt_slice/mgt_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Test port budgets

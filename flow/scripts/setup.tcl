@@ -21,14 +21,16 @@ set corners {slow fast}
 if {[info exists ::env(CORNER)]} {
   set corners $::env(CORNER)
 }
-array set process {slow SS fast FF}
+array set process {slow SS typical TT fast FF}
 
 if {$level eq "mgt_slice"} {
-  set macro_libs(slow) $platform/lib/NLDM/fakeram_256x64.lib
-  set macro_libs(fast) $platform/lib/NLDM/fakeram_256x64.lib
+  set macro_libs(slow)    $platform/lib/NLDM/fakeram_256x64.lib
+  set macro_libs(typical) $platform/lib/NLDM/fakeram_256x64.lib
+  set macro_libs(fast)    $platform/lib/NLDM/fakeram_256x64.lib
 } else {
-  set macro_libs(slow) build/mgt_slice/mgt_slice_slow.lib
-  set macro_libs(fast) build/mgt_slice/mgt_slice_fast.lib
+  set macro_libs(slow)    build/mgt_slice/mgt_slice_slow.lib
+  set macro_libs(typical) build/mgt_slice/mgt_slice_typical.lib
+  set macro_libs(fast)    build/mgt_slice/mgt_slice_fast.lib
 }
 
 source $platform/liberty_suppressions.tcl
