@@ -62,7 +62,7 @@ module mgt_regfile
   logic [7:0]  select_address;
   logic [31:0] select_data;
   logic [31:0] read_value;
-  logic [7:0]  staged_address;
+  logic [31:0] read_staged;
   logic        ring_staged;
   logic        tap_staged;
   logic        ring_commit;
@@ -110,10 +110,9 @@ module mgt_regfile
   );
 
   // Access selection, ring first
-  // An access is selected at one edge, and read and committed at the next.
+  // An access is selected and read at one edge and committed at the next.
   // Only one access is in the stage at a time, so a read always sees the
-  // writes committed before it. The read multiplexer runs from the staged
-  // address, so the request synchronizers never reach it.
+  // writes committed before it. The address select carries no reset term.
   assign ring_waiting   = ring_pending & ~ring_acknowledge;
   assign tap_waiting    = tap_pending & ~tap_acknowledge;
   assign stage_open     = ~ring_staged & ~tap_staged & reset_n;
@@ -127,7 +126,7 @@ module mgt_regfile
   // Read multiplexer
   always_comb begin
     read_value = 32'd0;
-    case (staged_address)
+    case (select_address)
       REG_ID:           read_value = BLOCK_ID;
       REG_CONTROL:      read_value = {31'd0, count_enable};
       REG_STATUS:       read_value = {27'd0, status_bist_fail, status_bist_done, status_bist_busy,
@@ -139,10 +138,10 @@ module mgt_regfile
       REG_OP_DROPS:     read_value = op_drops;
       REG_COPIES:       read_value = copies;
       default: begin
-        if (staged_address[7:3] == REG_BIST_FIRST[7:3]) begin
-          read_value = {bist_first_fail[staged_address[2:0]], 21'd0,
-                        bist_first_macro[2*staged_address[2:0] +: 2],
-                        bist_first_address[WORD_BITS*staged_address[2:0] +: WORD_BITS]};
+        if (select_address[7:3] == REG_BIST_FIRST[7:3]) begin
+          read_value = {bist_first_fail[select_address[2:0]], 21'd0,
+                        bist_first_macro[2*select_address[2:0] +: 2],
+                        bist_first_address[WORD_BITS*select_address[2:0] +: WORD_BITS]};
         end
       end
     endcase
@@ -150,9 +149,7 @@ module mgt_regfile
 
   // Access stage
   always_ff @(posedge clk) begin
-    if (select) begin
-      staged_address <= select_address;
-    end
+    read_staged <= read_value;
   end
 
   always_ff @(posedge clk) begin
@@ -229,10 +226,10 @@ module mgt_regfile
 
   always_ff @(posedge clk) begin
     if (ring_staged) begin
-      ring_read_data <= read_value;
+      ring_read_data <= read_staged;
     end
     if (tap_staged) begin
-      tap_read_data <= read_value;
+      tap_read_data <= read_staged;
     end
   end
 

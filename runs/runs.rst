@@ -82,3 +82,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 40,919
      - 63.6%
+   * - top-place-4
+     - top
+     - placement
+     - -214.7
+     - -4,579
+     - +4.3
+     -
+     - not routed
+     - 40,994
+     - 63.6%

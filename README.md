@@ -25,13 +25,36 @@ The run names refer to the records in `runs/`.
 | Lookup to first copy, no contention | at most 13 cycles | 12 | every bench run |
 | One slice alone | 4 copies/cycle | 4.000 | bench run single_slice |
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
-| Mutants | 26 of 30, 14 of 20 control | pass at the top | signoff mutants |
-| Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice synthesis |
-| Slice utilization | 53% | 53.1% | slice placement |
-| Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice placement |
+| Mutants | 26 of 30, 14 of 20 control | pass at both levels | signoff mutants |
+| Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice-synth-1 |
+| Slice utilization | 53% | 53.1% | slice-place-2 |
+| Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -778.5 ps (open) | top placement |
-| Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice placement |
+| Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
+| Scan shift through every chain | passes | passes, placed netlists | project scan shift |
+| BIST on the netlist | good passes, failures by macro and address | passes, placed netlist | project BIST simulation |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and placed netlists | project reset simulation |
+| SLVT share | at most 32% of cells | 0% (all LVT) | project layout figures, placed |
+| Early sign-off of constraints and taps | passes | passes at both levels | CI |
 | Routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run | |
+
+## Open items
+
+- Top setup at placement is short of the 50 ps allowed. The remaining paths
+  run from the register file's request synchronizers through its read
+  multiplexer (run records top-place-3 and top-place-4).
+- Clock trees, routing, GDS, hand-off views and the whole sign-off run have not
+  been done at either level, so no sign-off check beyond lock, design, bench,
+  mutants and the early constraint and tap checks has been run. The project's
+  own scripts ran on placed databases with estimated parasitics only.
+- The flow redoes a stage by file date, not by the content of its inputs.
+- The specification's estimates of 24,000 cells a slice and 14,000 at the top
+  are corrected by the runs to about 19,200 and 24,700 at synthesis. The
+  `cells` settings in the specification's limits (48,000 and 28,000) are twice
+  the requirements' estimates; they only bound the synthesized size from above.
+
+These items also stand in `signoff/pending`.
 
 ## Layout
 
