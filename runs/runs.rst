@@ -92,3 +92,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 40,994
      - 63.6%
+   * - top-place-5
+     - top
+     - placement
+     - -134.5
+     - -1,281
+     - +0.8
+     -
+     - not routed
+     - 41,024
+     - 63.6%
