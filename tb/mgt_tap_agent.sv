@@ -229,11 +229,11 @@ module mgt_tap_agent
         fail($sformatf("IDCODE read %h, expected %h", captured[31:0], IDCODE));
     endtask
 
-    // Called with trst_n just released and no tck edge since. tms is low at
-    // the first two edges, which a TAP out of reset too early would follow
-    // into Run-Test/Idle, and high at the third, which keeps a TAP still in
-    // Test-Logic-Reset there. Only a TAP that follows tms from the third edge
-    // then shifts out IDCODE.
+    // Called with trst_n just released and no tck edge since. tms is 0, 0, 1
+    // and 0 at the first four edges. A TAP that follows tms before the third
+    // edge is then in Capture-DR, one that starts after it is still in
+    // Test-Logic-Reset, and only a TAP that starts at the third edge is in
+    // Run-Test/Idle and shifts out IDCODE.
     task idcode_after_release();
       bit          sampled;
       logic [63:0] captured;

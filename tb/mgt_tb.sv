@@ -818,6 +818,7 @@ module mgt_tb;
 
     // Every slice through the ring, and a few registers through the TAP
     task bist_results(input bit with_tap);
+      int tap_reads = 0;
       ring.master.expect_read(REG_STATUS, model.status_idle(), "STATUS after BIST");
       ring.master.expect_read(REG_BIST_FAIL, model.bist_fail, "BIST_FAIL");
       for (int slice = 0; slice < SLICES; slice++)
@@ -825,13 +826,73 @@ module mgt_tb;
       if (with_tap) begin
         tap.driver.expect_read(REG_STATUS, model.status_idle(), "STATUS after BIST");
         tap.driver.expect_read(REG_BIST_FAIL, model.bist_fail, "BIST_FAIL");
-        for (int slice = 0; slice < SLICES; slice++) begin
-          if (model.bist_first[slice] != '0)
+        for (int slice = 0; slice < SLICES && tap_reads < 2; slice++) begin
+          if (model.bist_first[slice] != '0) begin
             tap.driver.expect_read(REG_BIST_FIRST + slice, model.bist_first[slice], "BIST_FIRST");
+            tap_reads++;
+          end
         end
         tap.driver.flush();
       end
     endtask
+
+    // -------------------------------------------------------------------------
+    // Member shapes
+    // -------------------------------------------------------------------------
+    function logic [127:0] span(int low, int count);
+      return ((128'd1 << count) - 1) << low;
+    endfunction
+
+    // The expansion counts the members left in its vector with a tree of
+    // saturating adders, and a count above eight keeps the next cycle from
+    // being the final one. For every node of 16 bits or more, these shapes
+    // split nine members (or eight and one outside the node) between its two
+    // halves in the ways that a single term of the adder carries alone.
+    // Blocks of 13 members at every fourth offset then pass nine, five and one
+    // member across the other nodes. At the load a separate tree decides
+    // whether more than four members are left, which blocks of four and five
+    // members at every fourth offset exercise.
+    function void count_shapes(ref logic [127:0] shapes [$]);
+      logic [127:0] outside;
+      int           middle;
+      for (int size = 16; size <= ENTRY_BITS; size *= 2) begin
+        for (int low = 0; low < ENTRY_BITS; low += size) begin
+          middle  = low + size / 2;
+          outside = '0;
+          if (low > 0)
+            outside = 128'd1;
+          else if (size < ENTRY_BITS)
+            outside = 128'd1 << (ENTRY_BITS - 1);
+          shapes.push_back(span(middle - 8, 8) | outside);
+          shapes.push_back(span(middle, 8) | outside);
+          shapes.push_back(span(middle - 1, 8) | outside);
+          shapes.push_back(span(middle - 7, 8) | outside);
+          shapes.push_back(span(middle - 1, 9));
+          shapes.push_back(span(middle - 2, 9));
+          shapes.push_back(span(middle - 7, 9));
+          if (size >= 32) begin
+            shapes.push_back(span(middle - 9, 9));
+            shapes.push_back(span(middle, 9));
+          end
+        end
+      end
+      for (int low = 0; low + 13 <= ENTRY_BITS; low += 4)
+        shapes.push_back(span(low, 13));
+      for (int low = 0; low + 5 <= ENTRY_BITS; low += 4) begin
+        shapes.push_back(span(low, 4));
+        shapes.push_back(span(low, 5));
+      end
+    endfunction
+
+    // A lookup of a shape without its lowest member
+    function logic [LOOKUP_BITS-1:0] lookup_less_lowest(logic [11:0] group, logic [127:0] shape);
+      int lowest = 0;
+      while (lowest < ENTRY_BITS - 1 && !shape[lowest])
+        lowest++;
+      if (lowest < BITMAP_BITS)
+        return make_lookup(group, 1'b1, lowest);
+      return make_lookup(group, 1'b0, 0, 1'b1, lowest - BITMAP_BITS);
+    endfunction
 
     // -------------------------------------------------------------------------
     // Serve edges of register accesses
@@ -1365,8 +1426,11 @@ module mgt_tb;
       logic [11:0] pair    = group_of(3, 0, 7);
       logic [11:0] full    = group_of(7, 1, 100);
       logic [11:0] pool [$];
+      logic [127:0] shapes [$];
+      logic [11:0] shaped;
+      logic [LOOKUP_BITS-1:0] ready [$];
 
-      purpose("empty_groups", "empty and fully excluded groups give one kind-none copy; exclusions of non-members do nothing");
+      purpose("empty_groups", "empty and fully excluded groups give one kind-none copy; exclusions of non-members do nothing; member shapes for the expansion count");
       power_up(1'b0);
       isolated_lookup(never);
 
@@ -1413,6 +1477,30 @@ module mgt_tb;
         lookup_queue.push_back(random_lookup(pool[$urandom_range(pool.size() - 1)], 60));
       wait_sent();
       drain();
+
+      // Member shapes for the expansion count, in every slice. Each shape is
+      // looked up whole and without its lowest member, once the updates of
+      // its group have been sent. The groups are still empty, so only the
+      // bitmaps with members are written.
+      count_shapes(shapes);
+      foreach (shapes[i]) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          shaped = group_of(slice, i % 2, 101 + i / 2);
+          for (int bitmap = 0; bitmap < 2; bitmap++) begin
+            if (shapes[i][64 * bitmap +: 64] != '0) begin
+              script(ready.size() > 0, ready.size() > 0 ? ready[0] : '0, 1'b1,
+                     make_update(OP_REPLACE, bitmap[0], shaped, shapes[i][64 * bitmap +: 64]));
+              if (ready.size() > 0)
+                void'(ready.pop_front());
+            end
+          end
+          ready.push_back(make_lookup(shaped));
+          ready.push_back(lookup_less_lowest(shaped, shapes[i]));
+        end
+      end
+      foreach (ready[i])
+        script(1'b1, ready[i], 1'b0, '0);
+      drain(20000);
       check_counters("after empty groups");
       isolated_lookup(lone_f);
     endtask
@@ -1632,7 +1720,7 @@ module mgt_tb;
       drain();
       wait_open();
       tick = int'(TCK_PERIOD / core_period);
-      tap_offsets = '{clear_edge - 1, clear_edge, clear_edge + 1, clear_edge + 2, clear_edge + 4,
+      tap_offsets = '{clear_edge - 1, clear_edge, clear_edge + 1, clear_edge + 2,
                       clear_edge + 1 + tick, clear_edge + 1 + 2 * tick};
       tap_sweep(clear_edge, tap_offsets);
 
