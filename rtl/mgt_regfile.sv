@@ -61,6 +61,8 @@ module mgt_regfile
   logic        select_write;
   logic [7:0]  select_address;
   logic [31:0] select_data;
+  logic [31:0] ring_read_value;
+  logic [31:0] tap_read_value;
   logic [31:0] read_value;
   logic [31:0] read_staged;
   logic        ring_staged;
@@ -87,6 +89,30 @@ module mgt_regfile
   logic [31:0] parity_drops;
   logic [31:0] op_drops;
   logic [31:0] copies;
+
+  // Register map
+  function automatic logic [31:0] register_value(input logic [7:0] address);
+    register_value = 32'd0;
+    case (address)
+      REG_ID:           register_value = BLOCK_ID;
+      REG_CONTROL:      register_value = {31'd0, count_enable};
+      REG_STATUS:       register_value = {27'd0, status_bist_fail, status_bist_done, status_bist_busy,
+                                          status_clearing, status_ready};
+      REG_BIST_FAIL:    register_value = bist_fail;
+      REG_LOOKUPS:      register_value = lookups;
+      REG_UPDATES:      register_value = updates;
+      REG_PARITY_DROPS: register_value = parity_drops;
+      REG_OP_DROPS:     register_value = op_drops;
+      REG_COPIES:       register_value = copies;
+      default: begin
+        if (address[7:3] == REG_BIST_FIRST[7:3]) begin
+          register_value = {bist_first_fail[address[2:0]], 21'd0,
+                            bist_first_macro[2*address[2:0] +: 2],
+                            bist_first_address[WORD_BITS*address[2:0] +: WORD_BITS]};
+        end
+      end
+    endcase
+  endfunction
 
   // Local reset copy
   (* keep *)
@@ -123,29 +149,13 @@ module mgt_regfile
   assign select_address = ring_waiting ? ring_address    : tap_address;
   assign select_data    = ring_waiting ? ring_write_data : tap_write_data;
 
-  // Read multiplexer
-  always_comb begin
-    read_value = 32'd0;
-    case (select_address)
-      REG_ID:           read_value = BLOCK_ID;
-      REG_CONTROL:      read_value = {31'd0, count_enable};
-      REG_STATUS:       read_value = {27'd0, status_bist_fail, status_bist_done, status_bist_busy,
-                                      status_clearing, status_ready};
-      REG_BIST_FAIL:    read_value = bist_fail;
-      REG_LOOKUPS:      read_value = lookups;
-      REG_UPDATES:      read_value = updates;
-      REG_PARITY_DROPS: read_value = parity_drops;
-      REG_OP_DROPS:     read_value = op_drops;
-      REG_COPIES:       read_value = copies;
-      default: begin
-        if (select_address[7:3] == REG_BIST_FIRST[7:3]) begin
-          read_value = {bist_first_fail[select_address[2:0]], 21'd0,
-                        bist_first_macro[2*select_address[2:0] +: 2],
-                        bist_first_address[WORD_BITS*select_address[2:0] +: WORD_BITS]};
-        end
-      end
-    endcase
-  end
+  // Read multiplexers
+  // The ring and the TAP hold their addresses steady while their requests
+  // are high, so each gets a read multiplexer of its own, and the late
+  // synchronizer output only picks between the two values.
+  assign ring_read_value = register_value(ring_address);
+  assign tap_read_value  = register_value(tap_address);
+  assign read_value      = ring_waiting ? ring_read_value : tap_read_value;
 
   // Access stage
   always_ff @(posedge clk) begin

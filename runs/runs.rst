@@ -102,3 +102,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 41,024
      - 63.6%
+   * - top-place-6
+     - top
+     - placement
+     - -0.9
+     - -1.6
+     - +13.9
+     -
+     - not routed
+     - 41,821
+     - 63.6%

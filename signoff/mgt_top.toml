@@ -3,8 +3,8 @@
 # Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/mgt_top.limits.toml"
-design  = "design.json"
+include  = ["signoff/mgt_top.limits.toml", "signoff/mgt_top.sources.toml"]
+design   = "design.json"
 patience = 4
 
 [files]

@@ -29,7 +29,7 @@ The run names refer to the records in `runs/`.
 | Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice-synth-1 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
-| Top setup at SS, placed | WNS no worse than -50 ps | -134.5 ps (open) | top-place-5 |
+| Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
 | Scan shift through every chain | passes | passes, placed netlists | project scan shift |
@@ -41,9 +41,6 @@ The run names refer to the records in `runs/`.
 
 ## Open items
 
-- Top setup at placement is short of the 50 ps allowed. The remaining paths
-  run from the register file's request synchronizers through its read
-  multiplexer (run records top-place-3 to top-place-5).
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run have not
   been done at either level, so no sign-off check beyond lock, design, bench,
   mutants and the early constraint and tap checks has been run. The project's
