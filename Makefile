@@ -62,6 +62,68 @@ check-floorplan-selftest:
 include scripts/signoff.mk
 
 # -----------------------------------------------------------------------------
+# Sign-off and hand-off
+# -----------------------------------------------------------------------------
+.PHONY: handoff doc-test
+
+SIGNOFF_LOGS = build/signoff/logs
+
+# Runs one step of make signoff with its log, and adds its verdict to the
+# summary. The line always succeeds, so every step runs whatever failed
+# before it. A sign-off run gives its own verdict on its last line.
+# $(1) step name, $(2) command
+define signoff_step
+	@echo "make signoff: $(1)"; \
+	$(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; status=$${PIPESTATUS[0]}; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	if [ -z "$$verdict" ]; then verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); fi; \
+	if [ $$status -ne 0 -a "$$verdict" = PASS ]; then verdict=FAIL; fi; \
+	printf '%-16s %s\n' $(1) $$verdict >> $(SIGNOFF_LOGS)/summary
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary
+	$(call signoff_step,build,$(MAKE) --no-print-directory NUM_CORES=$(THREADS) slice-final slice-views top-final)
+	$(call signoff_step,mgt_slice,signoff run signoff/mgt_slice.toml -j $(THREADS) --out build/signoff/mgt_slice)
+	$(call signoff_step,mgt_top,signoff run signoff/mgt_top.toml -j $(THREADS) --out build/signoff/mgt_top)
+	$(call signoff_step,project-checks,$(MAKE) --no-print-directory CHECK_THREADS=$(THREADS) CHECK_BUILD=no project-checks)
+	@echo "make signoff: summary (logs in $(SIGNOFF_LOGS))"; cat $(SIGNOFF_LOGS)/summary; \
+	! grep -qv ' \(PASS\|OPEN\)$$' $(SIGNOFF_LOGS)/summary
+
+# Hand-off views, each as source:destination under build
+HANDOFF_VIEWS = mgt_slice/final.gds:mgt_slice/mgt_slice.gds \
+                mgt_slice/mgt_slice.lef:mgt_slice/mgt_slice.lef \
+                mgt_slice/mgt_slice_slow.lib:mgt_slice/mgt_slice_slow.lib \
+                mgt_slice/mgt_slice_typical.lib:mgt_slice/mgt_slice_typical.lib \
+                mgt_slice/mgt_slice_fast.lib:mgt_slice/mgt_slice_fast.lib \
+                mgt_slice/final.v:mgt_slice/mgt_slice.v \
+                mgt_slice/slow.spef:mgt_slice/mgt_slice_slow.spef \
+                mgt_slice/fast.spef:mgt_slice/mgt_slice_fast.spef \
+                mgt_slice/final.sdc:mgt_slice/mgt_slice.sdc \
+                mgt_slice/scan_chains.txt:mgt_slice/mgt_slice_scan_chains.txt \
+                mgt_top/final.gds:mgt_top/mgt_top.gds \
+                mgt_top/final.v:mgt_top/mgt_top.v \
+                mgt_top/slow.spef:mgt_top/mgt_top_slow.spef \
+                mgt_top/fast.spef:mgt_top/mgt_top_fast.spef \
+                mgt_top/final.sdc:mgt_top/mgt_top.sdc \
+                mgt_top/scan_chains.txt:mgt_top/mgt_top_scan_chains.txt
+
+# Nothing is copied unless every view exists.
+handoff:
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s build/$${view%%:*} ]; then echo "make handoff: build/$${view%%:*} is missing"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "make handoff: FAIL, $$missing views missing"; exit 1; fi
+	@rm -rf build/handoff; mkdir -p build/handoff/mgt_slice build/handoff/mgt_top
+	@for view in $(HANDOFF_VIEWS); do cp build/$${view%%:*} build/handoff/$${view##*:}; done
+	@echo "make handoff: $(words $(HANDOFF_VIEWS)) views in build/handoff"; ls -l build/handoff/mgt_slice build/handoff/mgt_top
+
+doc-test:
+	tclsh scripts/scan_chain_tables.tcl -slice build/mgt_slice/scan_chains.txt \
+	  -top build/mgt_top/scan_chains.txt -document doc/test.rst
+
+# -----------------------------------------------------------------------------
 # Housekeeping
 # -----------------------------------------------------------------------------
 clean:

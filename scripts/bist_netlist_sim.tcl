@@ -20,18 +20,23 @@ file mkdir $work
 # -----------------------------------------------------------------------------
 # The project's testbench checks every BIST register read through the ring
 # and the TAP against its model, which takes the faults from the same
-# plusargs as the SRAM model. Macro m of a slice is 2b + w.
+# plusargs as the SRAM model. The ring answers are also printed by
+# bist_netlist_sim.sv and checked here against the faults injected, so a
+# fault shared by the model and the design is still seen. Macro m of a slice
+# is 2b + w.
 #
 # The netlist writer names a slice's SRAM by an escaped, flattened name
 # (\u_sram_b1_local.u_macro), which Verilator and Icarus both print as
 # u_sram_b1_local.u_macro, so the RTL-style path u_slice3.u_sram_b1_local
 # finds the macro in the netlist as well.
 set macro_names {0 u_sram_b0_fabric 1 u_sram_b0_local 2 u_sram_b1_fabric 3 u_sram_b1_local}
-# Each fault is {slice macro address}.
+# Each fault is {slice macro address}. In two_reads, macro 3 of slice 5
+# fails at a lower address than macro 0, so its record must name macro 3
+# although macro 0 fails too.
 set all_runs {
   good        {}
   same_read   {{3 3 42} {3 1 42} {6 0 200}}
-  two_reads   {{5 0 17} {5 3 99} {0 2 255} {7 1 0}}
+  two_reads   {{5 3 17} {5 0 99} {0 2 255} {7 1 0}}
 }
 set runs {}
 foreach name [dict get $options -runs] {
@@ -48,12 +53,88 @@ cell_models assign $work/cells.v $netlists
 
 set build [list verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -j [dict get $options -threads] --top-module mgt_tb -Mdir $work/obj -o bist_bench \
-  $package {*}$netlists $work/cells.v $model {*}$bench_files]
+  $package {*}$netlists $work/cells.v $model {*}$bench_files $repository/scripts/bist_netlist_sim.sv]
 if {[catch {exec {*}$build > $work/build.log 2>@1}]} {
   puts [exec tail -n 20 $work/build.log]
   fail "Verilator could not build the bench on the netlist"
 }
 puts "bist_netlist_sim: bench built on [llength $netlists] netlists ([elapsed] s)"
+
+# -----------------------------------------------------------------------------
+# Result checks
+# -----------------------------------------------------------------------------
+# Every read of a faulty word fails and the first reads ascend, so a slice's
+# record holds its lowest faulty address, with the lowest macro there. The
+# last reads of BIST_FAIL and BIST_FIRST, and the STATUS read just before
+# them, are those that follow the last BIST run.
+proc check_results {name faults lines} {
+  # Expected
+  set fail 0
+  set first [dict create]
+  foreach fault [lsort -integer -index 2 [lsort -integer -index 1 $faults]] {
+    lassign $fault slice macro address
+    set fail [expr {$fail | (1 << (4 * $slice + $macro))}]
+    if {![dict exists $first $slice]} {
+      dict set first $slice [expr {(1 << 31) | ($macro << 8) | $address}]
+    }
+  }
+  set expected [dict create 2 [expr {$fail ? 0x19 : 0x09}] 4 $fail]
+  for {set slice 0} {$slice < 8} {incr slice} {
+    dict set expected [expr {8 + $slice}] [expr {[dict exists $first $slice] ? [dict get $first $slice] : 0}]
+  }
+
+  # Read through the ring
+  set observed [dict create]
+  set status ""
+  foreach line $lines {
+    if {![regexp {^BIST_READ ([0-9a-f]{2}) ([0-9a-f]{8})$} $line -> address value]} {
+      continue
+    }
+    set address [scan $address %x]
+    set value   [scan $value %x]
+    if {$address == 2} {
+      set status $value
+      continue
+    }
+    if {$address == 4 && $status ne ""} {
+      dict set observed 2 $status
+    }
+    dict set observed $address $value
+  }
+
+  # Compare
+  set wrong 0
+  dict for {address value} $expected {
+    set register [expr {$address == 2 ? "STATUS" : $address == 4 ? "BIST_FAIL" : "slice [expr {$address - 8}] BIST_FIRST"}]
+    if {![dict exists $observed $address]} {
+      puts "  $name: no ring read of $register after BIST"
+      incr wrong
+    } elseif {[dict get $observed $address] != $value} {
+      puts [format "  %s: %s %08x, expected %08x" $name $register [dict get $observed $address] $value]
+      incr wrong
+    }
+  }
+  if {$wrong} {
+    return 0
+  }
+
+  # Summary
+  if {$fail == 0} {
+    puts "  STATUS 00000009, BIST_FAIL 00000000 and every BIST_FIRST 0, read through the ring"
+  }
+  foreach slice [lsort -integer [dict keys $first]] {
+    set record [dict get $first $slice]
+    set macros {}
+    for {set macro 0} {$macro < 4} {incr macro} {
+      if {($fail >> (4 * $slice + $macro)) & 1} {
+        lappend macros $macro
+      }
+    }
+    puts [format "  slice %d: fail bits for macros %s, BIST_FIRST %08x (macro %d address %d), read through the ring" \
+      $slice [join $macros ,] $record [expr {($record >> 8) & 3}] [expr {$record & 0xff}]]
+  }
+  return 1
+}
 
 # -----------------------------------------------------------------------------
 # Simulations
@@ -99,32 +180,18 @@ while {[llength $pending] || [llength $running]} {
   }
   set seconds [expr {round($seconds)}]
 
-  if {[lsearch -exact $lines "BENCH PASS"] < 0 || [lsearch -glob $lines "*BENCH FAIL*"] >= 0} {
-    lappend failed $name
-    puts "bist_netlist_sim: run $name FAILED ($seconds s), see $work/$name.log"
+  set bench_passed [expr {[lsearch -exact $lines "BENCH PASS"] >= 0 && [lsearch -glob $lines "*BENCH FAIL*"] < 0}]
+  if {$bench_passed} {
+    puts "bist_netlist_sim: run $name, bench passed ($seconds s): [join [lrange $arguments 1 end] { }]"
+  } else {
+    puts "bist_netlist_sim: run $name, bench FAILED ($seconds s), see $work/$name.log"
     foreach line [concat [lsearch -all -inline -glob $lines "*BENCH*"] \
         [lrange [lsearch -all -inline -glob $lines "ERROR*"] 0 4]] {
       puts "  $line"
     }
-    continue
   }
-  if {![llength $faults]} {
-    puts "bist_netlist_sim: run $name passed ($seconds s): all 32 macros pass, read through the TAP and the ring"
-    continue
-  }
-
-  # First failure of each slice: the lowest address, then the lower macro
-  puts "bist_netlist_sim: run $name passed ($seconds s): [join [lrange $arguments 2 end] { }]"
-  set expected [dict create]
-  foreach fault [lsort -integer -index 1 [lsort -integer -index 2 $faults]] {
-    lassign $fault slice macro address
-    dict lappend expected $slice [list $macro $address]
-  }
-  foreach slice [lsort -integer [dict keys $expected]] {
-    set records [dict get $expected $slice]
-    lassign [lindex [lsort -integer -index 1 $records] 0] macro address
-    puts [format "  slice %d: fail bits for macros %s, first failure macro %d address %d, read through the ring and the TAP" \
-      $slice [join [lsort -integer [lmap record $records {lindex $record 0}]] ,] $macro $address]
+  if {![check_results $name $faults $lines] || !$bench_passed} {
+    lappend failed $name
   }
 }
 

@@ -12,6 +12,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 CHECK_THREADS ?= 3
 CHECK_STAGE   ?= final
 CHECKS        ?= build/checks
+CHECK_BUILD   ?= yes
 
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 CHECK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -20,6 +21,12 @@ CHECK_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
+# The levels' files are prerequisites of the checks unless CHECK_BUILD is no,
+# as make signoff sets it after building them in a step of its own. A failed
+# build is then not retried by every check, and a check fails at once on a
+# missing file. The placed views are then written only where missing.
+check_inputs = $(if $(filter no,$(CHECK_BUILD)),$(filter-out build/mgt_slice/% build/mgt_top/%,$(1)),$(1))
+
 SLICE_ODB      ?= build/mgt_slice/$(CHECK_STAGE).odb
 TOP_ODB        ?= build/mgt_top/$(CHECK_STAGE).odb
 SLICE_CHAINS   ?= build/mgt_slice/scan_chains.txt
@@ -52,14 +59,14 @@ endif
 # Netlists and estimated parasitics of placed databases
 PLACED_LIBERTY = $(wildcard $(CHECK_NLDM)/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(CHECK_NLDM)/fakeram_256x64.lib
 
-$(CHECKS)/placed/mgt_slice.v $(CHECKS)/placed/mgt_slice.spef &: $(SLICE_ODB) scripts/placed_views.tcl
+$(CHECKS)/placed/mgt_slice.v $(CHECKS)/placed/mgt_slice.spef &: $(call check_inputs,$(SLICE_ODB)) scripts/placed_views.tcl
 	@mkdir -p $(@D)
 	@DATABASE=$(SLICE_ODB) NETLIST=$(CHECKS)/placed/mgt_slice.v SPEF=$(CHECKS)/placed/mgt_slice.spef \
 	  LIBERTY="$(PLACED_LIBERTY)" FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/placed_views.tcl > $(CHECKS)/placed/mgt_slice.log 2>&1 \
 	  && grep -h '^placed_views' $(CHECKS)/placed/mgt_slice.log
 
-$(CHECKS)/placed/mgt_top.v $(CHECKS)/placed/mgt_top.spef &: $(TOP_ODB) scripts/placed_views.tcl
+$(CHECKS)/placed/mgt_top.v $(CHECKS)/placed/mgt_top.spef &: $(call check_inputs,$(TOP_ODB)) scripts/placed_views.tcl
 	@mkdir -p $(@D)
 	@DATABASE=$(TOP_ODB) NETLIST=$(CHECKS)/placed/mgt_top.v SPEF=$(CHECKS)/placed/mgt_top.spef \
 	  LIBERTY="$(PLACED_LIBERTY) $(SLICE_LIB_SLOW)" FLOW_HOME=$(FLOW_HOME) \
@@ -87,7 +94,7 @@ project-checks:
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
-project-scan-shift: $(SLICE_NETLIST) $(TOP_NETLIST) $(SLICE_CHAINS) $(TOP_CHAINS)
+project-scan-shift: $(call check_inputs,$(SLICE_NETLIST) $(TOP_NETLIST) $(SLICE_CHAINS) $(TOP_CHAINS))
 	@tclsh scripts/scan_shift_sim.tcl -level mgt_slice -chains $(SLICE_CHAINS) \
 	  -work $(CHECKS)/scan/mgt_slice -netlist $(SLICE_NETLIST); slice=$$?; \
 	tclsh scripts/scan_shift_sim.tcl -level mgt_top -chains $(TOP_CHAINS) \
@@ -97,7 +104,7 @@ project-scan-shift: $(SLICE_NETLIST) $(TOP_NETLIST) $(SLICE_CHAINS) $(TOP_CHAINS
 # -----------------------------------------------------------------------------
 # Four-state reset
 # -----------------------------------------------------------------------------
-project-reset-x: $(SLICE_NETLIST) $(TOP_NETLIST)
+project-reset-x: $(call check_inputs,$(SLICE_NETLIST) $(TOP_NETLIST))
 	@tclsh scripts/reset_x_sim.tcl -level mgt_slice -design designs/mgt_slice.json \
 	  -work $(CHECKS)/reset/mgt_slice -netlist $(SLICE_NETLIST); slice=$$?; \
 	tclsh scripts/reset_x_sim.tcl -level mgt_top -design design.json \
@@ -107,7 +114,7 @@ project-reset-x: $(SLICE_NETLIST) $(TOP_NETLIST)
 # -----------------------------------------------------------------------------
 # BIST on the netlist
 # -----------------------------------------------------------------------------
-project-bist-netlist: $(SLICE_NETLIST) $(TOP_NETLIST)
+project-bist-netlist: $(call check_inputs,$(SLICE_NETLIST) $(TOP_NETLIST))
 	@tclsh scripts/bist_netlist_sim.tcl -work $(CHECKS)/bist -threads $(CHECK_THREADS) \
 	  -netlist $(TOP_NETLIST) -netlist $(SLICE_NETLIST)
 
@@ -123,8 +130,8 @@ project-flat-timing:
 	cat $(FLAT_LOGS) 2>/dev/null | grep -h '^FLAT\|^flat_timing' | sort -u; \
 	exit $$status
 
-$(CHECKS)/flat/%.log: $(TOP_NETLIST) $(SLICE_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
-                      $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST) scripts/flat_timing.tcl
+$(CHECKS)/flat/%.log: $(call check_inputs,$(TOP_NETLIST) $(SLICE_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
+                      $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
@@ -148,20 +155,21 @@ project-layout-figures:
 	cat $(FIGURE_LOGS) 2>/dev/null | grep -h '^FIGURES\|^layout_figures'; \
 	exit $$status
 
-$(CHECKS)/figures/mgt_slice_layout.log: $(SLICE_ODB) scripts/layout_figures.tcl
+$(CHECKS)/figures/mgt_slice_layout.log: $(call check_inputs,$(SLICE_ODB)) scripts/layout_figures.tcl
 	@mkdir -p $(@D)
 	@FIGURES_LEVEL=mgt_slice FIGURES_PART=layout FIGURES_DB=$(SLICE_ODB) \
 	  FIGURES_OUT=$(CHECKS)/figures/mgt_slice_layout.txt FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/layout_figures.tcl > $@ 2>&1
 
-$(CHECKS)/figures/mgt_top_layout.log: $(TOP_ODB) $(CHECKS)/figures/mgt_slice_layout.log scripts/layout_figures.tcl
+$(CHECKS)/figures/mgt_top_layout.log: $(call check_inputs,$(TOP_ODB)) $(CHECKS)/figures/mgt_slice_layout.log \
+                                      scripts/layout_figures.tcl
 	@mkdir -p $(@D)
 	@FIGURES_LEVEL=mgt_top FIGURES_PART=layout FIGURES_DB=$(TOP_ODB) \
 	  FIGURES_PARTITION_CHAINS=$(CHECKS)/figures/mgt_slice_layout.txt \
 	  FIGURES_OUT=$(CHECKS)/figures/mgt_top_layout.txt FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/layout_figures.tcl > $@ 2>&1
 
-$(CHECKS)/figures/mgt_slice_%.log: $(SLICE_ODB) $(call FIGURES_SPEF,$(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)) \
+$(CHECKS)/figures/mgt_slice_%.log: $(call check_inputs,$(SLICE_ODB) $(call FIGURES_SPEF,$(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST))) \
                                    scripts/layout_figures.tcl
 	@mkdir -p $(@D)
 	@FIGURES_LEVEL=mgt_slice FIGURES_PART=clocks FIGURES_DB=$(SLICE_ODB) \
@@ -170,8 +178,8 @@ $(CHECKS)/figures/mgt_slice_%.log: $(SLICE_ODB) $(call FIGURES_SPEF,$(SLICE_SPEF
 	  FIGURES_OUT=$(CHECKS)/figures/mgt_slice_$*.txt FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/layout_figures.tcl > $@ 2>&1
 
-$(CHECKS)/figures/mgt_top_%.log: $(TOP_ODB) $(call FIGURES_SPEF,$(TOP_SPEF_SLOW) $(TOP_SPEF_FAST)) \
-                                 $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) scripts/layout_figures.tcl
+$(CHECKS)/figures/mgt_top_%.log: $(call check_inputs,$(TOP_ODB) $(call FIGURES_SPEF,$(TOP_SPEF_SLOW) $(TOP_SPEF_FAST)) \
+                                 $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)) scripts/layout_figures.tcl
 	@mkdir -p $(@D)
 	@FIGURES_LEVEL=mgt_top FIGURES_PART=clocks FIGURES_DB=$(TOP_ODB) \
 	  FIGURES_MODE=$(firstword $(subst _, ,$*)) FIGURES_CORNER=$(lastword $(subst _, ,$*)) \
@@ -184,7 +192,8 @@ $(CHECKS)/figures/mgt_top_%.log: $(TOP_ODB) $(call FIGURES_SPEF,$(TOP_SPEF_SLOW)
 # Self-tests
 # -----------------------------------------------------------------------------
 # Each check must fail on its bad case in tests/cases, and print why.
-SELFTEST = $(CHECKS)/selftest
+SELFTEST     = $(CHECKS)/selftest
+SELFTEST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(1) case name, $(2) text that the failure prints, $(3) command
 define expect_failure
@@ -235,7 +244,10 @@ project-checks-selftest:
 	$(call expect_failure,bist_address_off,FAIL runs same_read, \
 	  tclsh scripts/bist_netlist_sim.tcl -work $(SELFTEST)/bist -threads $(CHECK_THREADS) -runs same_read \
 	  -sram_model tests/cases/bist_netlist/fakeram_256x64_address_off.sv \
-	  $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),-netlist $(file)))
+	  $(foreach file,$(SELFTEST_RTL),-netlist $(file)))
+	$(call expect_failure,bist_last_failure,two_reads: slice 5 BIST_FIRST 80000063, \
+	  tclsh scripts/bist_netlist_sim.tcl -work $(SELFTEST)/bist_last -threads $(CHECK_THREADS) -runs two_reads \
+	  $(foreach file,$(subst rtl/mgt_bist_engine.sv,tests/cases/bist_netlist/mgt_bist_engine_last_failure.sv,$(SELFTEST_RTL)),-netlist $(file)))
 	@passed=$$(grep -c pass $(SELFTEST)/results); failed=$$(grep -c fail $(SELFTEST)/results); \
 	echo "project checks selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
