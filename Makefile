@@ -20,10 +20,10 @@ all: slice-place top-place
 test: ci-function-top ci-function-slice
 
 ci-function-top:
-	signoff run signoff/mgt_top.toml --only lock,design,bench,mutants --out build/signoff/function_top
+	signoff run signoff/mgt_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
 
 ci-function-slice:
-	signoff run signoff/mgt_slice.toml --only lock,design,bench,mutants --out build/signoff/function_slice
+	signoff run signoff/mgt_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_slice
 
 model:
 	$(MAKE) -C model

@@ -84,7 +84,7 @@
       "+test=reset_min",
       "+test=registers",
       "+test=bist",
-      "+test=bist_fault +sram_fault0=u_slice3.u_sram_b1_local:42 +sram_fault1=u_slice3.u_sram_b0_local:42 +sram_fault2=u_slice6.u_sram_b0_fabric:200 +sram_fault3=u_sram_b1_fabric:137",
+      "+test=bist_fault +sram_fault0=u_slice5.u_sram_b1_local:42 +sram_fault1=u_slice3.u_sram_b0_local:137 +sram_fault2=u_slice6.u_sram_b0_fabric:100 +sram_fault3=u_sram_b1_fabric:137",
       "+test=random +seed=7"
     ]
   },

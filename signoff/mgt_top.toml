@@ -62,3 +62,11 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement by the project's scan script"
+
+# -----------------------------------------------------------------------------
+# Coverage exclusions
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "mgt_bist_control"
+text   = ["default: begin"]
+reason = "the state register only ever holds its six coded states, so no input sequence reaches the default item"

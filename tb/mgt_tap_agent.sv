@@ -181,6 +181,39 @@ module mgt_tap_agent
       step(1'b0, 1'b0, sampled);
       if (!aborted && captured != IR_CAPTURE)
         fail($sformatf("Capture-IR shifted out %b, expected %b", captured, IR_CAPTURE));
+      if (!aborted)
+        current_ir = code;
+    endtask
+
+    // An IR scan that leaves Capture-IR at once, pauses before and after
+    // shifting, and resumes the shift from Exit2-IR
+    task scan_ir_paused(input logic [3:0] code);
+      bit         sampled;
+      logic [3:0] captured;
+      to_idle();
+      step(1'b1, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      expect_state(EXIT1_IR);
+      step(1'b0, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      expect_state(SHIFT_IR);
+      for (int i = 0; i < IR_BITS; i++) begin
+        step(i == IR_BITS - 1, code[i], sampled);
+        captured[i] = sampled;
+      end
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      expect_state(UPDATE_IR);
+      step(1'b0, 1'b0, sampled);
+      if (!aborted && captured != IR_CAPTURE)
+        fail($sformatf("Capture-IR shifted out %b after Pause-IR, expected %b", captured, IR_CAPTURE));
+      if (!aborted)
+        current_ir = code;
     endtask
 
     task select(input logic [3:0] code);
@@ -257,6 +290,30 @@ module mgt_tap_agent
       if (captured[31:0] != IDCODE)
         fail($sformatf("IDCODE from the third tck edge after trst_n read %h, expected %h",
                        captured[31:0], IDCODE));
+    endtask
+
+    // IDCODE with Capture-DR left at once and the shift entered from Exit2-DR
+    task check_idcode_paused();
+      bit          sampled;
+      logic [63:0] captured;
+      select(IR_IDCODE);
+      to_idle();
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      expect_state(EXIT1_DR);
+      step(1'b0, 1'b0, sampled);
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      expect_state(SHIFT_DR);
+      for (int i = 0; i < 32; i++) begin
+        step(i == 31, 1'b0, sampled);
+        captured[i] = sampled;
+      end
+      step(1'b1, 1'b0, sampled);
+      step(1'b0, 1'b0, sampled);
+      if (!aborted && captured[31:0] != IDCODE)
+        fail($sformatf("IDCODE read %h after Exit1-DR and Pause-DR, expected %h", captured[31:0], IDCODE));
     endtask
 
     task prepare_first_edge();

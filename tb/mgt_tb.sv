@@ -63,6 +63,8 @@ module mgt_tb;
   logic                   core_reset_level = 1'b1;
   logic                   ring_reset_level = 1'b1;
   logic                   trst_level       = 1'b1;
+  logic                   test_mode        = 1'b0;
+  logic                   test_mode_level  = 1'b0;
   logic                   lookup_valid = 1'b0;
   logic                   lookup_ready;
   logic [LOOKUP_BITS-1:0] lookup_data  = '0;
@@ -110,7 +112,7 @@ module mgt_tb;
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_enable    (1'b0),
     .scan_in        ('0),
     .scan_out       (scan_out)
@@ -156,6 +158,16 @@ module mgt_tb;
   always @(core_clk) begin
     #(0.21);
     trst_n = trst_level;
+  end
+
+  // test_mode changes while core_clk, ring_clk and tck are all low, so the
+  // clock muxes switch without a short pulse.
+  always @(negedge tck) begin
+    do
+      @(negedge core_clk);
+    while (ring_clk);
+    #(0.1 * core_period);
+    test_mode = test_mode_level;
   end
 
   // ===========================================================================
@@ -220,7 +232,7 @@ module mgt_tb;
       copy_waiting[0] = 1'b0;
       copy_waiting[1] = 1'b0;
     end else if (core_live) begin
-      if (scan_out != '0)
+      if (!test_mode && scan_out != '0)
         fail($sformatf("scan_out is %h with test_mode at 0", scan_out));
       model.edge_begin(cycle, copy0_ready, copy1_ready);
       check_held(0, copy0_valid, copy0_data);
@@ -1509,7 +1521,7 @@ module mgt_tb;
       logic [31:0] id_read;
       logic [40:0] previous;
 
-      purpose("reset_each", "each reset alone in mid-traffic with valid high, then an access in the first cycle after");
+      purpose("reset_each", "each reset alone in mid-traffic with valid high, then an access in the first cycle after; test mode clocking then resets");
       power_up(1'b0);
       isolated_lookup(group_of(1, 0, 1));
       spread_groups(groups, 2);
@@ -1597,6 +1609,25 @@ module mgt_tb;
       drain();
       check_counters("after each reset");
       isolated_lookup(groups[3]);
+
+      // Test mode, where the core and ring logic run on tck, then the core
+      // and ring resets that follow a scan test
+      settle();
+      test_mode_level = 1'b1;
+      wait (test_mode);
+      repeat (6)
+        @(posedge tck);
+      test_mode_level = 1'b0;
+      wait (!test_mode);
+      fork
+        core_reset_pulse(8);
+        ring_reset_pulse(4);
+      join
+      wait_open();
+      ring.master.expect_read(REG_STATUS, 32'h1, "STATUS after test mode and resets");
+      check_counters("after test mode and resets");
+      populate(groups, 20);
+      isolated_lookup(groups[5]);
     endtask
 
     task run_reset_min();
@@ -1761,7 +1792,7 @@ module mgt_tb;
       int         tap_edge;
       int         repeat_edge;
 
-      purpose("registers", "ring and TAP access to every register, retries, pass-through, counters; TAP held in reset at power-up");
+      purpose("registers", "ring and TAP access to every register, retries, pass-through, counters, TAP pause states; TAP held in reset at power-up");
 
       // Power-up with trst_n low and tck stopped
       power_up(1'b1);
@@ -1847,6 +1878,8 @@ module mgt_tb;
       tap.driver.check_idcode();
       tap.driver.check_bypass(IR_BYPASS);
       tap.driver.check_bypass(4'b0110);
+      tap.driver.scan_ir_paused(IR_IDCODE);
+      tap.driver.check_idcode_paused();
 
       // Registers through the TAP, each read checked by the next scan
       tap.driver.expect_read(REG_ID, BLOCK_ID, "ID");
@@ -1950,7 +1983,7 @@ module mgt_tb;
     task run_bist_fault();
       logic [11:0] faulty [$];
 
-      purpose("bist_fault", "BIST with injected SRAM faults, reported by macro and address");
+      purpose("bist_fault", "BIST with injected SRAM faults, reported by macro and address; started during the table clear");
       power_up(1'b0);
       if (!model.faults_present())
         fail("no +sram_faultN plusarg names a macro of the design");
@@ -1968,6 +2001,9 @@ module mgt_tb;
         lookup_queue.push_back(make_lookup(faulty[i]));
       drain();
 
+      // A start written in the table clear after a core reset waits for the
+      // clear to end
+      core_reset_pulse(8);
       bist_start(1'b0);
       bist_wait(1'b0);
       bist_results(1'b1);
