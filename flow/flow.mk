@@ -33,6 +33,30 @@ define run_stage
 	@grep -h '^STAGE' build/$(1)/logs/$(2).log || true
 endef
 
+# Cell views of the GDS merge
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+VT_TAGS   = $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS  = $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# Streams a level's final DEF and merges the cells' layouts into it, as the
+# ORFS flow does. The .lyt names its LEFs relative to the DEF's folder, and
+# build is a link, so the DEF is given by its resolved path. The platform has
+# no layout of fakeram_256x64, which stays an empty cell.
+# $(1) level, $(2) macro LEFs, $(3) macro layouts
+define merge_gds
+	@mkdir -p build/$(1)/objects build/$(1)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output build/$(1)/objects/final.lyt --lef-files $(CELL_LEFS) $(2) --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$$(readlink -f build/$(1)/final.def) -rd in_files="$(CELL_GDS) $(3)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=build/$(1)/final.gds \
+	  -rd tech_file=build/$(1)/objects/final.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/$(1)/logs/final_gds.log 2>&1 || { tail -n 30 build/$(1)/logs/final_gds.log; exit 1; }
+	@grep -h 'ERROR\|WARNING' build/$(1)/logs/final_gds.log || true
+endef
+
 SLICE_SYNTH = build/mgt_slice/results/asap7/mgt_slice/base/1_synth.odb
 TOP_SYNTH   = build/mgt_top/results/asap7/mgt_top/base/1_synth.odb
 
@@ -41,13 +65,23 @@ SLICE_SCRIPTS = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
 TOP_SCRIPTS   = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
                 flow/constraints/mgt_top.sdc
 
+BACKEND_SCRIPTS = flow/scripts/report_util.tcl
+
+SLICE_FINAL = build/mgt_slice/final.odb build/mgt_slice/final.def \
+              build/mgt_slice/final.v build/mgt_slice/final.sdc \
+              build/mgt_slice/slow.spef build/mgt_slice/fast.spef
+TOP_FINAL   = build/mgt_top/final.odb build/mgt_top/final.def \
+              build/mgt_top/final.v build/mgt_top/final.sdc \
+              build/mgt_top/slow.spef build/mgt_top/fast.spef
+
 SLICE_VIEWS = build/mgt_slice/mgt_slice.lef \
               build/mgt_slice/mgt_slice_slow.lib \
               build/mgt_slice/mgt_slice_typical.lib \
               build/mgt_slice/mgt_slice_fast.lib
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-image
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final
+.PHONY: slice-views slice-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-image
 .PHONY: flow-ci flow-clean
 
 # -----------------------------------------------------------------------------
@@ -57,6 +91,9 @@ slice-synth: $(SLICE_SYNTH)
 slice-floorplan: build/mgt_slice/2_floorplan.odb
 slice-pdn: build/mgt_slice/3_pdn.odb
 slice-place: build/mgt_slice/4_place.odb
+slice-cts: build/mgt_slice/5_cts.odb
+slice-route: build/mgt_slice/5_2_route.odb
+slice-final: $(SLICE_FINAL) build/mgt_slice/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-image: build/mgt_slice/mgt_slice.png
 
@@ -72,7 +109,21 @@ build/mgt_slice/3_pdn.odb: build/mgt_slice/2_floorplan.odb flow/mgt_slice/pdn.tc
 build/mgt_slice/4_place.odb: build/mgt_slice/3_pdn.odb flow/scripts/place.tcl $(SLICE_SCRIPTS)
 	$(call run_stage,mgt_slice,4_place,flow/scripts/place.tcl)
 
-$(SLICE_VIEWS) &: build/mgt_slice/4_place.odb flow/scripts/views.tcl $(SLICE_SCRIPTS)
+build/mgt_slice/5_cts.odb: build/mgt_slice/4_place.odb flow/scripts/cts.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_slice,5_cts,flow/scripts/cts.tcl)
+
+build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb &: build/mgt_slice/5_cts.odb flow/scripts/route.tcl \
+    $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_slice,5_route,flow/scripts/route.tcl)
+
+$(SLICE_FINAL) &: build/mgt_slice/5_2_route.odb flow/scripts/final.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_slice,final,flow/scripts/final.tcl)
+
+build/mgt_slice/final.gds: build/mgt_slice/final.def
+	$(call merge_gds,mgt_slice,$(ASAP7_DIR)/lef/fakeram_256x64.lef,)
+
+$(SLICE_VIEWS) &: build/mgt_slice/final.odb build/mgt_slice/slow.spef build/mgt_slice/fast.spef \
+    flow/scripts/views.tcl $(SLICE_SCRIPTS)
 	$(call run_stage,mgt_slice,views_slow,flow/scripts/views.tcl,CORNER=slow)
 	$(call run_stage,mgt_slice,views_typical,flow/scripts/views.tcl,CORNER=typical)
 	$(call run_stage,mgt_slice,views_fast,flow/scripts/views.tcl,CORNER=fast)
@@ -87,6 +138,9 @@ top-synth: $(TOP_SYNTH)
 top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
+top-cts: build/mgt_top/5_cts.odb
+top-route: build/mgt_top/5_2_route.odb
+top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 
 $(TOP_SYNTH): $(wildcard rtl/*.sv) flow/mgt_top/config.mk flow/mgt_top/canonicalize.tcl $(SLICE_VIEWS)
@@ -100,6 +154,19 @@ build/mgt_top/3_pdn.odb: build/mgt_top/2_floorplan.odb flow/mgt_top/pdn.tcl
 
 build/mgt_top/4_place.odb: build/mgt_top/3_pdn.odb flow/scripts/place.tcl $(TOP_SCRIPTS)
 	$(call run_stage,mgt_top,4_place,flow/scripts/place.tcl)
+
+build/mgt_top/5_cts.odb: build/mgt_top/4_place.odb flow/scripts/cts.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_top,5_cts,flow/scripts/cts.tcl)
+
+build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb &: build/mgt_top/5_cts.odb flow/scripts/route.tcl \
+    $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_top,5_route,flow/scripts/route.tcl)
+
+$(TOP_FINAL) &: build/mgt_top/5_2_route.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_top,final,flow/scripts/final.tcl)
+
+build/mgt_top/final.gds: build/mgt_top/final.def build/mgt_slice/final.gds
+	$(call merge_gds,mgt_top,build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef,build/mgt_slice/final.gds)
 
 build/mgt_top/mgt_top.png: build/mgt_top/4_place.odb flow/scripts/image.tcl
 	$(call run_stage,mgt_top,image,flow/scripts/image.tcl)

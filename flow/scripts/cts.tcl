@@ -1,0 +1,325 @@
+# =============================================================================
+# cts.tcl
+# Clock tree, timing repair and detailed placement
+# =============================================================================
+
+source flow/scripts/setup.tcl
+source flow/scripts/floorplan_util.tcl
+source flow/scripts/report_util.tcl
+
+read_db $build/4_place.odb
+read_constraints
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set tag   [vt_tag [lindex $vts 0]]
+
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M4 to
+# M6, and M5 has about 19.
+set_wire_rc -clock -layer M5
+
+file mkdir $build/reports
+set report $build/reports/5_cts_timing.txt
+file delete $report
+
+# Gives a clock pin (STA) a BUFx12 of its own at x y (dbu), on the net that
+# it is on now.
+proc buffer_clock_pin {pin x y name} {
+  global tag
+  insert_buffer \
+    -buffer_cell BUFx12_ASAP7_75t_$tag \
+    -load_pins   $pin \
+    -location    [list [um $x] [um $y]] \
+    -buffer_name ${name}_clkbuf \
+    -net_name    ${name}_clknet
+}
+
+# Location of the instance or port that drives a net, in dbu.
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which would clock the
+# SRAMs well ahead of the registers. Their clock pins leave the net here and
+# join the register tree once it is built.
+set sram_clocks {}
+if {$level eq "mgt_slice"} {
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      set pin [$inst findITerm clk]
+      lappend sram_clocks $pin
+      $pin disconnect
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# The wrappers' ICGx1 drives the long wire to the root of its branch with a
+# slew of over 100 ps at SS, and the tree then pads the free branches with
+# delay buffers to match. Each clock gate is sized up to ICGx3 first.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_$tag]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_$tag"} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Lockup latches at ports
+# -----------------------------------------------------------------------------
+# A lockup latch that drives a scan_out pin launches on the falling edge and
+# lies next to the pin, so its output gets half a cycle and its clock arrives
+# over a long wire at the leaf level of its branch. Its clock pin leaves the
+# net here and is fed from the top of the branch after the tree is built.
+set port_latches {}
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL" || ![llength [$output getBTerms]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lappend port_latches [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Output buffers
+# -----------------------------------------------------------------------------
+# Placement buffers every port before the scan script runs, and the script
+# then connects each chain's last lockup latch straight to its scan_out pin.
+# An output that is not driven by a buffer gets one next to its pin.
+set core  [$block getCoreArea]
+set index 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$port getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
+  insert_buffer \
+    -buffer_cell BUFx4_ASAP7_75t_$tag \
+    -net         [sta::find_net [[$port getNet] getName]] \
+    -location    [list [um $x] [um $y]] \
+    -buffer_name output_buffer_$index \
+    -net_name    output_net_$index
+  puts "output [$port getName] buffered"
+  incr index
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_$tag \
+  -buf_list [list BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag] \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# SRAMs on the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own next to its clock pin, driven from the
+# net above the leaf buffer nearest to that pin. It then sits at the leaf
+# level of the register tree, and its 25 fF pin stays off the registers'
+# leaf nets.
+if {$level eq "mgt_slice"} {
+  set leaves {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend pending $output
+      foreach sink [$output getITerms] {
+        if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+
+  set index 0
+  foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance inf
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $leaf
+      }
+    }
+    $pin connect [[$nearest findITerm A] getNet]
+    buffer_clock_pin [get_pins [[$pin getInst] getName]/clk] $x $y sram_$index
+    puts [format "SRAM %s clock from the parent of %s, %.1f um away" \
+      [[$pin getInst] getName] [$nearest getName] [um $distance]]
+    incr index
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Lockup latches on the branch tops
+# -----------------------------------------------------------------------------
+# The net that the latch was on now drives the root buffer of its branch.
+# One buffer next to that net's driver and one halfway to the latch keep the
+# long wire's slew down.
+foreach entry $port_latches {
+  lassign $entry pin net
+  $pin connect $net
+  set name [[$pin getInst] getName]
+  lassign [driver_location $net] driver_x driver_y
+  lassign [[$pin getInst] getLocation] latch_x latch_y
+  buffer_clock_pin [get_pins $name/CLK] $driver_x $driver_y ${name}_root
+  buffer_clock_pin [get_pins $name/CLK] [expr {($driver_x + $latch_x) / 2}] \
+    [expr {($driver_y + $latch_y) / 2}] ${name}_half
+  puts "lockup latch $name clocked from the top of [$net getName]"
+}
+
+# -----------------------------------------------------------------------------
+# Far sinks
+# -----------------------------------------------------------------------------
+# A register whose clock pin still sees over 45 ps of slew at SS gets a
+# buffer of its own halfway along the wire from its driver.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set far_sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 45} {
+    lappend far_sinks $pin
+  }
+}
+set index 0
+foreach pin $far_sinks {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [driver_location [$iterm getNet]] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  buffer_clock_pin $pin [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}] far_$index
+  puts "far sink [get_full_name $pin] buffered"
+  incr index
+}
+
+# -----------------------------------------------------------------------------
+# Constraints on the built tree
+# -----------------------------------------------------------------------------
+# Port budgets now count from the registers' mean clock arrival, which the
+# SDC measures when it is read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_clock_arrivals cts_tree $report
+report_corner_slacks cts_tree $report
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Setup binds at SS and hold at FF. The hold margin covers the routed
+# parasitics and the flat timing of the top.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+
+# A register that still misses setup while its own paths have time to spare
+# gets its clock later, by one BUFx12 for every 25 ps that it lacks for 40 ps
+# of slack. Routing took about 30 ps of the slack seen here.
+set index 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set clock_pin ""
+  set launch_slack inf
+  foreach pin [get_pins -of_objects [get_cells -of_objects [$path_end pin]]] {
+    if {[sta::is_clock $pin]} {
+      set clock_pin $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
+    }
+  }
+  set count [expr {int(ceil((40 - $slack) / 25.0))}]
+  if {$clock_pin eq "" || $launch_slack < 25 * $count + 30} {
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    buffer_clock_pin $clock_pin $x $y late_${index}_$step
+  }
+  puts [format "useful skew: %s later by %d buffers for %.1f ps" [get_full_name $clock_pin] $count $slack]
+  incr index
+}
+if {$index} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+}
+repair_timing -hold -hold_margin 10 -max_utilization 75
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_design_area
+puts [format "STAGE %s cts utilization %.1f%%" $level [utilization]]
+puts [format "STAGE %s cts instances %d" $level [llength [$block getInsts]]]
+
+report_clock_arrivals cts $report
+report_corner_slacks cts $report
+
+report_clock_skew -setup -scenes slow >> $report
+report_clock_skew -hold  -scenes fast >> $report
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format end -scenes slow >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 -scenes slow >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -format end -scenes fast >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_stage 5_cts

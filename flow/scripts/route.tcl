@@ -1,0 +1,121 @@
+# =============================================================================
+# route.tcl
+# Global routing, repair, antennas and detailed routing
+# =============================================================================
+
+source flow/scripts/setup.tcl
+source flow/scripts/floorplan_util.tcl
+source flow/scripts/report_util.tcl
+
+read_db $build/5_cts.odb
+set_parasitics
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+
+file mkdir $build/reports
+set report $build/reports/5_route_timing.txt
+file delete $report
+
+# -----------------------------------------------------------------------------
+# Layers
+# -----------------------------------------------------------------------------
+# The slice keeps M7 free for the top, which routes over the slices there.
+if {$level eq "mgt_slice"} {
+  set top_layer M6
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+# global_route fails on any overflow left after its congestion iterations.
+# The database is kept for a look at the congestion report.
+pin_access
+if {[catch {global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose} message]} {
+  write_db $build/5_1_grt-failed.odb
+  error "$level: global routing left overflow ($message), see $build/reports/5_1_congestion.rpt"
+}
+puts "STAGE $level grt overflow 0"
+
+estimate_parasitics -global_routing
+report_corner_slacks grt_initial $report
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 8 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
+if {$antennas > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
+}
+puts "STAGE $level grt antenna nets $antennas"
+
+global_connect
+estimate_parasitics -global_routing
+report_clock_arrivals grt $report
+report_corner_slacks grt $report
+write_stage 5_1_grt
+
+# -----------------------------------------------------------------------------
+# Filler cells
+# -----------------------------------------------------------------------------
+# Fill goes in ahead of detailed routing, so that the router sees the decap
+# cells' M1 shapes. Every row is filled to its ends.
+set tag [vt_tag [lindex $vts 0]]
+filler_placement [list \
+  DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
+  DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
+  FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+check_placement -verbose
+global_connect
+check_supplies
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $build/reports/5_2_route_drc.rpt \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+set antennas [check_antennas -report_file $build/reports/5_2_antennas.txt]
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+report_design_area
+puts [format "STAGE %s route utilization %.1f%%" $level [utilization_without_fill]]
+puts [format "STAGE %s route instances %d" $level [llength [$block getInsts]]]
+puts "STAGE $level route DRC violations $violations"
+puts "STAGE $level route antenna nets $antennas"
+
+if {$violations > 0} {
+  error "$level: detailed routing left $violations violations, see $build/reports/5_2_route_drc.rpt"
+}
+write_stage 5_2_route
