@@ -296,6 +296,32 @@ that it had not yet performed is performed after release.
 Apart from the reset synchronizers, the two handshakes are the only paths
 between the clock domains.
 
+Clock trees
+-----------
+
+Each level builds its own tree with ``BUFx12`` at the root and ``BUFx8`` and
+``BUFx12`` below it, estimated on M5 wires. The tree builder would give macros
+a tree of their own, which clocks them well ahead of the registers. In the
+slice the four SRAM clock pins therefore leave the clock net before the tree
+is built, and each is then driven by a buffer of its own, hung from the net
+above the register leaf buffer nearest to it, so that the macros sit at the
+leaf level of the register tree.
+
+The top balances its tree against the slices' own insertion delay, which the
+slice's Liberty views give as the clock pin's minimum and maximum clock-tree
+path. The slices' clock pins are therefore reached earlier than the top's own
+registers by about the slice's mean insertion. The slice figures of the
+routed slice (run slice-final-1) are given in the table below.
+
+================================== ========== ==========
+Slice clock tree                   SS         FF
+================================== ========== ==========
+Mean register arrival              264.0 ps   157.3 ps
+Register arrival spread            85.9 ps    52.4 ps
+SRAM clock pins                    270-278 ps 159-166 ps
+Clock-tree path in the view        181-288 ps 116-175 ps
+================================== ========== ==========
+
 Resets
 ======
 

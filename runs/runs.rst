@@ -112,3 +112,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 41,821
      - 63.6%
+   * - slice-final-1
+     - slice
+     - GDS
+     - +2.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 24,864
+     - 58.4%

@@ -63,6 +63,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement by the project's scan script"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, placed by the project's scan script at partition and clock crossings"
+
 # -----------------------------------------------------------------------------
 # Coverage exclusions
 # -----------------------------------------------------------------------------

@@ -174,10 +174,16 @@ port_budget $ring_outside [expr {1600 * $ring_scale}] \
 # TAP
 port_budget $tck_outside 8000 [get_ports {tms tdi}] [get_ports tdo]
 
-# Resets, bounded as asynchronous inputs below
-port_budget $core_outside 0 [get_ports core_rst_n] {}
-port_budget $ring_outside 0 [get_ports ring_rst_n] {}
-port_budget $tck_outside  0 [get_ports trst_n]     {}
+# Resets, bounded as asynchronous inputs below. Their delays are not taken
+# at the registers' mean arrival, since the bound ignores clock latency and
+# would otherwise count the tree's insertion delay as wire.
+if {$mode eq "shift"} {
+  port_budget {-clock tck} 0 [get_ports {core_rst_n ring_rst_n}] {}
+} else {
+  port_budget {-clock core_clk} 0 [get_ports core_rst_n] {}
+  port_budget {-clock ring_clk} 0 [get_ports ring_rst_n] {}
+}
+port_budget {-clock tck} 0 [get_ports trst_n] {}
 
 # Test
 set test_inputs [get_ports {test_mode scan_enable scan_in[*]}]
@@ -222,4 +228,35 @@ if {$mode eq "flow"} {
   # With the clock-mux selects free, the last register of a chain is also
   # clocked by a functional clock, but scan_out is read only in shift, on tck.
   set_false_path -from [get_clocks {core_clk ring_clk}] -to [get_ports {scan_out[*]}]
+
+  # With the selects free, a core register is also clocked by tck through
+  # its mux, while the ring node keeps ring_clk. The two never clock the
+  # block together: ring_clk is stopped in shift, and tck reaches no core or
+  # ring register in func. The handshakes between them are bounded above.
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks tck]
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tck]
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
+
+  # Through the muxes tck also times the handshakes between the ring node,
+  # the TAP and the core as paths of one clock. They carry data only in
+  # functional use, and shift selects every scan input, so they get no hold
+  # repair on tck. Scan paths between the domains pass a lockup latch, which
+  # is not in these lists and keeps its check.
+  set core_flops [all_registers -edge_triggered -clock core_clk]
+  set ring_flops [all_registers -edge_triggered -clock ring_clk]
+  set functional {}
+  foreach flop [concat $core_flops $ring_flops] {
+    dict set functional [get_full_name $flop] 1
+  }
+  set other_flops {}
+  foreach flop [all_registers -edge_triggered -clock tck] {
+    if {![dict exists $functional [get_full_name $flop]]} {
+      lappend other_flops $flop
+    }
+  }
+  set_false_path -hold -from [concat $ring_flops $other_flops] -to $core_flops
+  set_false_path -hold -from $core_flops -to [concat $ring_flops $other_flops]
+  set_false_path -hold -from $other_flops -to $ring_flops
+  set_false_path -hold -from $ring_flops -to $other_flops
 }

@@ -137,6 +137,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Top tree balanced against the slices, whose mean insertion delay at SS is
+# that of their view (run slice-final-1). The slices' registers are set 120 ps
+# behind the top's, because every path from a slice ends in a top register
+# just past the slice's pins, while the paths into a slice cross the bands.
+if {$level eq "mgt_top"} {
+  source flow/mgt_top/clock_balance.tcl
+  balance_clusters 238.8 120 BUFx12_ASAP7_75t_$tag
+}
+
 # -----------------------------------------------------------------------------
 # SRAMs on the register tree
 # -----------------------------------------------------------------------------
@@ -259,7 +268,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 # A register that still misses setup while its own paths have time to spare
 # gets its clock later, by one BUFx12 for every 25 ps that it lacks for 40 ps
 # of slack. Routing took about 30 ps of the slack seen here.
-set index 0
+#
+# The registers are chosen first and changed afterwards, because a new
+# buffer invalidates the path ends that the timer returned.
+set late_clocks {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
   set slack [sta::time_sta_ui [$path_end slack]]
   set clock_pin ""
@@ -275,11 +287,18 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   if {$clock_pin eq "" || $launch_slack < 25 * $count + 30} {
     continue
   }
+  lappend late_clocks [list [get_full_name $clock_pin] $count $slack]
+}
+
+set index 0
+foreach entry $late_clocks {
+  lassign $entry name count slack
+  set clock_pin [get_pins $name]
   lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
     buffer_clock_pin $clock_pin $x $y late_${index}_$step
   }
-  puts [format "useful skew: %s later by %d buffers for %.1f ps" [get_full_name $clock_pin] $count $slack]
+  puts [format "useful skew: %s later by %d buffers for %.1f ps" $name $count $slack]
   incr index
 }
 if {$index} {

@@ -1,0 +1,154 @@
+# =============================================================================
+# clock_balance.tcl
+# Top clock tree balanced to the slices by hand
+# =============================================================================
+
+# The tree builder puts the slices and the clock gates on a macro tree and
+# pads the register tree to the slices' insertion delay from their views.
+# Groups of registers still arrive up to 200 ps apart at SS, and the copy
+# buffers' registers, which take the slices' copy data straight from a wire,
+# missed hold at FF by up to 80 ps (runs top-cts-1 to top-cts-3). After the
+# tree is built, every slice, clock gate and free leaf buffer whose registers
+# arrive ahead of their target gets buffers in front of its clock pin.
+
+# Clock arrival at a pin on core_clk at a corner, in ps, or "" if none.
+proc core_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# Registers below a clock-tree cell, through buffers, as a list of clock
+# pins. The buffers passed are added to the array named by seen.
+proc registers_below {inst output seen} {
+  upvar $seen visited
+  set pending [list [[$inst findITerm $output] getNet]]
+  set pins {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        set visited([$load getName]) 1
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set time [core_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[::tcl::mathop::+ 0 {*}$times] / [llength $times]}]
+}
+
+# Target: the mean arrival of the top's registers at SS. A slice counts as
+# its clock pin's arrival plus the slice's mean insertion delay, less the
+# lag that its registers are given behind the top's. Each pass
+# adds one BUFx12 for every 30 ps that a group lacks beyond 20 ps, so that
+# no group overshoots, and three passes take up what the estimate left.
+proc balance_clusters {slice_insertion slice_lag buffer} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # The SDC helper times the clock network when it first measures a clock,
+  # and the arrivals below read its results.
+  set target [mean_clock_arrival core_clk slow]
+
+  # Groups: the slices, each clock gate with its whole branch, then each
+  # free leaf buffer
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend groups [list $inst clk {} [expr {$slice_insertion - $slice_lag}]]
+    }
+  }
+  array set under_gate {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups [list $inst CLK [registers_below $inst GCLK under_gate] 0]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [info exists under_gate($name)]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF|DLL)} [[$load getMaster] getName]]} {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $pins]} {
+      lappend groups [list $inst A $pins 0]
+    }
+  }
+
+  set added 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    foreach group $groups {
+      lassign $group inst input pins offset
+      if {[llength $pins]} {
+        set mean [mean_arrival $pins slow]
+      } else {
+        set mean [core_arrival [$inst getName]/$input slow]
+      }
+      if {$mean eq ""} {
+        continue
+      }
+      set mean [expr {$mean + $offset}]
+      if {$mean > $target - 20} {
+        continue
+      }
+      set count [expr {int(($target - 20 - $mean) / 30.0) + 1}]
+      set location [$inst getLocation]
+      if {[$inst isBlock]} {
+        set box [[$inst findITerm $input] getBBox]
+        set location [list [$box xMin] [$box yMin]]
+      }
+      lassign $location x y
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer \
+          -buffer_cell $buffer \
+          -load_pins   [get_pins [$inst getName]/$input] \
+          -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name balance_${added}_clkbuf \
+          -net_name    balance_${added}_clknet
+        incr added
+      }
+      incr moved
+    }
+    estimate_parasitics -placement
+    puts [format "clock balance: pass %d, %d groups of %d delayed, %d buffers in all, target %.1f ps" \
+      $pass $moved [llength $groups] $added $target]
+  }
+}
