@@ -77,7 +77,7 @@ reading of the plan.
      - serious
      - No centre column. The dispatcher sits in a 20 um north band and the
        arbiter and copy buffers in a 36 um south band, with 6 um channels.
-     - top placement run (CI floorplan check)
+     - run top-place-6 and the CI floorplan check
    * - R8
      - Fed from one source point per bump, the top's grid drops about 2.7%,
        over the 1.8% share it then had, while the slice needs only about
@@ -86,7 +86,8 @@ reading of the plan.
      - Shares of 0.4% for the slice and 2.0% for the top, one bump array
        with VDD and VSS alternating, and sources placed across each bump's
        landing on M9.
-     - signoff run (ir) at both levels
+     - whole sign-off run of slice-final-1 (ir): 0.53% against the 0.4%
+       share, open. The top's run has not been made.
    * - R9
      - A very short core reset pulse resets the top two cycles before the
        slices, and a credit still in flight lands on a counter already reset
@@ -101,8 +102,9 @@ reading of the plan.
      - minor
      - A sticky fail bit per macro, and the first failure's macro and
        address.
-     - bench run bist_fault, final-netlist BIST simulation with two failing macros
-       in one slice
+     - bench run bist_fault, and the netlist BIST simulation's run two_reads
+       (two failing macros in slice 5) on the placed netlists; not yet run on
+       the final top netlist
    * - R11
      - ``LANES`` of 5 or 6 cannot raise the copy rate, because a slice beat
        carries four descriptors.
@@ -114,14 +116,16 @@ reading of the plan.
        OpenSTA, so the flow's shift repair leaves gated registers untimed.
      - minor
      - The flow repairs with ``test_mode`` and ``scan_enable`` free.
-     - signoff run (shift hold at FF)
+     - whole sign-off run of slice-final-1 (slack, shift at FF) passes; the
+       top's run has not been made
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
      - minor
      - Views from constraints with no case analysis and no driving cell, one
        corner per session, and flat timing in every mode at both corners.
-     - flat timing report
+     - slice views of slice-final-1, written one corner a session in the
+       model mode; the flat timing report waits for the routed top
    * - R14
      - The first copy is accepted at edge 12, so one stage is spare against
        the limit of 13, not two.
@@ -136,7 +140,7 @@ reading of the plan.
      - minor
      - The slice outline, about 11,400 um2, is fixed from the first placed
        and repaired slice.
-     - slice placement run (utilization report)
+     - runs slice-place-2 and slice-final-1 (58.4% of the core routed)
    * - S1
      - In the shift mode's constraints ``test_mode`` is held at 1, and it
        drives the test enable of every clock gate. No edge passes those gates

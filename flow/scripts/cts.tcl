@@ -271,8 +271,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 #
 # The registers are chosen first and changed afterwards, because a new
 # buffer invalidates the path ends that the timer returned.
+#
+# At the top the timer stops with a crash while the paths are collected,
+# so the step serves the slice only.
 set late_clocks {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+set late_paths {}
+if {$level eq "mgt_slice"} {
+  set late_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1]
+}
+foreach path_end $late_paths {
   set slack [sta::time_sta_ui [$path_end slack]]
   set clock_pin ""
   set launch_slack inf

@@ -10,9 +10,9 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Placed top level](runs/mgt_top_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed on the
-designed floorplan; clock trees, routing, GDS and the whole sign-off run are
-not done yet.
+The design is **not signed off**. The slice is routed to GDS with its
+hand-off views, and its whole sign-off run is open on two items. The top is
+placed and its clock tree is built; it is not yet routed.
 
 ## Targets and results
 
@@ -21,14 +21,18 @@ The run names refer to the records in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Copy rate, all slices expanding with updates | at least 7.6 copies/cycle | 7.934 | bench run workload |
+| Copy rate, all slices expanding with updates | at least 7.6 copies/cycle | 7.953 | bench run workload |
 | Lookup to first copy, no contention | at most 13 cycles | 12 | every bench run |
 | One slice alone | 4 copies/cycle | 4.000 | bench run single_slice |
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
-| Mutants | 26 of 30, 14 of 20 control | pass at both levels | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
+| Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
 | Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice-synth-1 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
+| Slice setup and hold, routed | no negative slack, every mode, SS and FF | +2.3 ps setup, +5.2 ps hold | slice-final-1 |
+| Slice DRC and LVS | clean | clean | slice-final-1 |
+| Slice IR drop | at most 0.4% | 0.53% VDD, 0.59% VSS (open) | slice-final-1 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
@@ -37,21 +41,35 @@ The run names refer to the records in `runs/`.
 | No control output unknown after reset | Icarus, four-state | passes, RTL and placed netlists | project reset simulation |
 | SLVT share | at most 32% of cells | 0% (all LVT) | project layout figures, placed |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
-| Routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run | |
+| Top routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run | |
 
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run have not
-  been done at either level, so no sign-off check beyond lock, design, bench,
-  mutants and the early constraint and tap checks has been run. The project's
-  own scripts ran on placed databases with estimated parasitics only.
+- The top is not routed. Its clock tree is built and balanced against the
+  slices by the project's own step; global and detailed routing, GDS, the
+  hand-off views of the top and the top's whole sign-off run are still to be
+  made, and so is the flat timing across both levels.
+- The slice's static IR drop is 0.53% on VDD and 0.59% on VSS against its
+  0.4% share (whole sign-off run of slice-final-1). The slice grid needs a
+  finer strap pitch over the macro edges.
+- The gate-level bench (signoff gatesim) fails on the slice from one of its
+  random starts: the bench sees `tdo` high just after `trst_n` is asserted.
+  The cause is being traced in the bench.
+- Seven mutants survive at the two levels. None can be caught within the
+  interface specification: four change nothing at the ports (a different
+  clear order, an empty queue slot, a first-failure record that is zero
+  anyway, a BIST write enable that equals the functional one during BIST) and
+  three move only a cycle that the specification leaves free (when a slice
+  reports idle, by up to two cycles, and when an update behind a lookup is
+  dispatched).
 - The flow redoes a stage by file date, not by the content of its inputs.
 - The specification's estimates of 24,000 cells a slice and 14,000 at the top
-  are corrected by the runs to about 19,200 and 24,700 at synthesis. The
+  are corrected by the runs to about 19,200 and 25,200 at synthesis. The
   `cells` settings in the specification's limits (48,000 and 28,000) are twice
   the requirements' estimates; they only bound the synthesized size from above.
+- Slack at the slice is thin: +2.3 ps setup at SS and +5.2 ps hold at FF.
 
-These items also stand in `signoff/pending`.
+The sign-off misses also stand in `signoff/pending`.
 
 ## Layout
 
@@ -60,10 +78,10 @@ These items also stand in `signoff/pending`.
 | `rtl/` | SystemVerilog, one module per file; `mgt_pkg.sv` holds the sizes (`LANES`) |
 | `tb/` | self-checking testbench, reference model, ring and TAP drivers, SRAM model |
 | `model/` | Murphi models of the bank pipeline and the ring node protocol |
-| `flow/` | SDC by mode, ORFS synthesis settings, floorplan, power grid, scan and placement stages |
+| `flow/` | SDC by mode, ORFS synthesis settings, floorplan, power grid, scan, placement, clock tree, routing and final stages |
 | `scripts/` | the project's own checks: floorplan targets, scan shift, four-state reset, BIST on the netlist, flat timing, layout figures |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface specification, design review |
+| `doc/` | specification, interface specification, design review, test description |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs for the self-tests of the project's own checks |
 
@@ -76,10 +94,14 @@ Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: lock, design, testbench and mutants at both levels |
+| `make test` | the test command: lock, design, testbench, coverage and mutants at both levels |
 | `make model` | runs both Murphi models (outside CI) |
 | `make slice-place` | slice synthesis, floorplan, power grid, scan and placement |
-| `make top-place` | the same for the top, with the slice's placed views |
+| `make top-place` | the same for the top, with the slice's views |
+| `make slice-final`, `make slice-views` | slice clock tree, routing, fill, GDS, netlist, SPEF and timing views |
+| `make top-cts`, `make top-final` | the top's clock tree, and the top to GDS |
+| `make signoff` | builds both levels to GDS, runs the whole sign-off of each level and the project's checks |
+| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC and chain files in `build/handoff` |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make project-checks` | the project's own sign-off scripts |
 | `.ci/run` | what CI runs on every landing |
