@@ -309,8 +309,11 @@ leaf level of the register tree.
 
 The top balances its tree against the slices' own insertion delay, which the
 slice's Liberty views give as the clock pin's minimum and maximum clock-tree
-path. The slices' clock pins are therefore reached earlier than the top's own
-registers by about the slice's mean insertion. The slice figures of the
+path. After the tree is built, a balancing step of the project delays every
+slice, clock gate and free leaf buffer whose registers arrive ahead of the
+top's mean at SS. The slices' registers are set 120 ps behind the top's,
+because every path out of a slice ends in a top register just past its pins,
+while the paths into a slice cross the bands. The slice figures of the
 routed slice (run slice-final-1) are given in the table below.
 
 ================================== ========== ==========

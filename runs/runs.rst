@@ -122,3 +122,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - 0
      - 24,864
      - 58.4%
+   * - top-cts-3
+     - top
+     - clock tree, hold repair unfinished
+     - -41.5
+     - -78.2
+     - -208.2
+     -
+     - not routed
+     -
+     -
