@@ -124,11 +124,11 @@ overflow; no run has been routed, so there is no DRC count yet.
      - 58.4%
    * - top-cts-3
      - top
-     - clock tree, hold repair unfinished
-     - -41.5
-     - -78.2
-     - -208.2
+     - clock tree
+     - -66.2
+     - -1,030
+     - -205.3
      -
      - not routed
-     -
-     -
+     - 52,271
+     - 64.3%

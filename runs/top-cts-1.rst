@@ -41,10 +41,16 @@ slice ends in a top register just past its pins and missed hold by up to
     STAGE mgt_top cts_tree fast core_clk registers 5969 mean 554.8 min 527.6 max 659.2 spread 131.6 ps
     STAGE mgt_top cts_tree slow setup WNS -374.1 TNS -15582.2 hold WNS -285.5 TNS -66742.6 ps
 
-Setup repair then reached -41.5 ps on three endpoints. Hold repair started
+Setup repair then reached -41.5 ps on three endpoints. Hold repair worked
 on 4,172 endpoints (worst -274 ps, a scan input of the ring request
-synchronizer's first stage) and had not finished when this record was
-written, so the top has no clock-tree database yet.
+synchronizer's first stage), inserted 1,752 buffers and stopped short::
+
+    STAGE mgt_top cts slow core_clk registers 5969 mean 903.0 min 832.6 max 1144.2 spread 311.6 ps
+    STAGE mgt_top cts slow setup WNS -66.2 TNS -1029.5 hold WNS -227.7 TNS -12512.9 ps
+    STAGE mgt_top cts fast setup WNS 145.6 TNS 0.0 hold WNS -205.3 TNS -35037.1 ps
+    STAGE mgt_top 5_cts 2146 s
+
+With hold missed by 205 ps at FF the database was not routed.
 
 The table compares the register arrivals at SS.
 
@@ -67,6 +73,10 @@ The table compares the register arrivals at SS.
      - -165,284
      - -236,910
      - -67,427
+   * - Hold TNS at FF after repair (ps)
+     -
+     -
+     - -35,037
 
 What is left: a top insertion delay near 900 ps at SS is far over what a
 tree of this size needs. The tree builder pads the register tree to the

@@ -12,7 +12,7 @@ ORFS synthesis and the project's own Tcl stages.
 
 The design is **not signed off**. The slice is routed to GDS with its
 hand-off views, and its whole sign-off run is open on two items. The top is
-placed and its clock tree is built; it is not yet routed.
+placed and its clock tree is built, but hold after the tree is short by 205 ps at FF (run top-cts-3), so it is not yet routed.
 
 ## Targets and results
 
