@@ -50,6 +50,7 @@ module mgt_tap_agent
   int         updates_seen  = 0;
   real        update_time   = 0.0;
   int         release_edges = 0;
+  bit         released      = 1'b0;
 
   function automatic tap_state_t next_state(tap_state_t from, bit mode);
     case (from)
@@ -88,6 +89,8 @@ module mgt_tap_agent
         release_edges++;
       else
         state = next_state(state, tms);
+      if (release_edges == 2)
+        released = 1'b1;
       if (state == RESET)
         current_ir = IR_IDCODE;
       if (state == UPDATE_DR) begin
@@ -102,10 +105,13 @@ module mgt_tap_agent
       fail("tdo changed while tck was high");
   end
 
-  // Test-Logic-Reset is entered at once, without a tck edge
+  // Test-Logic-Reset is entered at once, without a tck edge. This is judged
+  // only once the TAP has left reset. From a random start its reset
+  // synchronizer can already be low at power-up, and a two-state simulation
+  // then clears the TAP flops only at their next tck edge.
   always @(negedge trst_n) begin
     #(0.05);
-    if (tdo !== 1'b0)
+    if (released && tdo !== 1'b0)
       fail("tdo not 0 just after trst_n was asserted");
   end
 
