@@ -102,6 +102,7 @@ package mgt_model_pkg;
       string number;
       int    colon;
       int    address;
+      int    named;
       foreach (fault_word[slice, macro, word])
         fault_word[slice][macro][word] = 1'b0;
       for (int n = 0; n < 4; n++) begin
@@ -118,16 +119,21 @@ package mgt_model_pkg;
           path    = setting.substr(0, colon - 1);
           number  = setting.substr(colon + 1, setting.len() - 1);
           address = number.atoi();
+          named   = 0;
           for (int slice = 0; slice < SLICES; slice++) begin
             for (int macro = 0; macro < MACROS; macro++) begin
               bitmap_name = "fabric";
               if (macro % 2)
                 bitmap_name = "local";
               name = $sformatf("mgt_tb.dut.u_slice%0d.u_sram_b%0d_%s.", slice, macro / 2, bitmap_name);
-              if (contains(name, path))
+              if (contains(name, path)) begin
                 fault_word[slice][macro][address[7:0]] = 1'b1;
+                named++;
+              end
             end
           end
+          if (named == 0)
+            fail($sformatf("+sram_fault%0d=%s names no macro of the design", n, setting));
         end
       end
     endfunction

@@ -17,8 +17,29 @@ module fakeram_256x64 (
   // Fault injection
   // +sram_faultN=PATH:ADDRESS (N from 0 to 3) sticks bit 0 at 0 and bit 63 at 1
   // in the word ADDRESS of every instance whose path contains PATH.
-  logic       faulty;
-  logic [7:0] fault_address;
+  logic [255:0] faulty;
+
+  // Gate netlists flatten the wrapper and the macro into one escaped name, and
+  // the sign-off flattener prefixes it with another u_ (u_u_sram_b1_local.u_macro).
+  // The path is matched after dropping escapes and that prefix, so PATH names a
+  // macro by its RTL hierarchy in RTL and in both netlists.
+  function automatic string rtl_path(string here);
+    string path;
+    int    i;
+    path = "";
+    i    = 0;
+    while (i < here.len()) begin
+      if (here[i] == "\\" || here[i] == " ")
+        i++;
+      else if ((path.len() == 0 || path[path.len() - 1] == ".") && here.substr(i, i + 3) == "u_u_")
+        i += 2;
+      else begin
+        path = {path, here[i]};
+        i++;
+      end
+    end
+    return path;
+  endfunction
 
   initial begin
     string setting;
@@ -27,9 +48,8 @@ module fakeram_256x64 (
     string here;
     int    colon;
     int    address;
-    faulty        = 1'b0;
-    fault_address = 8'd0;
-    here          = $sformatf("%m");
+    faulty = '0;
+    here   = rtl_path($sformatf("%m"));
     for (int n = 0; n < 4; n++) begin
       if ($value$plusargs($sformatf("sram_fault%0d=%%s", n), setting)) begin
         colon = -1;
@@ -41,10 +61,8 @@ module fakeram_256x64 (
           number  = setting.substr(colon + 1, setting.len() - 1);
           address = number.atoi();
           for (int i = 0; i + path.len() <= here.len(); i++) begin
-            if (here.substr(i, i + path.len() - 1) == path) begin
-              faulty        = 1'b1;
-              fault_address = address[7:0];
-            end
+            if (here.substr(i, i + path.len() - 1) == path)
+              faulty[address[7:0]] = 1'b1;
           end
         end
       end
@@ -52,7 +70,7 @@ module fakeram_256x64 (
   end
 
   function automatic logic [63:0] stored(input logic [7:0] address, input logic [63:0] value);
-    if (faulty && address == fault_address)
+    if (faulty[address])
       return {1'b1, value[62:1], 1'b0};
     return value;
   endfunction
