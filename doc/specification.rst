@@ -307,14 +307,38 @@ is built, and each is then driven by a buffer of its own, hung from the net
 above the register leaf buffer nearest to it, so that the macros sit at the
 leaf level of the register tree.
 
-The top balances its tree against the slices' own insertion delay, which the
-slice's Liberty views give as the clock pin's minimum and maximum clock-tree
-path. After the tree is built, a balancing step of the project delays every
-slice, clock gate and free leaf buffer whose registers arrive ahead of the
-top's mean at SS. The slices' registers are set 120 ps behind the top's,
-because every path out of a slice ends in a top register just past its pins,
-while the paths into a slice cross the bands. The slice figures of the
-routed slice (run slice-final-1) are given in the table below.
+The top's core clock mux is moved next to the ``core_clk`` pin and sized up
+before the tree is built, so that the functional clock enters the tree where
+it enters the die. The top then has three trees, each from a root next to
+that pin:
+
+* the register tree, built by the tree builder, for every register that no
+  clock gate drives;
+* the clock-gate tree, built by the tree builder from a copy of the mux with
+  the same inputs, for the 32 clock gates of the copy buffers, whose branches
+  the builder builds as well;
+* the slice tree, built by the project along the north band: a root buffer at
+  the centre of the slices' clock pins, then a repeater, a quarter-point
+  buffer and an eighth-point buffer on each side, each eighth-point buffer
+  driving two slice pins, with the same buffers and wire lengths on every
+  branch.
+
+The lockup latches that the scan script places on gated clocks are moved to
+their clock gate's input first, which is open in shift, so the builder does not
+clone the copy buffers' clock gates into the north band. The builder runs
+without its latency balancing, which at the top walks from ``tck`` through the
+clock muxes and padded the register tree by several hundred picoseconds, and
+the buffers that it puts between the ``core_clk`` pin and the two muxes are
+taken out again.
+
+The three trees are aligned at their roots by buffers in series: first the
+gated registers against the free ones, then the slices' registers, at their
+pin's arrival plus their own mean insertion delay from the view, 30 ps behind
+the top's registers. Finally a balancing step delays every slice, clock gate
+and free leaf buffer whose registers arrive more than 20 ps ahead of the
+arrival by which nine in ten of the top's registers are clocked at SS.
+The slice figures of the routed slice (run slice-final-1) are given in the
+table below.
 
 ================================== ========== ==========
 Slice clock tree                   SS         FF

@@ -63,9 +63,10 @@ TOP_SYNTH   = build/mgt_top/results/asap7/mgt_top/base/1_synth.odb
 SLICE_SCRIPTS = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
                 flow/constraints/mgt_slice.sdc flow/mgt_slice/port_budget.tcl
 TOP_SCRIPTS   = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
-                flow/constraints/mgt_top.sdc
+                flow/constraints/mgt_top.sdc flow/mgt_top/clock_balance.tcl \
+                flow/mgt_top/clock_tree.tcl
 
-BACKEND_SCRIPTS = flow/scripts/report_util.tcl
+BACKEND_SCRIPTS = flow/scripts/report_util.tcl flow/scripts/clock_util.tcl
 
 SLICE_FINAL = build/mgt_slice/final.odb build/mgt_slice/final.def \
               build/mgt_slice/final.v build/mgt_slice/final.sdc \
@@ -109,8 +110,11 @@ build/mgt_slice/3_pdn.odb: build/mgt_slice/2_floorplan.odb flow/mgt_slice/pdn.tc
 build/mgt_slice/4_place.odb: build/mgt_slice/3_pdn.odb flow/scripts/place.tcl $(SLICE_SCRIPTS)
 	$(call run_stage,mgt_slice,4_place,flow/scripts/place.tcl)
 
-build/mgt_slice/5_cts.odb: build/mgt_slice/4_place.odb flow/scripts/cts.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
-	$(call run_stage,mgt_slice,5_cts,flow/scripts/cts.tcl)
+build/mgt_slice/5_0_tree.odb: build/mgt_slice/4_place.odb flow/scripts/cts.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_slice,5_0_tree,flow/scripts/cts.tcl)
+
+build/mgt_slice/5_cts.odb: build/mgt_slice/5_0_tree.odb flow/scripts/cts_repair.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_slice,5_cts,flow/scripts/cts_repair.tcl)
 
 build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb &: build/mgt_slice/5_cts.odb flow/scripts/route.tcl \
     $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
@@ -155,8 +159,11 @@ build/mgt_top/3_pdn.odb: build/mgt_top/2_floorplan.odb flow/mgt_top/pdn.tcl
 build/mgt_top/4_place.odb: build/mgt_top/3_pdn.odb flow/scripts/place.tcl $(TOP_SCRIPTS)
 	$(call run_stage,mgt_top,4_place,flow/scripts/place.tcl)
 
-build/mgt_top/5_cts.odb: build/mgt_top/4_place.odb flow/scripts/cts.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
-	$(call run_stage,mgt_top,5_cts,flow/scripts/cts.tcl)
+build/mgt_top/5_0_tree.odb: build/mgt_top/4_place.odb flow/scripts/cts.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_top,5_0_tree,flow/scripts/cts.tcl)
+
+build/mgt_top/5_cts.odb: build/mgt_top/5_0_tree.odb flow/scripts/cts_repair.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+	$(call run_stage,mgt_top,5_cts,flow/scripts/cts_repair.tcl)
 
 build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb &: build/mgt_top/5_cts.odb flow/scripts/route.tcl \
     $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)

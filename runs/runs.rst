@@ -132,3 +132,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 52,271
      - 64.3%
+   * - top-cts-10
+     - top
+     - clock tree
+     - -5.5
+     - -33
+     - -31.3
+     -
+     - not routed
+     - 46,764
+     - 64.0%

@@ -106,6 +106,16 @@ set ::clock_mux_tck_pins {}
 trace_clock_mux [get_nets core_clock] 8
 trace_clock_mux [get_nets ring_clock] 8
 
+# In the layout the copy buffers' clock gates hang on a copy of the core
+# clock mux, behind a tree of buffers.
+set gate_clock_nets {}
+foreach net [get_nets -of_objects [get_pins *u_icg/CLK]] {
+  dict set gate_clock_nets [get_full_name $net] 1
+}
+foreach net [dict keys $gate_clock_nets] {
+  trace_clock_mux [get_nets $net] 40
+}
+
 if {$mode in {func bist}} {
   # test_mode at 0 holds the muxes on the functional clocks, but the check
   # for registers with several clocks ignores case values, so the tck inputs

@@ -3,13 +3,11 @@
 # Top clock tree balanced to the slices by hand
 # =============================================================================
 
-# The tree builder puts the slices and the clock gates on a macro tree and
-# pads the register tree to the slices' insertion delay from their views.
-# Groups of registers still arrive up to 200 ps apart at SS, and the copy
-# buffers' registers, which take the slices' copy data straight from a wire,
-# missed hold at FF by up to 80 ps (runs top-cts-1 to top-cts-3). After the
-# tree is built, every slice, clock gate and free leaf buffer whose registers
-# arrive ahead of their target gets buffers in front of its clock pin.
+# After the tree is built, groups of registers still arrive up to 200 ps
+# apart at SS, mostly the copy buffers' clock-gate branches against the free
+# leaf buffers. Scan paths between neighbouring flops of two such groups miss
+# hold by the difference. Every group that arrives early, a slice included,
+# gets buffers in front of its clock pin.
 
 # Clock arrival at a pin on core_clk at a corner, in ps, or "" if none.
 proc core_arrival {pin corner} {
@@ -49,6 +47,19 @@ proc registers_below {inst output seen} {
   return $pins
 }
 
+# Arrival at SS by which the given share of the top's registers is clocked,
+# in ps
+proc late_arrival {share} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [dict get $corners slow]
+  }
+  set times [lsort -real $times]
+  set index [expr {min([llength $times] - 1, int($share * [llength $times]))}]
+  return [sta::time_sta_ui [lindex $times $index]]
+}
+
 proc mean_arrival {pins corner} {
   set times {}
   foreach pin $pins {
@@ -63,11 +74,13 @@ proc mean_arrival {pins corner} {
   return [expr {[::tcl::mathop::+ 0 {*}$times] / [llength $times]}]
 }
 
-# Target: the mean arrival of the top's registers at SS. A slice counts as
+# Target: the arrival at SS by which nine in ten of the top's registers are
+# clocked, so that the late branches of the tree are met rather than left
+# 150 ps behind the mean (run top-cts-7). A slice counts as
 # its clock pin's arrival plus the slice's mean insertion delay, less the
-# lag that its registers are given behind the top's. Each pass
-# adds one BUFx12 for every 30 ps that a group lacks beyond 20 ps, so that
-# no group overshoots, and three passes take up what the estimate left.
+# lag that its registers are given behind the top's. Each delaying pass
+# adds one BUFx12 for every 25 ps that a group lacks beyond 20 ps, so that
+# no group overshoots, and four passes take up what the estimate left.
 proc balance_clusters {slice_insertion slice_lag buffer} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
@@ -75,7 +88,8 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
 
   # The SDC helper times the clock network when it first measures a clock,
   # and the arrivals below read its results.
-  set target [mean_clock_arrival core_clk slow]
+  mean_clock_arrival core_clk slow
+  set target [late_arrival 0.9]
 
   # Groups: the slices, each clock gate with its whole branch, then each
   # free leaf buffer
@@ -113,7 +127,10 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
   }
 
   set added 0
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # Arrivals read after insert_buffer are stale until the helper has timed
+    # the clock network again.
+    mean_clock_arrival core_clk slow
     set moved 0
     foreach group $groups {
       lassign $group inst input pins offset
@@ -129,7 +146,7 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
       if {$mean > $target - 20} {
         continue
       }
-      set count [expr {int(($target - 20 - $mean) / 30.0) + 1}]
+      set count [expr {int(($target - 20 - $mean) / 25.0) + 1}]
       set location [$inst getLocation]
       if {[$inst isBlock]} {
         set box [[$inst findITerm $input] getBBox]

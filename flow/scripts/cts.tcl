@@ -1,11 +1,12 @@
 # =============================================================================
 # cts.tcl
-# Clock tree, timing repair and detailed placement
+# Clock tree and its balancing
 # =============================================================================
 
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
+source flow/scripts/clock_util.tcl
 
 read_db $build/4_place.odb
 read_constraints
@@ -20,30 +21,8 @@ set tag   [vt_tag [lindex $vts 0]]
 set_wire_rc -clock -layer M5
 
 file mkdir $build/reports
-set report $build/reports/5_cts_timing.txt
+set report $build/reports/5_0_tree_timing.txt
 file delete $report
-
-# Gives a clock pin (STA) a BUFx12 of its own at x y (dbu), on the net that
-# it is on now.
-proc buffer_clock_pin {pin x y name} {
-  global tag
-  insert_buffer \
-    -buffer_cell BUFx12_ASAP7_75t_$tag \
-    -load_pins   $pin \
-    -location    [list [um $x] [um $y]] \
-    -buffer_name ${name}_clkbuf \
-    -net_name    ${name}_clknet
-}
-
-# Location of the instance or port that drives a net, in dbu.
-proc driver_location {net} {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    return [[$driver getInst] getLocation]
-  }
-  set box [[lindex [$net getBTerms] 0] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins
@@ -60,6 +39,20 @@ if {$level eq "mgt_slice"} {
       $pin disconnect
     }
   }
+}
+
+# -----------------------------------------------------------------------------
+# Top clock root and slices
+# -----------------------------------------------------------------------------
+# At the top the core clock mux moves to the core_clk pin, and the slices
+# leave the clock net until their own tree is built (flow/mgt_top/clock_tree.tcl).
+if {$level eq "mgt_top"} {
+  source flow/mgt_top/clock_balance.tcl
+  source flow/mgt_top/clock_tree.tcl
+  set clock_mux   [place_clock_root]
+  set slice_pins  [detach_slice_clocks]
+  ungate_lockup_latches
+  set gate_mux    [split_gate_clocks $clock_mux]
 }
 
 # -----------------------------------------------------------------------------
@@ -131,19 +124,25 @@ detailed_placement
 # -----------------------------------------------------------------------------
 repair_clock_inverters
 
+# At the top the builder's latency balancing walks from tck through the
+# clock muxes into the core tree and from the clock gates into their
+# branches, and padded the register tree by several hundred ps (run
+# top-cts-3). The top's balancing is done by the project's own steps below.
+set cts_options {}
+if {$level eq "mgt_top"} {
+  set cts_options -no_insertion_delay
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_$tag \
   -buf_list [list BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag] \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_options
 
-# Top tree balanced against the slices, whose mean insertion delay at SS is
-# that of their view (run slice-final-1). The slices' registers are set 120 ps
-# behind the top's, because every path from a slice ends in a top register
-# just past the slice's pins, while the paths into a slice cross the bands.
+# Top: the slices' own tree
 if {$level eq "mgt_top"} {
-  source flow/mgt_top/clock_balance.tcl
-  balance_clusters 238.8 120 BUFx12_ASAP7_75t_$tag
+  unbuffer_clock_pin core_clk
+  build_slice_tree $slice_pins [[$clock_mux findITerm Y] getNet] BUFx12_ASAP7_75t_$tag
 }
 
 # -----------------------------------------------------------------------------
@@ -243,6 +242,19 @@ foreach pin $far_sinks {
 }
 
 # -----------------------------------------------------------------------------
+# Top alignment
+# -----------------------------------------------------------------------------
+# The slice and register trees are aligned at their root, then each group of
+# registers is balanced. The slices' mean insertion delay at SS is that of
+# their view (run slice-final-1), and their registers are set 30 ps behind
+# the top's.
+if {$level eq "mgt_top"} {
+  align_gate_tree $clock_mux $gate_mux BUFx12_ASAP7_75t_$tag
+  align_trees $clock_mux $gate_mux 238.8 30 BUFx12_ASAP7_75t_$tag
+  balance_clusters 238.8 30 BUFx12_ASAP7_75t_$tag
+}
+
+# -----------------------------------------------------------------------------
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 # Port budgets now count from the registers' mean clock arrival, which the
@@ -255,97 +267,4 @@ estimate_parasitics -placement
 report_clock_arrivals cts_tree $report
 report_corner_slacks cts_tree $report
 
-# -----------------------------------------------------------------------------
-# Timing repair
-# -----------------------------------------------------------------------------
-# Setup binds at SS and hold at FF. The hold margin covers the routed
-# parasitics and the flat timing of the top.
-set_max_fanout 8 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-
-# A register that still misses setup while its own paths have time to spare
-# gets its clock later, by one BUFx12 for every 25 ps that it lacks for 40 ps
-# of slack. Routing took about 30 ps of the slack seen here.
-#
-# The registers are chosen first and changed afterwards, because a new
-# buffer invalidates the path ends that the timer returned.
-#
-# At the top the timer stops with a crash while the paths are collected,
-# so the step serves the slice only.
-set late_clocks {}
-set late_paths {}
-if {$level eq "mgt_slice"} {
-  set late_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1]
-}
-foreach path_end $late_paths {
-  set slack [sta::time_sta_ui [$path_end slack]]
-  set clock_pin ""
-  set launch_slack inf
-  foreach pin [get_pins -of_objects [get_cells -of_objects [$path_end pin]]] {
-    if {[sta::is_clock $pin]} {
-      set clock_pin $pin
-    } elseif {[get_property $pin direction] eq "output"} {
-      set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
-    }
-  }
-  set count [expr {int(ceil((40 - $slack) / 25.0))}]
-  if {$clock_pin eq "" || $launch_slack < 25 * $count + 30} {
-    continue
-  }
-  lappend late_clocks [list [get_full_name $clock_pin] $count $slack]
-}
-
-set index 0
-foreach entry $late_clocks {
-  lassign $entry name count slack
-  set clock_pin [get_pins $name]
-  lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
-  for {set step 0} {$step < $count} {incr step} {
-    buffer_clock_pin $clock_pin $x $y late_${index}_$step
-  }
-  puts [format "useful skew: %s later by %d buffers for %.1f ps" $name $count $slack]
-  incr index
-}
-if {$index} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-}
-repair_timing -hold -hold_margin 10 -max_utilization 75
-
-# -----------------------------------------------------------------------------
-# Detailed placement
-# -----------------------------------------------------------------------------
-detailed_placement
-check_placement -verbose
-
-global_connect
-check_supplies
-
-estimate_parasitics -placement
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-report_design_area
-puts [format "STAGE %s cts utilization %.1f%%" $level [utilization]]
-puts [format "STAGE %s cts instances %d" $level [llength [$block getInsts]]]
-
-report_clock_arrivals cts $report
-report_corner_slacks cts $report
-
-report_clock_skew -setup -scenes slow >> $report
-report_clock_skew -hold  -scenes fast >> $report
-report_clock_latency -scenes slow >> $report
-report_clock_latency -scenes fast >> $report
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -format end -scenes slow >> $report
-report_checks -path_delay max -group_path_count 5 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 -scenes slow >> $report
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -format end -scenes fast >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-write_stage 5_cts
+write_stage 5_0_tree
