@@ -57,16 +57,65 @@ define merge_gds
 	@grep -h 'ERROR\|WARNING' build/$(1)/logs/final_gds.log || true
 endef
 
-SLICE_SYNTH = build/mgt_slice/results/asap7/mgt_slice/base/1_synth.odb
-TOP_SYNTH   = build/mgt_top/results/asap7/mgt_top/base/1_synth.odb
+# -----------------------------------------------------------------------------
+# Input signatures
+# -----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a checkout, a copy or a touched script redoes nothing. Every stage
+# depends only on its signature beside its outputs, which holds the SHA-256 of
+# each input file and make variable of the stage. flow/signature.sh writes it
+# on every run, and a stage that succeeds copies it to its record (.built).
+# The signature is rewritten only when it differs, and is dated no later than
+# the outputs when it equals the record and after them otherwise. The
+# database of an earlier stage is an input like any other, so a stage redone
+# with the same result leaves the later stages alone.
+#
+# NUM_CORES is left out, so that a run on fewer threads does not redo the
+# layout. The recipes of this file, the tools and the platform are not signed.
+# After a change to one of them, delete the records of the stages concerned.
+SIGNATURE        = bash flow/signature.sh
+SIGNED_VARIABLES = FLOW_HOME ASAP7_USE_VT DONT_USE_CELLS
+SCAN_VARIABLES   = SCAN_EXCLUDE_INSTANCES SCAN_SYNC_INSTANCES SCAN_PARTITION_CHAINS SCAN_CHAIN_FILE
 
-SLICE_SCRIPTS = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
-                flow/constraints/mgt_slice.sdc flow/mgt_slice/port_budget.tcl
-TOP_SCRIPTS   = flow/scripts/setup.tcl flow/scripts/floorplan_util.tcl \
-                flow/constraints/mgt_top.sdc flow/mgt_top/clock_balance.tcl \
-                flow/mgt_top/clock_tree.tcl
+define newline
 
-BACKEND_SCRIPTS = flow/scripts/report_util.tcl flow/scripts/clock_util.tcl
+
+endef
+
+# $(1) signature, $(2) outputs, $(3) input files, $(4) make variables,
+# $(5) inputs that make brings up to date first
+define signature_rule
+SIGNATURES += $(1)
+$(foreach output,$(2),signature_of.$(output) := $(1)$(newline))
+$(1): $(if $(SIGNATURE_ADOPT),,$(5)) FORCE
+	+@$$(SIGNATURE) $$@
+$(1): private export SIGNATURE_OUTPUTS = $(2)
+$(1): private export SIGNATURE_FILES = $(3)
+$(1): private export SIGNATURE_PRODUCERS = $$(foreach file,$(3),$$(if $$(signature_of.$$(file)),$$(file)=$$(signature_of.$$(file))))
+$(1): private export SIGNATURE_VARIABLES = $$(foreach name,$(4),$$(name)=$$($$(name))$$(newline))
+endef
+
+# $(1) signature, $(2) outputs, $(3) input files, $(4) make variables besides
+# the common ones
+stage_signature = $(eval $(call signature_rule,$(1),$(2),$(3),$(SIGNED_VARIABLES) $(4),$(filter build/%,$(3))))
+
+# Last line of every stage, whose first prerequisite is its signature
+record_inputs = @cp $< $(<:.signature=.built)
+
+.PHONY: FORCE adopt-signatures
+FORCE:
+
+# Signs a build made before signatures as it stands, without running any
+# stage. A stage with a missing output is left to make.
+adopt-signatures:
+	$(MAKE) --no-print-directory SIGNATURE_ADOPT=yes $(filter build/mgt_slice/% build/mgt_top/%,$(SIGNATURES))
+
+# -----------------------------------------------------------------------------
+# Inputs and outputs
+# -----------------------------------------------------------------------------
+SLICE_SYNTH  = build/mgt_slice/results/asap7/mgt_slice/base/1_synth.odb
+TOP_SYNTH    = build/mgt_top/results/asap7/mgt_top/base/1_2_yosys.v
+TOP_SYNTH_DB = build/mgt_top/results/asap7/mgt_top/base/1_synth.odb
 
 SLICE_FINAL = build/mgt_slice/final.odb build/mgt_slice/final.def \
               build/mgt_slice/final.v build/mgt_slice/final.sdc \
@@ -79,6 +128,18 @@ SLICE_VIEWS = build/mgt_slice/mgt_slice.lef \
               build/mgt_slice/mgt_slice_slow.lib \
               build/mgt_slice/mgt_slice_typical.lib \
               build/mgt_slice/mgt_slice_fast.lib
+
+# Files that setup.tcl reads, then those of the stages that read constraints.
+# At the top, setup.tcl reads the slice's timing views.
+SLICE_SETUP   = flow/scripts/setup.tcl
+TOP_SETUP     = flow/scripts/setup.tcl $(SLICE_VIEWS)
+SLICE_SCRIPTS = $(SLICE_SETUP) flow/scripts/floorplan_util.tcl \
+                flow/constraints/mgt_slice.sdc flow/mgt_slice/port_budget.tcl
+TOP_SCRIPTS   = $(TOP_SETUP) flow/scripts/floorplan_util.tcl \
+                flow/constraints/mgt_top.sdc flow/mgt_top/clock_balance.tcl \
+                flow/mgt_top/clock_tree.tcl
+
+BACKEND_SCRIPTS = flow/scripts/report_util.tcl flow/scripts/clock_util.tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final
 .PHONY: slice-views slice-image
@@ -98,42 +159,76 @@ slice-final: $(SLICE_FINAL) build/mgt_slice/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-image: build/mgt_slice/mgt_slice.png
 
-$(SLICE_SYNTH): $(wildcard rtl/*.sv) flow/mgt_slice/config.mk
+# ORFS judges its own steps by date, so its synthesis results are removed
+# first and the whole synthesis runs again whenever make decides.
+$(call stage_signature,build/mgt_slice/1_synth.signature,$(SLICE_SYNTH), \
+  $(wildcard rtl/*.sv) flow/mgt_slice/config.mk flow/constraints/mgt_slice.sdc flow/mgt_slice/port_budget.tcl)
+$(SLICE_SYNTH): build/mgt_slice/1_synth.signature
+	$(ORFS) DESIGN_CONFIG=flow/mgt_slice/config.mk clean_synth
 	$(ORFS) DESIGN_CONFIG=flow/mgt_slice/config.mk synth
+	$(record_inputs)
 
-build/mgt_slice/2_floorplan.odb: $(SLICE_SYNTH) flow/mgt_slice/floorplan.tcl $(SLICE_SCRIPTS)
+$(call stage_signature,build/mgt_slice/2_floorplan.signature,build/mgt_slice/2_floorplan.odb, \
+  $(SLICE_SYNTH) flow/mgt_slice/floorplan.tcl flow/scan/scan_swap.tcl $(SLICE_SCRIPTS),$(SCAN_VARIABLES))
+build/mgt_slice/2_floorplan.odb: build/mgt_slice/2_floorplan.signature
 	$(call run_stage,mgt_slice,2_floorplan,flow/mgt_slice/floorplan.tcl)
+	$(record_inputs)
 
-build/mgt_slice/3_pdn.odb: build/mgt_slice/2_floorplan.odb flow/mgt_slice/pdn.tcl
+$(call stage_signature,build/mgt_slice/3_pdn.signature,build/mgt_slice/3_pdn.odb, \
+  build/mgt_slice/2_floorplan.odb flow/mgt_slice/pdn.tcl $(SLICE_SETUP))
+build/mgt_slice/3_pdn.odb: build/mgt_slice/3_pdn.signature
 	$(call run_stage,mgt_slice,3_pdn,flow/mgt_slice/pdn.tcl)
+	$(record_inputs)
 
-build/mgt_slice/4_place.odb: build/mgt_slice/3_pdn.odb flow/scripts/place.tcl $(SLICE_SCRIPTS)
+# Placement stitches the scan chains and writes their file.
+$(call stage_signature,build/mgt_slice/4_place.signature,build/mgt_slice/4_place.odb build/mgt_slice/scan_chains.txt, \
+  build/mgt_slice/3_pdn.odb flow/scripts/place.tcl flow/scan/scan_stitch.tcl $(SLICE_SCRIPTS),$(SCAN_VARIABLES))
+build/mgt_slice/4_place.odb build/mgt_slice/scan_chains.txt &: build/mgt_slice/4_place.signature
 	$(call run_stage,mgt_slice,4_place,flow/scripts/place.tcl)
+	$(record_inputs)
 
-build/mgt_slice/5_0_tree.odb: build/mgt_slice/4_place.odb flow/scripts/cts.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_slice/5_0_tree.signature,build/mgt_slice/5_0_tree.odb, \
+  build/mgt_slice/4_place.odb flow/scripts/cts.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_slice/5_0_tree.odb: build/mgt_slice/5_0_tree.signature
 	$(call run_stage,mgt_slice,5_0_tree,flow/scripts/cts.tcl)
+	$(record_inputs)
 
-build/mgt_slice/5_cts.odb: build/mgt_slice/5_0_tree.odb flow/scripts/cts_repair.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_slice/5_cts.signature,build/mgt_slice/5_cts.odb, \
+  build/mgt_slice/5_0_tree.odb flow/scripts/cts_repair.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_slice/5_cts.odb: build/mgt_slice/5_cts.signature
 	$(call run_stage,mgt_slice,5_cts,flow/scripts/cts_repair.tcl)
+	$(record_inputs)
 
-build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb &: build/mgt_slice/5_cts.odb flow/scripts/route.tcl \
-    $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_slice/5_route.signature,build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb, \
+  build/mgt_slice/5_cts.odb flow/scripts/route.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb &: build/mgt_slice/5_route.signature
 	$(call run_stage,mgt_slice,5_route,flow/scripts/route.tcl)
+	$(record_inputs)
 
-$(SLICE_FINAL) &: build/mgt_slice/5_2_route.odb flow/scripts/final.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_slice/final.signature,$(SLICE_FINAL), \
+  build/mgt_slice/5_2_route.odb flow/scripts/final.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+$(SLICE_FINAL) &: build/mgt_slice/final.signature
 	$(call run_stage,mgt_slice,final,flow/scripts/final.tcl)
+	$(record_inputs)
 
-build/mgt_slice/final.gds: build/mgt_slice/final.def
+$(call stage_signature,build/mgt_slice/final_gds.signature,build/mgt_slice/final.gds,build/mgt_slice/final.def)
+build/mgt_slice/final.gds: build/mgt_slice/final_gds.signature
 	$(call merge_gds,mgt_slice,$(ASAP7_DIR)/lef/fakeram_256x64.lef,)
+	$(record_inputs)
 
-$(SLICE_VIEWS) &: build/mgt_slice/final.odb build/mgt_slice/slow.spef build/mgt_slice/fast.spef \
-    flow/scripts/views.tcl $(SLICE_SCRIPTS)
+$(call stage_signature,build/mgt_slice/views.signature,$(SLICE_VIEWS), \
+  build/mgt_slice/final.odb build/mgt_slice/slow.spef build/mgt_slice/fast.spef flow/scripts/views.tcl $(SLICE_SCRIPTS))
+$(SLICE_VIEWS) &: build/mgt_slice/views.signature
 	$(call run_stage,mgt_slice,views_slow,flow/scripts/views.tcl,CORNER=slow)
 	$(call run_stage,mgt_slice,views_typical,flow/scripts/views.tcl,CORNER=typical)
 	$(call run_stage,mgt_slice,views_fast,flow/scripts/views.tcl,CORNER=fast)
+	$(record_inputs)
 
-build/mgt_slice/mgt_slice.png: build/mgt_slice/4_place.odb flow/scripts/image.tcl
+$(call stage_signature,build/mgt_slice/image.signature,build/mgt_slice/mgt_slice.png, \
+  build/mgt_slice/4_place.odb flow/scripts/image.tcl $(SLICE_SETUP) flow/scripts/floorplan_util.tcl)
+build/mgt_slice/mgt_slice.png: build/mgt_slice/image.signature
 	$(call run_stage,mgt_slice,image,flow/scripts/image.tcl)
+	$(record_inputs)
 
 # -----------------------------------------------------------------------------
 # Top
@@ -147,36 +242,77 @@ top-route: build/mgt_top/5_2_route.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 
-$(TOP_SYNTH): $(wildcard rtl/*.sv) flow/mgt_top/config.mk flow/mgt_top/canonicalize.tcl $(SLICE_VIEWS)
+# Yosys reads none of the slice's views, so the netlist is built without
+# routing the slice. Only linking it into 1_synth.odb reads the slice's LEF,
+# which the floorplan takes from that database.
+$(call stage_signature,build/mgt_top/1_synth.signature,$(TOP_SYNTH), \
+  $(wildcard rtl/*.sv) flow/mgt_top/config.mk flow/mgt_top/canonicalize.tcl)
+$(TOP_SYNTH): build/mgt_top/1_synth.signature
+	$(ORFS) DESIGN_CONFIG=flow/mgt_top/config.mk clean_synth
+	$(ORFS) DESIGN_CONFIG=flow/mgt_top/config.mk $(abspath $@)
+	$(record_inputs)
+
+$(call stage_signature,build/mgt_top/1_link.signature,$(TOP_SYNTH_DB), \
+  $(TOP_SYNTH) $(SLICE_VIEWS))
+$(TOP_SYNTH_DB): build/mgt_top/1_link.signature
 	$(ORFS) DESIGN_CONFIG=flow/mgt_top/config.mk synth
+	$(record_inputs)
 
-build/mgt_top/2_floorplan.odb: $(TOP_SYNTH) flow/mgt_top/floorplan.tcl $(TOP_SCRIPTS)
+$(call stage_signature,build/mgt_top/2_floorplan.signature,build/mgt_top/2_floorplan.odb, \
+  $(TOP_SYNTH_DB) flow/mgt_top/floorplan.tcl flow/scan/scan_swap.tcl $(TOP_SCRIPTS),$(SCAN_VARIABLES))
+build/mgt_top/2_floorplan.odb: build/mgt_top/2_floorplan.signature
 	$(call run_stage,mgt_top,2_floorplan,flow/mgt_top/floorplan.tcl)
+	$(record_inputs)
 
-build/mgt_top/3_pdn.odb: build/mgt_top/2_floorplan.odb flow/mgt_top/pdn.tcl
+$(call stage_signature,build/mgt_top/3_pdn.signature,build/mgt_top/3_pdn.odb, \
+  build/mgt_top/2_floorplan.odb flow/mgt_top/pdn.tcl $(TOP_SETUP))
+build/mgt_top/3_pdn.odb: build/mgt_top/3_pdn.signature
 	$(call run_stage,mgt_top,3_pdn,flow/mgt_top/pdn.tcl)
+	$(record_inputs)
 
-build/mgt_top/4_place.odb: build/mgt_top/3_pdn.odb flow/scripts/place.tcl $(TOP_SCRIPTS)
+# The top's chains run through the slice's own, read from its chain file.
+$(call stage_signature,build/mgt_top/4_place.signature,build/mgt_top/4_place.odb build/mgt_top/scan_chains.txt, \
+  build/mgt_top/3_pdn.odb flow/scripts/place.tcl flow/scan/scan_stitch.tcl build/mgt_slice/scan_chains.txt \
+  $(TOP_SCRIPTS),$(SCAN_VARIABLES))
+build/mgt_top/4_place.odb build/mgt_top/scan_chains.txt &: build/mgt_top/4_place.signature
 	$(call run_stage,mgt_top,4_place,flow/scripts/place.tcl)
+	$(record_inputs)
 
-build/mgt_top/5_0_tree.odb: build/mgt_top/4_place.odb flow/scripts/cts.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_top/5_0_tree.signature,build/mgt_top/5_0_tree.odb, \
+  build/mgt_top/4_place.odb flow/scripts/cts.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_0_tree.odb: build/mgt_top/5_0_tree.signature
 	$(call run_stage,mgt_top,5_0_tree,flow/scripts/cts.tcl)
+	$(record_inputs)
 
-build/mgt_top/5_cts.odb: build/mgt_top/5_0_tree.odb flow/scripts/cts_repair.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_top/5_cts.signature,build/mgt_top/5_cts.odb, \
+  build/mgt_top/5_0_tree.odb flow/scripts/cts_repair.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_cts.odb: build/mgt_top/5_cts.signature
 	$(call run_stage,mgt_top,5_cts,flow/scripts/cts_repair.tcl)
+	$(record_inputs)
 
-build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb &: build/mgt_top/5_cts.odb flow/scripts/route.tcl \
-    $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_top/5_route.signature,build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb, \
+  build/mgt_top/5_cts.odb flow/scripts/route.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb &: build/mgt_top/5_route.signature
 	$(call run_stage,mgt_top,5_route,flow/scripts/route.tcl)
+	$(record_inputs)
 
-$(TOP_FINAL) &: build/mgt_top/5_2_route.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS)
+$(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
+  build/mgt_top/5_2_route.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+$(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/scripts/final.tcl)
+	$(record_inputs)
 
-build/mgt_top/final.gds: build/mgt_top/final.def build/mgt_slice/final.gds
+$(call stage_signature,build/mgt_top/final_gds.signature,build/mgt_top/final.gds, \
+  build/mgt_top/final.def build/mgt_slice/final.gds build/mgt_slice/mgt_slice.lef)
+build/mgt_top/final.gds: build/mgt_top/final_gds.signature
 	$(call merge_gds,mgt_top,build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef,build/mgt_slice/final.gds)
+	$(record_inputs)
 
-build/mgt_top/mgt_top.png: build/mgt_top/4_place.odb flow/scripts/image.tcl
+$(call stage_signature,build/mgt_top/image.signature,build/mgt_top/mgt_top.png, \
+  build/mgt_top/4_place.odb flow/scripts/image.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl)
+build/mgt_top/mgt_top.png: build/mgt_top/image.signature
 	$(call run_stage,mgt_top,image,flow/scripts/image.tcl)
+	$(record_inputs)
 
 # -----------------------------------------------------------------------------
 # CI and cleaning

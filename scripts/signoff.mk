@@ -24,7 +24,8 @@ CHECK_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The levels' files are prerequisites of the checks unless CHECK_BUILD is no,
 # as make signoff sets it after building them in a step of its own. A failed
 # build is then not retried by every check, and a check fails at once on a
-# missing file. The placed views are then written only where missing.
+# missing file. The placed views still follow the content of the databases
+# that are there.
 check_inputs = $(if $(filter no,$(CHECK_BUILD)),$(filter-out build/mgt_slice/% build/mgt_top/%,$(1)),$(1))
 
 SLICE_ODB      ?= build/mgt_slice/$(CHECK_STAGE).odb
@@ -59,19 +60,25 @@ endif
 # Netlists and estimated parasitics of placed databases
 PLACED_LIBERTY = $(wildcard $(CHECK_NLDM)/asap7sc7p5t_*VT_SS_nldm_2*.lib*) $(CHECK_NLDM)/fakeram_256x64.lib
 
-$(CHECKS)/placed/mgt_slice.v $(CHECKS)/placed/mgt_slice.spef &: $(call check_inputs,$(SLICE_ODB)) scripts/placed_views.tcl
+$(eval $(call signature_rule,$(CHECKS)/placed/mgt_slice.signature,$(CHECKS)/placed/mgt_slice.v $(CHECKS)/placed/mgt_slice.spef, \
+  $(SLICE_ODB) scripts/placed_views.tcl,FLOW_HOME PLACED_LIBERTY,$(call check_inputs,$(SLICE_ODB))))
+$(CHECKS)/placed/mgt_slice.v $(CHECKS)/placed/mgt_slice.spef &: $(CHECKS)/placed/mgt_slice.signature
 	@mkdir -p $(@D)
 	@DATABASE=$(SLICE_ODB) NETLIST=$(CHECKS)/placed/mgt_slice.v SPEF=$(CHECKS)/placed/mgt_slice.spef \
 	  LIBERTY="$(PLACED_LIBERTY)" FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/placed_views.tcl > $(CHECKS)/placed/mgt_slice.log 2>&1 \
 	  && grep -h '^placed_views' $(CHECKS)/placed/mgt_slice.log
+	$(record_inputs)
 
-$(CHECKS)/placed/mgt_top.v $(CHECKS)/placed/mgt_top.spef &: $(call check_inputs,$(TOP_ODB)) scripts/placed_views.tcl
+$(eval $(call signature_rule,$(CHECKS)/placed/mgt_top.signature,$(CHECKS)/placed/mgt_top.v $(CHECKS)/placed/mgt_top.spef, \
+  $(TOP_ODB) $(SLICE_LIB_SLOW) scripts/placed_views.tcl,FLOW_HOME PLACED_LIBERTY,$(call check_inputs,$(TOP_ODB))))
+$(CHECKS)/placed/mgt_top.v $(CHECKS)/placed/mgt_top.spef &: $(CHECKS)/placed/mgt_top.signature
 	@mkdir -p $(@D)
 	@DATABASE=$(TOP_ODB) NETLIST=$(CHECKS)/placed/mgt_top.v SPEF=$(CHECKS)/placed/mgt_top.spef \
 	  LIBERTY="$(PLACED_LIBERTY) $(SLICE_LIB_SLOW)" FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/placed_views.tcl > $(CHECKS)/placed/mgt_top.log 2>&1 \
 	  && grep -h '^placed_views' $(CHECKS)/placed/mgt_top.log
+	$(record_inputs)
 
 # -----------------------------------------------------------------------------
 # All checks

@@ -22,21 +22,23 @@ export SYNTH_HDL_FRONTEND = slang
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
-# The slices are a hardened macro here, a black box to synthesis and the
-# views written from the placed slice to every later stage. The slice view
-# stays out of the synthesis libraries, because slang gives the black box the
-# slice's local parameters, which a Liberty cell lacks. The SRAM view is read
-# only so that the slice's files in the list elaborate.
-SLICE_VIEWS = $(PROJECT_ROOT)/build/mgt_slice
-
+# Yosys reads LIB_FILES alone, the cells of the WC corner and the SRAM. The
+# SRAM view is read only so that the slice's files in the list elaborate.
 export ASAP7_USE_VT    ?= LVT
-export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/mgt_slice.lef
+export CORNER           = WC
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-export CORNER          = WC
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mgt_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mgt_slice_fast.lib
+# The slices are a hardened macro, a black box to synthesis. Their views,
+# written from the routed slice, are read only when the netlist is linked
+# into 1_synth.odb, which brings the slice's LEF to every later stage. The
+# slice view stays out of LIB_FILES, because slang gives the black box the
+# slice's local parameters, which a Liberty cell lacks.
+SLICE_VIEWS = $(PROJECT_ROOT)/build/mgt_slice
+
+export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/mgt_slice.lef
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mgt_slice_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mgt_slice_fast.lib
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -62,7 +62,6 @@ The run names refer to the records in `runs/`.
   three move only a cycle that the specification leaves free (when a slice
   reports idle, by up to two cycles, and when an update behind a lookup is
   dispatched).
-- The flow redoes a stage by file date, not by the content of its inputs.
 - The specification's estimates of 24,000 cells a slice and 14,000 at the top
   are corrected by the runs to about 19,200 and 25,200 at synthesis. The
   `cells` settings in the specification's limits (48,000 and 28,000) are twice
@@ -101,9 +100,29 @@ Debian package `rumur`.
 | `make slice-final`, `make slice-views` | slice clock tree, routing, fill, GDS, netlist, SPEF and timing views |
 | `make top-cts`, `make top-final` | the top's clock tree, and the top to GDS |
 | `make signoff` | builds both levels to GDS, runs the whole sign-off of each level and the project's checks |
+| `make adopt-signatures` | signs a build made before the flow's signatures, without running any stage |
 | `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC and chain files in `build/handoff` |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make project-checks` | the project's own sign-off scripts |
 | `.ci/run` | what CI runs on every landing |
 
 `build/` holds every result and is rebuilt from the committed files.
+
+## Flow
+
+A stage of the flow is redone when the content of its inputs changes, not
+their dates. Each stage depends on a signature beside its outputs (for
+example `build/mgt_slice/4_place.signature`), which holds the SHA-256 of its
+scripts, constraints, RTL or configuration, of the database of the stage
+before it and of the make variables that it reads. A checkout, a copy or a
+touched file redoes nothing. An edited script redoes its stage, and every
+later stage whose input database then changes. `make -n` lists the stages whose
+inputs changed and those after them. The thread count, the recipes of the
+make files, the tools and the platform are not signed, so after a change to
+one of them the record of each stage concerned (its `.built` file) must be
+deleted by hand.
+
+A build made before the signatures has no records, and make would redo every
+stage of it. `make adopt-signatures` records the current inputs of every
+stage whose outputs exist, without running any stage. It is run once, on a
+build that matches the checkout.
