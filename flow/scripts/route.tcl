@@ -34,6 +34,22 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # -----------------------------------------------------------------------------
+# Hold at the top
+# -----------------------------------------------------------------------------
+# Global-route parasitics took the top's hold at FF from -31 to -95 ps (run
+# top-route-1). The HB hold cells are freed here as after the tree, and what
+# the repair cannot mend is left to the sign-off run.
+if {$level eq "mgt_top"} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  if {[catch {repair_timing -hold -hold_margin 40 -max_utilization 75 -max_buffer_percent 40} message]} {
+    puts "hold repair stopped: $message"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  report_corner_slacks hold_repair $report
+}
+
+# -----------------------------------------------------------------------------
 # Global routing
 # -----------------------------------------------------------------------------
 # global_route fails on any overflow left after its congestion iterations.
@@ -59,7 +75,12 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 8 -max_utilization 75
+# At the top, hold repair on global-route parasitics had not finished 1,846
+# endpoints after 25 minutes (run top-route-1), so the top repairs hold on
+# placement parasitics ahead of global routing instead, with a wider margin.
+if {$level ne "mgt_top"} {
+  repair_timing -hold -hold_margin 8 -max_utilization 75
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
