@@ -37,11 +37,13 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # Hold at the top
 # -----------------------------------------------------------------------------
 # Global-route parasitics took the top's hold at FF from -31 to -95 ps (run
-# top-route-1). The HB hold cells are freed here as after the tree, and what
-# the repair cannot mend is left to the sign-off run.
+# top-route-1), but a 40 ps margin gave 7,616 endpoints, which the repair had
+# not finished after 20 minutes (run top-route-2). The margin is 15 ps, the
+# HB hold cells are freed as after the tree, and what is left goes to the
+# sign-off run.
 if {$level eq "mgt_top"} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  if {[catch {repair_timing -hold -hold_margin 40 -max_utilization 75 -max_buffer_percent 40} message]} {
+  if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 40} message]} {
     puts "hold repair stopped: $message"
   }
   detailed_placement
