@@ -7,7 +7,7 @@ Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
 derates; placement runs use ideal clocks and placement parasitics, so hold is
 only indicative. Utilization is cells, taps and macros over the outline (the
 top counts the slices as macros). Overflow is the global placer's final
-overflow; no run has been routed, so there is no DRC count yet.
+overflow, and for top-route-3 the global router's.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,13 @@ overflow; no run has been routed, so there is no DRC count yet.
      - not routed
      - 46,764
      - 64.0%
+   * - top-route-3
+     - top
+     - global routing
+     - -153.2
+     - -616
+     - -29.9
+     - 0
+     - detailed routing unfinished
+     - 
+     - 

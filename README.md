@@ -11,8 +11,14 @@ ORFS synthesis and the project's own Tcl stages.
 ![Placed top level](runs/mgt_top_placed.png)
 
 The design is **not signed off**. The slice is routed to GDS with its
-hand-off views, and its whole sign-off run is open on two items. The top is
-placed and its clock tree is built, but hold after the tree is short by 205 ps at FF (run top-cts-3), so it is not yet routed.
+hand-off views, and its whole sign-off run is open on IR drop. The top's
+clock tree is built and repaired (run top-cts-10) and the top is routed
+globally with no overflow (run top-route-3), but its detailed routing had not
+finished at the stop, so the top has no GDS and no sign-off run yet.
+
+The RTL is frozen at commit 3b89925. Later commits change only the bench,
+the flow, the constraints and the documents; a later RTL change needs its
+reason in a run record.
 
 ## Targets and results
 
@@ -32,8 +38,11 @@ The run names refer to the records in `runs/`.
 | Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +2.3 ps setup, +5.2 ps hold | slice-final-1 |
 | Slice DRC and LVS | clean | clean | slice-final-1 |
+| Gate-level bench on the slice's netlists | every run from every start | passes, bist_fault included | signoff gatesim, slice netlists of slice-final-1 |
 | Slice IR drop | at most 0.4% | 0.53% VDD, 0.59% VSS (open) | slice-final-1 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
+| Top clock tree, repaired | no negative slack | setup -5.5 ps at SS, hold -31.3 ps at FF, placement parasitics | top-cts-10 |
+| Top global routing | no overflow | 0 overflow; setup -153.2 ps at SS (11 endpoints), hold -29.9 ps at FF | top-route-3 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
 | Scan shift through every chain | passes | passes, placed netlists | project scan shift |
@@ -41,20 +50,29 @@ The run names refer to the records in `runs/`.
 | No control output unknown after reset | Icarus, four-state | passes, RTL and placed netlists | project reset simulation |
 | SLVT share | at most 32% of cells | 0% (all LVT) | project layout figures, placed |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
-| Top routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run | |
+| Top detailed routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run: detailed routing unfinished at the stop | top-route-3 |
 
 ## Open items
 
-- The top is not routed. Its clock tree is built and balanced against the
-  slices by the project's own step; global and detailed routing, GDS, the
-  hand-off views of the top and the top's whole sign-off run are still to be
-  made, and so is the flat timing across both levels.
+- The top's detailed routing had not finished at the stop (run
+  top-route-3, about 8,500 violations after its first pass). The top's GDS,
+  final netlist and SPEF, its whole sign-off run in every mode, the flat
+  timing across both levels and the project's checks on the final netlists
+  are still to be made.
+- On global-route parasitics the top misses setup by 153.2 ps at SS on 11
+  endpoints and hold by 29.9 ps at FF (run top-route-3). The worst setup
+  endpoint is a slice's `scan_in`, reached in half a cycle from a lockup
+  latch that launches on the falling edge. The slice reads that pin only in
+  shift, but its view times it in every mode. The tree stage estimates clock
+  wires on M5, which made its own figures about 60 ps better than the routed
+  ones.
+- The top's clock tree delays the slices' registers about 70 ps behind the
+  top's mean at SS, against the 30 ps aimed at (run top-cts-10), and 60
+  registers, most of them lockup latches in the north band, arrive over
+  800 ps against a mean of 718 ps.
 - The slice's static IR drop is 0.53% on VDD and 0.59% on VSS against its
   0.4% share (whole sign-off run of slice-final-1). The slice grid needs a
   finer strap pitch over the macro edges.
-- The gate-level bench (signoff gatesim) fails on the slice from one of its
-  random starts: the bench sees `tdo` high just after `trst_n` is asserted.
-  The cause is being traced in the bench.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
