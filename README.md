@@ -71,8 +71,14 @@ The run names refer to the records in `runs/`.
   registers, most of them lockup latches in the north band, arrive over
   800 ps against a mean of 718 ps.
 - The slice's static IR drop is 0.53% on VDD and 0.59% on VSS against its
-  0.4% share (whole sign-off run of slice-final-1). The slice grid needs a
-  finer strap pitch over the macro edges.
+  0.4% share (whole sign-off run of slice-final-1). A grid with a second M5
+  pair over each SRAM column and at the row ends beside the SRAMs met the
+  share on a routed slice, with DRC and LVS clean, but missed setup by 6.8 ps
+  at SS on three endpoints (sign-off run of ir, drc, lvs and timing only). It
+  stands on branch `slice-ir-grid` and is not merged.
+- The slice's clock-tree stage is now split in two sessions, so a clean build
+  re-runs the slice's tree. That layout has not been made; the slice's
+  figures and views are those of slice-final-1, made with the unsplit stage.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
