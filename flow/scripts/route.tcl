@@ -76,7 +76,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+# The 10 ps setup margin covers the detailed router's changes: with none,
+# the slice missed setup by 6.8 ps at SS after routing (run slice-ir-2).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 # At the top, hold repair on global-route parasitics had not finished 1,846
 # endpoints after 25 minutes (run top-route-1), so the top repairs hold on
 # placement parasitics ahead of global routing instead, with a wider margin.
