@@ -107,7 +107,10 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match BUF* [[$inst getMaster] getName]] || [info exists under_gate($name)]} {
+    # The slice tree's buffers also clock the lockup latches at the slices'
+    # scan inputs, which are meant to be early, and are balanced as slices.
+    if {![string match BUF* [[$inst getMaster] getName]] || [info exists under_gate($name)]
+        || [string match slice_clock_* $name]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

@@ -152,6 +152,52 @@ proc build_slice_tree {pins root_net cell} {
 }
 
 # -----------------------------------------------------------------------------
+# Lockup latches at the slices' scan inputs
+# -----------------------------------------------------------------------------
+# Each slice's scan inputs are driven by lockup latches 10 um from its clock
+# pin. On the register tree they were clocked up to 250 ps after the flops
+# that feed them, so they were open when the data came and did not hold it
+# (run top-route-3: the flop's data ran through u_slice7's scan_lockup_29_30
+# in under one cycle, -153.2 ps at SS). A lockup latch must close before its
+# data changes, so each one is clocked from the net that drives its slice's
+# clock pin, which arrives ahead of the top's registers.
+proc slice_lockup_latches {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set slice ""
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isBlock] \
+            && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        set slice [$iterm getInst]
+      }
+    }
+    if {$slice eq ""} {
+      continue
+    }
+    set clock [[$slice findITerm clk] getNet]
+    if {$clock eq "NULL"} {
+      error "clock_tree.tcl: [$slice getName]/clk has no net for lockup latch [$inst getName]"
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $clock
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_tree.tcl: no lockup latch drives a slice's scan input"
+  }
+  puts "slice tree: $count lockup latches clocked from their slice's clock net"
+  return $count
+}
+
+# -----------------------------------------------------------------------------
 # Clock-gate tree
 # -----------------------------------------------------------------------------
 # The copy buffers' registers sit behind 32 clock gates, each with a branch

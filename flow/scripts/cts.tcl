@@ -143,6 +143,7 @@ clock_tree_synthesis \
 if {$level eq "mgt_top"} {
   unbuffer_clock_pin core_clk
   build_slice_tree $slice_pins [[$clock_mux findITerm Y] getNet] BUFx12_ASAP7_75t_$tag
+  slice_lockup_latches
 }
 
 # -----------------------------------------------------------------------------
