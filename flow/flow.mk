@@ -154,7 +154,7 @@ slice-floorplan: build/mgt_slice/2_floorplan.odb
 slice-pdn: build/mgt_slice/3_pdn.odb
 slice-place: build/mgt_slice/4_place.odb
 slice-cts: build/mgt_slice/5_cts.odb
-slice-route: build/mgt_slice/5_2_route.odb
+slice-route: build/mgt_slice/5_3_eco.odb
 slice-final: $(SLICE_FINAL) build/mgt_slice/final.gds
 slice-views: $(SLICE_VIEWS)
 slice-image: build/mgt_slice/mgt_slice.png
@@ -199,14 +199,27 @@ build/mgt_slice/5_cts.odb: build/mgt_slice/5_cts.signature
 	$(call run_stage,mgt_slice,5_cts,flow/scripts/cts_repair.tcl)
 	$(record_inputs)
 
-$(call stage_signature,build/mgt_slice/5_route.signature,build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb, \
-  build/mgt_slice/5_cts.odb flow/scripts/route.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
-build/mgt_slice/5_1_grt.odb build/mgt_slice/5_2_route.odb &: build/mgt_slice/5_route.signature
-	$(call run_stage,mgt_slice,5_route,flow/scripts/route.tcl)
+$(call stage_signature,build/mgt_slice/5_1_grt.signature,build/mgt_slice/5_1_grt.odb, \
+  build/mgt_slice/5_cts.odb flow/scripts/grt.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_slice/5_1_grt.odb: build/mgt_slice/5_1_grt.signature
+	$(call run_stage,mgt_slice,5_1_grt,flow/scripts/grt.tcl)
+	$(record_inputs)
+
+$(call stage_signature,build/mgt_slice/5_2_route.signature,build/mgt_slice/5_2_route.odb, \
+  build/mgt_slice/5_1_grt.odb flow/scripts/droute.tcl $(SLICE_SETUP) flow/scripts/floorplan_util.tcl $(BACKEND_SCRIPTS))
+build/mgt_slice/5_2_route.odb: build/mgt_slice/5_2_route.signature
+	$(call run_stage,mgt_slice,5_2_route,flow/scripts/droute.tcl)
+	$(record_inputs)
+
+# Repair on extracted parasitics, and routing of the nets that it changed
+$(call stage_signature,build/mgt_slice/5_3_eco.signature,build/mgt_slice/5_3_eco.odb, \
+  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_slice/5_3_eco.odb: build/mgt_slice/5_3_eco.signature
+	$(call run_stage,mgt_slice,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_slice/final.signature,$(SLICE_FINAL), \
-  build/mgt_slice/5_2_route.odb flow/scripts/final.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_slice/5_3_eco.odb flow/scripts/final.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
 $(SLICE_FINAL) &: build/mgt_slice/final.signature
 	$(call run_stage,mgt_slice,final,flow/scripts/final.tcl)
 	$(record_inputs)
@@ -238,7 +251,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_2_route.odb
+top-route: build/mgt_top/5_3_eco.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 
@@ -290,14 +303,27 @@ build/mgt_top/5_cts.odb: build/mgt_top/5_cts.signature
 	$(call run_stage,mgt_top,5_cts,flow/scripts/cts_repair.tcl)
 	$(record_inputs)
 
-$(call stage_signature,build/mgt_top/5_route.signature,build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb, \
-  build/mgt_top/5_cts.odb flow/scripts/route.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
-build/mgt_top/5_1_grt.odb build/mgt_top/5_2_route.odb &: build/mgt_top/5_route.signature
-	$(call run_stage,mgt_top,5_route,flow/scripts/route.tcl)
+$(call stage_signature,build/mgt_top/5_1_grt.signature,build/mgt_top/5_1_grt.odb, \
+  build/mgt_top/5_cts.odb flow/scripts/grt.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_1_grt.odb: build/mgt_top/5_1_grt.signature
+	$(call run_stage,mgt_top,5_1_grt,flow/scripts/grt.tcl)
+	$(record_inputs)
+
+$(call stage_signature,build/mgt_top/5_2_route.signature,build/mgt_top/5_2_route.odb, \
+  build/mgt_top/5_1_grt.odb flow/scripts/droute.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl $(BACKEND_SCRIPTS))
+build/mgt_top/5_2_route.odb: build/mgt_top/5_2_route.signature
+	$(call run_stage,mgt_top,5_2_route,flow/scripts/droute.tcl)
+	$(record_inputs)
+
+# Repair on extracted parasitics, and routing of the nets that it changed
+$(call stage_signature,build/mgt_top/5_3_eco.signature,build/mgt_top/5_3_eco.odb, \
+  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
+	$(call run_stage,mgt_top,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_2_route.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_3_eco.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/scripts/final.tcl)
 	$(record_inputs)

@@ -6,7 +6,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 set block [ord::get_db_block]
 
