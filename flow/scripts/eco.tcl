@@ -59,7 +59,7 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack -scene fast -min]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "STAGE $level eco nothing to repair"
   write_stage 5_3_eco
-  return
+  exit 0
 }
 
 # -----------------------------------------------------------------------------
@@ -173,7 +173,7 @@ check_supplies
 if {$changed == 0} {
   puts "STAGE $level eco repair changed no net"
   write_stage 5_3_eco
-  return
+  exit 0
 }
 
 detailed_route \
