@@ -213,7 +213,7 @@ build/mgt_slice/5_2_route.odb: build/mgt_slice/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_slice/5_3_eco.signature,build/mgt_slice/5_3_eco.odb, \
-  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_slice/5_3_eco.odb: build/mgt_slice/5_3_eco.signature
 	$(call run_stage,mgt_slice,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
@@ -317,7 +317,7 @@ build/mgt_top/5_2_route.odb: build/mgt_top/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_top/5_3_eco.signature,build/mgt_top/5_3_eco.odb, \
-  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
 	$(call run_stage,mgt_top,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)

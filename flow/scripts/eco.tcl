@@ -29,28 +29,25 @@ file delete $report
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# As in the final stage: the cuts get the platform's resistance per cut, and
-# one extraction serves both corners. The SDC measures the registers' mean
-# clock arrival, so the parasitics are read ahead of it and again after it.
-proc extract_corners {} {
-  global platform corners build
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/reports/5_3_eco.spef
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a process of its own on the database as written (extract.tcl).
+# The SDC measures the registers' mean clock arrival, so the parasitics are
+# read ahead of it and again after it.
+proc extract_corners {database spef} {
+  global corners
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads 1 flow/scripts/extract.tcl >@ stdout 2>@ stderr
   foreach corner $corners {
-    read_spef -corner $corner $build/reports/5_3_eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
 set_parasitics
-extract_corners
+extract_corners $build/5_2_route.odb $build/reports/5_3_eco_routed.spef
 set ::clock_tree_built 1
 read_constraints
 foreach corner $corners {
-  read_spef -corner $corner $build/reports/5_3_eco.spef
+  read_spef -corner $corner $build/reports/5_3_eco_routed.spef
 }
 report_corner_slacks eco_routed $report
 
@@ -58,7 +55,8 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack -scene slow -max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack -scene fast -min]]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "STAGE $level eco nothing to repair"
-  write_stage 5_3_eco
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
   exit 0
 }
 
@@ -172,7 +170,8 @@ check_supplies
 
 if {$changed == 0} {
   puts "STAGE $level eco repair changed no net"
-  write_stage 5_3_eco
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
   exit 0
 }
 
@@ -185,14 +184,17 @@ set antennas [check_antennas -report_file $build/reports/5_3_antennas.txt]
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-extract_corners
-report_corner_slacks eco $report
 puts [format "STAGE %s eco utilization %.1f%%" $level [utilization_without_fill]]
 puts [format "STAGE %s eco instances %d" $level [llength [$block getInsts]]]
 puts "STAGE $level eco DRC violations $violations"
 puts "STAGE $level eco antenna nets $antennas"
 
 if {$violations > 0} {
+  write_db $build/5_3_eco-failed.odb
   error "$level: ECO routing left $violations violations, see $build/reports/5_3_eco_drc.rpt"
 }
 write_stage 5_3_eco
+
+# The slack after the ECO, on the extraction of the database as written
+extract_corners $build/5_3_eco.odb $build/reports/5_3_eco.spef
+report_corner_slacks eco $report
