@@ -152,3 +152,33 @@ overflow, and for top-route-3 the global router's.
      - detailed routing unfinished
      - 
      - 
+   * - slice-ir-1
+     - slice
+     - GDS (branch)
+     - -6.8
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - slice-ir-2
+     - slice
+     - GDS (branch)
+     - +8.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     -
+     -
+   * - slice-final-2
+     - slice
+     - GDS, signed off
+     - +8.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 24,868
+     - 58.4%

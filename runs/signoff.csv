@@ -4,16 +4,16 @@ mgt_slice,bench_first_copy_cycles,12
 mgt_slice,bench_slice_copies_per_cycle,4
 mgt_slice,bench_steady_end_ns,5050.5
 mgt_slice,bench_steady_start_ns,1050.5
-mgt_slice,cell_area_um2,3365.3
+mgt_slice,cell_area_um2,3366.14
 mgt_slice,core_area_um2,10640.9
 mgt_slice,die_area_um2,11093
 mgt_slice,excepted_endpoints,8
 mgt_slice,exceptions,4
-mgt_slice,hold_slack_ns,0.005192
+mgt_slice,hold_slack_ns,0.005921
 mgt_slice,max_delays_ns,12
 mgt_slice,period_ns,1
-mgt_slice,power_mw,26.1774
-mgt_slice,setup_slack_ns,0.00233
+mgt_slice,power_mw,26.177
+mgt_slice,setup_slack_ns,0.008875
 mgt_slice,synth_cells,19184
 mgt_slice,timed_endpoints,22737
-mgt_slice,wire_length_um,157911
+mgt_slice,wire_length_um,157863
