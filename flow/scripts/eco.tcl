@@ -114,8 +114,12 @@ if {$hold_slack < 0} {
     puts "eco hold repair stopped: $message"
   }
 }
+# Buffer removal crashed the setup repair on the top's extracted parasitics
+# (signal 11 in estimateSlewsAfterBufferRemoval, run top-route-4), so it is
+# skipped here.
 if {[sta::time_sta_ui [sta::worst_slack -scene slow -max]] < 0} {
-  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80} message]} {
+  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+                -skip_buffer_removal} message]} {
     puts "eco setup repair stopped: $message"
   }
 }
