@@ -143,7 +143,7 @@ BACKEND_SCRIPTS = flow/scripts/report_util.tcl flow/scripts/clock_util.tcl
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final
 .PHONY: slice-views slice-image
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-image
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-image top-image-final
 .PHONY: flow-ci flow-clean
 
 # -----------------------------------------------------------------------------
@@ -254,6 +254,7 @@ top-cts: build/mgt_top/5_cts.odb
 top-route: build/mgt_top/5_3_eco.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
+top-image-final: build/mgt_top/mgt_top_final.png
 
 # Yosys reads none of the slice's views, so the netlist is built without
 # routing the slice. Only linking it into 1_synth.odb reads the slice's LEF,
@@ -338,6 +339,13 @@ $(call stage_signature,build/mgt_top/image.signature,build/mgt_top/mgt_top.png, 
   build/mgt_top/4_place.odb flow/scripts/image.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl)
 build/mgt_top/mgt_top.png: build/mgt_top/image.signature
 	$(call run_stage,mgt_top,image,flow/scripts/image.tcl)
+	$(record_inputs)
+
+# Picture of the routed top
+$(call stage_signature,build/mgt_top/image_final.signature,build/mgt_top/mgt_top_final.png, \
+  build/mgt_top/final.odb flow/scripts/image.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl)
+build/mgt_top/mgt_top_final.png: build/mgt_top/image_final.signature
+	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,IMAGE_STAGE=final)
 	$(record_inputs)
 
 # -----------------------------------------------------------------------------
