@@ -75,3 +75,32 @@ reason = "lockup latches of the scan chains, placed by the project's scan script
 module = "mgt_bist_control"
 text   = ["default: begin"]
 reason = "the state register only ever holds its six coded states, so no input sequence reaches the default item"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+# The ring node and the TAP reach the core register file through a four-phase
+# handshake: each request and acknowledge crosses through a two-stage
+# mgt_sync, and the request's address, data and write flag, like the read
+# data coming back, are held until two cycles of the receiving clock after
+# the request or acknowledge that qualifies them (Boulia-MGT Specification,
+# section Clock domain crossings).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.ring_acknowledge", "u_regfile.tap_acknowledge", "u_ring_node.request", "u_tap.request"]
+reason = "request and acknowledge of the ring and TAP handshakes, each through a two-stage mgt_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n", "trst_n"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizers of the domains that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_data", "u_tap.request_address", "u_tap.request_write", "u_tap.request_data"]
+reason = "request fields held by the ring node and the TAP from before the request until the acknowledge, taken by the register file only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.tap_read_data", "u_regfile.ring_read_data"]
+reason = "read data held by the register file from before the acknowledge until the next request, taken by the TAP and the ring node only on the synchronized acknowledge"
