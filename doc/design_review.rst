@@ -86,8 +86,9 @@ reading of the plan.
      - Shares of 0.4% for the slice and 2.0% for the top, one bump array
        with VDD and VSS alternating, and sources placed across each bump's
        landing on M9.
-     - whole sign-off run of slice-final-1 (ir): 0.53% against the 0.4%
-       share, open. The top's run has not been made.
+     - whole sign-off runs: the slice drops 0.20% on VDD and 0.25% on VSS
+       against its 0.4% share (slice-final-2, passes); the top drops 3.88%
+       on VDD and 9.49% on VSS against 2.0% (top-route-4, open).
    * - R9
      - A very short core reset pulse resets the top two cycles before the
        slices, and a credit still in flight lands on a counter already reset
@@ -103,8 +104,8 @@ reading of the plan.
      - A sticky fail bit per macro, and the first failure's macro and
        address.
      - bench run bist_fault, and the netlist BIST simulation's run two_reads
-       (two failing macros in slice 5) on the placed netlists; not yet run on
-       the final top netlist
+       (two failing macros in slice 5) on the final netlists of top-route-4
+       and slice-final-2
    * - R11
      - ``LANES`` of 5 or 6 cannot raise the copy rate, because a slice beat
        carries four descriptors.
@@ -116,16 +117,19 @@ reading of the plan.
        OpenSTA, so the flow's shift repair leaves gated registers untimed.
      - minor
      - The flow repairs with ``test_mode`` and ``scan_enable`` free.
-     - whole sign-off run of slice-final-1 (slack, shift at FF) passes; the
-       top's run has not been made
+     - whole sign-off run of slice-final-2 (slack, shift at FF) passes; in
+       the top's run (top-route-4) shift hold fails on functional paths from
+       the TAP into the register file's D pins, which the flow's mode leaves
+       unrepaired (open)
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
      - minor
      - Views from constraints with no case analysis and no driving cell, one
        corner per session, and flat timing in every mode at both corners.
-     - slice views of slice-final-1, written one corner a session in the
-       model mode; the flat timing report waits for the routed top
+     - slice views of slice-final-2, written one corner a session in the
+       model mode; flat timing on top-route-4 reads func setup 80 ps worse
+       than the run through the views (open)
    * - R14
      - The first copy is accepted at edge 12, so one stage is spare against
        the limit of 13, not two.
@@ -151,7 +155,8 @@ reading of the plan.
        case analysis, and ``test_mode`` stays free at the clock gates. Every
        scan flop and lockup latch must have a ``tck`` clock.
      - early signoff run in shift mode at both levels (every register
-       clocked); signoff run shift hold at FF still to run
+       clocked); shift hold at FF passes in the slice's whole run
+       (slice-final-2) and fails in the top's (top-route-4, open)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

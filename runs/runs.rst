@@ -7,7 +7,9 @@ Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
 derates; placement runs use ideal clocks and placement parasitics, so hold is
 only indicative. Utilization is cells, taps and macros over the outline (the
 top counts the slices as macros). Overflow is the global placer's final
-overflow, and for top-route-3 the global router's.
+overflow, and for top-route-3 and top-route-4 the global router's. The
+final rows read extracted parasitics; cells of top-cts-11 count every
+instance, those of top-route-4 leave out fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +184,23 @@ overflow, and for top-route-3 the global router's.
      - 0
      - 24,868
      - 58.4%
+   * - top-cts-11
+     - top
+     - clock tree
+     - -13.7
+     - -187
+     - -38.0
+     -
+     - not routed
+     - 47,526
+     - 64.1%
+   * - top-route-4
+     - top
+     - GDS
+     - -18.5
+     - -19
+     - +2.6
+     - 0
+     - 0
+     - 41,510
+     - 64.5%

@@ -104,3 +104,10 @@ reason = "request fields held by the ring node and the TAP from before the reque
 scheme = "qualified"
 from   = ["u_regfile.tap_read_data", "u_regfile.ring_read_data"]
 reason = "read data held by the register file from before the acknowledge until the next request, taken by the TAP and the ring node only on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Registers renamed by synthesis
+# -----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_dispatcher.credit*", "slice_update_valid*", "slice_lookup_valid*", "u_lookup_skid.tail_older*", "lookup_head_older*"]
+reason    = "synthesis flattens the dispatcher's two-dimensional credit array into credit[0][n], and names the slices' valid registers and the lookup skid buffer's age flags after the nets that they drive, so they have no partner by name"

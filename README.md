@@ -8,13 +8,14 @@ a cycle on two copy buses. It is built in ASAP7 at 1.0 GHz as eight hardened
 `mgt_slice` partitions in one row under `mgt_top`, from SystemVerilog through
 ORFS synthesis and the project's own Tcl stages.
 
-![Placed top level](runs/mgt_top_placed.png)
+![Routed top level](runs/mgt_top_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS with its
-hand-off views, and its whole sign-off run is open on IR drop. The top's
-clock tree is built and repaired (run top-cts-10) and the top is routed
-globally with no overflow (run top-route-3), but its detailed routing had not
-finished at the stop, so the top has no GDS and no sign-off run yet.
+The design is **not signed off**. The slice is signed off: its whole
+sign-off run ends in SIGNOFF PASS (run slice-final-2). The top is routed to
+GDS with no routing violation (runs top-cts-11 and top-route-4), and its
+first whole sign-off run fails on static IR drop, on timing in the shift mode
+and at one functional endpoint, on slew and on two unbuffered ports (see Open
+items and `signoff/pending`).
 
 The RTL is frozen at commit 3b89925. Later commits change only the bench,
 the flow, the constraints and the documents; a later RTL change needs its
@@ -36,49 +37,73 @@ The run names refer to the records in `runs/`.
 | Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice-synth-1 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
-| Slice setup and hold, routed | no negative slack, every mode, SS and FF | +2.3 ps setup, +5.2 ps hold | slice-final-1 |
-| Slice DRC and LVS | clean | clean | slice-final-1 |
-| Gate-level bench on the slice's netlists | every run from every start | passes, bist_fault included | signoff gatesim, slice netlists of slice-final-1 |
-| Slice IR drop | at most 0.4% | 0.53% VDD, 0.59% VSS (open) | slice-final-1 |
+| Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
+| Slice DRC and LVS | clean | clean | slice-final-2 |
+| Gate-level bench on the netlists | every run from every start | passes at both levels | signoff gatesim, slice-final-2 and top-route-4 |
+| Slice IR drop | at most 0.4% | 0.20% VDD, 0.25% VSS | slice-final-2 |
+| Slice whole sign-off run | SIGNOFF PASS | PASS, 27 checks | slice-final-2 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
-| Top clock tree, repaired | no negative slack | setup -5.5 ps at SS, hold -31.3 ps at FF, placement parasitics | top-cts-10 |
-| Top global routing | no overflow | 0 overflow; setup -153.2 ps at SS (11 endpoints), hold -29.9 ps at FF | top-route-3 |
+| Top clock tree, repaired | no negative slack | setup -13.7 ps at SS, hold -38.0 ps at FF, placement parasitics | top-cts-11 |
+| Top global routing | no overflow | 0 overflow; setup -37.2 ps at SS, hold -29.5 ps at FF | top-route-4 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-4 |
+| Top setup and hold, routed (flow's mode, views of the slice) | no negative slack | setup -18.5 ps at SS (one endpoint), hold +2.6 ps at FF | top-route-4 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
-| Scan shift through every chain | passes | passes, placed netlists | project scan shift |
-| BIST on the netlist | good passes, failures by macro and address | passes, placed netlist | project BIST simulation |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and placed netlists | project reset simulation |
-| SLVT share | at most 32% of cells | 0% (all LVT) | project layout figures, placed |
+| Scan shift through every chain | passes | passed on the placed netlists; on the final ones vvp crashes (open) | project scan shift |
+| BIST on the netlist | good passes, failures by macro and address | passes, final netlists | project BIST simulation, top-route-4 |
+| No control output unknown after reset | Icarus, four-state | passed on the RTL and placed netlists; vvp now crashes on every view (open) | project reset simulation |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-4 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
-| Top detailed routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run: detailed routing unfinished at the stop | top-route-3 |
+| Top sign-off timing | no negative slack, every mode | func and bist setup -17.0 ps at SS (one endpoint); shift hold -873 ps at SS on 294 endpoints | whole sign-off run of top-route-4 |
+| Top IR drop | at most 2.0% | 3.88% VDD, 9.49% VSS | whole sign-off run of top-route-4 |
+| Top LVS | clean | clean | whole sign-off run of top-route-4 |
+| Flat timing across both levels | no negative slack | func setup -96.5 ps at SS; shift hold -873 ps | project flat timing, top-route-4 and slice-final-2 |
 
 ## Open items
 
-- The top's detailed routing had not finished at the stop (run
-  top-route-3, about 8,500 violations after its first pass). The top's GDS,
-  final netlist and SPEF, its whole sign-off run in every mode, the flat
-  timing across both levels and the project's checks on the final netlists
-  are still to be made.
-- On global-route parasitics the top misses setup by 153.2 ps at SS on 11
-  endpoints and hold by 29.9 ps at FF (run top-route-3). The worst setup
-  endpoint is a slice's `scan_in`, reached in half a cycle from a lockup
-  latch that launches on the falling edge. The slice reads that pin only in
-  shift, but its view times it in every mode. The tree stage estimates clock
-  wires on M5, which made its own figures about 60 ps better than the routed
-  ones.
-- The top's clock tree delays the slices' registers about 70 ps behind the
-  top's mean at SS, against the 30 ps aimed at (run top-cts-10), and 60
-  registers, most of them lockup latches in the north band, arrive over
-  800 ps against a mean of 718 ps.
-- The slice's static IR drop is 0.53% on VDD and 0.59% on VSS against its
-  0.4% share (whole sign-off run of slice-final-1). A grid with a second M5
-  pair over each SRAM column and at the row ends beside the SRAMs met the
-  share on a routed slice, with DRC and LVS clean, but missed setup by 6.8 ps
-  at SS on three endpoints (sign-off run of ir, drc, lvs and timing only). It
-  stands on branch `slice-ir-grid` and is not merged.
-- The slice's clock-tree stage is now split in two sessions, so a clean build
-  re-runs the slice's tree. That layout has not been made; the slice's
-  figures and views are those of slice-final-1, made with the unsplit stage.
+- **Top IR drop.** The static drop is 3.88% on VDD and 9.49% on VSS against
+  the 2.0% share (whole sign-off run of top-route-4). The worst VSS point is
+  a clock buffer in the north band. The top's grid has not been analysed or
+  reworked; this is the largest open item.
+- **Top timing in shift.** tck reaches the TAP's registers directly and the
+  register file's through the core clock mux and tree, about 1 ns later. The
+  TAP's functional outputs into the register file's D pins then miss hold by
+  up to 873 ps at SS in the shift mode, on 294 endpoints (599 at FF), and 49
+  ring outputs miss output hold by up to 368 ps. Shift captures only the
+  scan inputs, so the flow's own mode leaves these paths unrepaired, but
+  sign-off times the D pins' checks, and no exception with a proof covers
+  them yet.
+- **Top functional setup.** One endpoint misses by 17.0 ps at SS in func and
+  bist (`copy1_ready` to `u_regfile.copies_event[1]`). The ECO stage had
+  repaired setup to +5.5 ps, and rerouting its 178 nets took 24 ps back.
+- **Flat timing** reads the func mode 80 ps worse than the sign-off run,
+  which times the slices through their views: -96.5 ps at SS on a top wire
+  into `u_slice7`'s `lookup_data` pins with 733 ps of delay. The cause of the
+  difference was not found.
+- **Slew and port buffers.** 18 pins exceed the 320 ps slew limit at SS
+  (worst 356 ps). `core_clk` and `scan_in[32]` meet logic with no buffer:
+  the clock-root step puts the core clock mux on the `core_clk` pin.
+- **Logic checks against the slices' scan inputs.** equiv and rtl compare
+  the slices' 32 `scan_in` pins as macro inputs, and the scan script drives
+  them from lockup latches. `[[inserted]]` names only the top's ports, so
+  this is a `tool:` row; the slice's own rtl check stands in. rtl also leaves
+  52 registers undecided behind them (sign-off run of rtl alone).
+- **The project's scan-shift and reset simulations crash.** vvp 13.0 stops
+  with a segmentation fault while it sets up the system tasks, on the RTL as
+  on the netlists, although the same checks passed on the placed netlists
+  earlier. It was not traced further.
+- **The top's layout was made with slice-final-1's views.** slice-final-2's
+  LEF and scan chains are byte-identical to them, its Liberty arcs move by
+  about 1 ps, and the top's ECO, final stage, GDS and sign-off run used
+  slice-final-2. A clean `make` redoes the top from its link step, since the
+  views are inputs of every top stage.
+- **The clock-domain crossings were not listed** for the top when its whole
+  sign-off run was made (720 unlisted crossings). They are listed now, and a
+  sign-off run of crossings alone passes on the final netlist.
+- The top's clock tree aligns its gate branches with buffers counted at
+  23 ps, against the 33 ps that each gives, so its rounds overshoot and the
+  top's registers arrive at 705 ps on average at SS (run top-route-4), about
+  30 ps later than needed.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
@@ -90,7 +115,8 @@ The run names refer to the records in `runs/`.
   are corrected by the runs to about 19,200 and 25,200 at synthesis. The
   `cells` settings in the specification's limits (48,000 and 28,000) are twice
   the requirements' estimates; they only bound the synthesized size from above.
-- Slack at the slice is thin: +2.3 ps setup at SS and +5.2 ps hold at FF.
+- Slack at the slice is thin: +8.9 ps setup at SS and +5.9 ps hold at FF
+  (slice-final-2).
 
 The sign-off misses also stand in `signoff/pending`.
 
@@ -123,6 +149,7 @@ Debian package `rumur`.
 | `make top-place` | the same for the top, with the slice's views |
 | `make slice-final`, `make slice-views` | slice clock tree, routing, fill, GDS, netlist, SPEF and timing views |
 | `make top-cts`, `make top-final` | the top's clock tree, and the top to GDS |
+| `make top-image-final` | picture of the routed top, as in `runs/mgt_top_routed.png` |
 | `make signoff` | builds both levels to GDS, runs the whole sign-off of each level and the project's checks |
 | `make adopt-signatures` | signs a build made before the flow's signatures, without running any stage |
 | `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC and chain files in `build/handoff` |
@@ -133,6 +160,15 @@ Debian package `rumur`.
 `build/` holds every result and is rebuilt from the committed files.
 
 ## Flow
+
+Each level runs these stages, each in a session of its own that reads the
+database of the one before: synthesis (ORFS), `2_floorplan`, `3_pdn`,
+`4_place` (with scan stitching), `5_0_tree` (the clock tree), `5_cts` (repair
+on the tree), `5_1_grt` (global routing and its repair), `5_2_route` (fill
+and detailed routing), `5_3_eco` (repair on the extracted parasitics, and
+routing of the nets that it changed), `final` (database, DEF, netlist, SPEF
+and timing) and the GDS merge. The slice then writes its timing views, one
+corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
 their dates. Each stage depends on a signature beside its outputs (for
