@@ -108,7 +108,11 @@ gave:
   final netlist), size, structure, placement, grid, macros, routing, lvs,
   power, corners, parasitics, clocks (27 items), sdc, constrained,
   exceptions;
-- fail: slack, electrical, ir, equiv, rtl and crossings, as below.
+- fail: slack, electrical, ir, equiv, rtl and crossings, as below;
+- then drc (the deck on 310 of the die's 1,548 windows), levels and goals
+  passed, and 18 figures went to ``runs/signoff.csv``. The verdict line::
+
+    SIGNOFF FAIL mgt_top (not signed off): 23 passed; failed: equiv, rtl, crossings, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 slack::
 
@@ -142,13 +146,14 @@ configuration listed none.
 After the run the crossings were listed (a run of crossings alone then
 passed 8 of 8 items) and the renamed registers were listed under
 ``[[retimed]]`` (a run of rtl alone then left 52 registers undecided behind
-the scan inputs). drc and the later project checks are given in the README
-as they were read.
+the scan inputs).
 
 The project's checks on the final netlists (``make project-checks`` with
 ``CHECK_BUILD=no``): the BIST netlist simulation passed (3 runs) and the
 layout figures passed (41,510 cells, all LVT); the scan-shift and reset
-simulations failed on a vvp segmentation fault; flat timing gave::
+simulations failed on a vvp segmentation fault at start-up, which the
+bench's SRAM model causes since commit 5ae1a01 (the reset simulation of the
+slice's RTL passes with the model from before it); flat timing gave::
 
     FLAT func  slow setup WNS    -96.5 TNS    -2222.5  hold WNS     14.9 TNS        0.0 ps  FAIL
     FLAT func  fast setup WNS     93.1 TNS        0.0  hold WNS      5.0 TNS        0.0 ps  PASS

@@ -56,7 +56,8 @@ The run names refer to the records in `runs/`.
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 | Top sign-off timing | no negative slack, every mode | func and bist setup -17.0 ps at SS (one endpoint); shift hold -873 ps at SS on 294 endpoints | whole sign-off run of top-route-4 |
 | Top IR drop | at most 2.0% | 3.88% VDD, 9.49% VSS | whole sign-off run of top-route-4 |
-| Top LVS | clean | clean | whole sign-off run of top-route-4 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-4 |
+| Top whole sign-off run | SIGNOFF PASS | FAIL: 23 passed; equiv, rtl, crossings, ir, slack and electrical failed | top-route-4 |
 | Flat timing across both levels | no negative slack | func setup -96.5 ps at SS; shift hold -873 ps | project flat timing, top-route-4 and slice-final-2 |
 
 ## Open items
@@ -89,9 +90,13 @@ The run names refer to the records in `runs/`.
   this is a `tool:` row; the slice's own rtl check stands in. rtl also leaves
   52 registers undecided behind them (sign-off run of rtl alone).
 - **The project's scan-shift and reset simulations crash.** vvp 13.0 stops
-  with a segmentation fault while it sets up the system tasks, on the RTL as
-  on the netlists, although the same checks passed on the placed netlists
-  earlier. It was not traced further.
+  with a segmentation fault at start-up, on the RTL as on the netlists. The
+  bench's SRAM model is the cause: the same reset simulation runs and passes
+  with the model as it was before it learnt to match flattened macro names
+  (commit 5ae1a01), and also with that model's path normalisation left out.
+  Moving the normalisation out of its function into the initial block did
+  not help. The BIST netlist simulation and sign-off's gatesim, which use the
+  same model, run.
 - **The top's layout was made with slice-final-1's views.** slice-final-2's
   LEF and scan chains are byte-identical to them, its Liberty arcs move by
   about 1 ps, and the top's ECO, final stage, GDS and sign-off run used
