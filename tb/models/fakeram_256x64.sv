@@ -34,7 +34,9 @@ module fakeram_256x64 (
       else if ((path.len() == 0 || path[path.len() - 1] == ".") && here.substr(i, i + 3) == "u_u_")
         i += 2;
       else begin
-        path = {path, here[i]};
+        // A one-character substring, not the byte: vvp 13.0 crashed at
+        // start-up on {path, here[i]} in the reset and scan-shift simulations.
+        path = {path, here.substr(i, i)};
         i++;
       end
     end
