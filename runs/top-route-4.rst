@@ -165,3 +165,8 @@ slice's RTL passes with the model from before it); flat timing gave::
 The worst flat path runs from ``u_dispatcher.east_lookup_data[31]`` into
 ``u_slice7``'s ``lookup_data_q[31]``, with 733 ps on the top's wire and the
 slice's first buffer.
+
+After the run the bench's SRAM model was changed so that vvp 13.0 no longer
+crashes on it (a string concatenated with a byte). The reset simulation
+then passed at both levels on the RTL and the final netlists, and the scan
+shift passed on the slice's 4 chains and the top's 36 (798 s).

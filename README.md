@@ -49,9 +49,9 @@ The run names refer to the records in `runs/`.
 | Top setup and hold, routed (flow's mode, views of the slice) | no negative slack | setup -18.5 ps at SS (one endpoint), hold +2.6 ps at FF | top-route-4 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
-| Scan shift through every chain | passes | passed on the placed netlists; on the final ones vvp crashes (open) | project scan shift |
+| Scan shift through every chain | passes | passes at both levels, final netlists | project scan shift, top-route-4 and slice-final-2 |
 | BIST on the netlist | good passes, failures by macro and address | passes, final netlists | project BIST simulation, top-route-4 |
-| No control output unknown after reset | Icarus, four-state | passed on the RTL and placed netlists; vvp now crashes on every view (open) | project reset simulation |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-4 and slice-final-2 |
 | SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-4 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 | Top sign-off timing | no negative slack, every mode | func and bist setup -17.0 ps at SS (one endpoint); shift hold -873 ps at SS on 294 endpoints | whole sign-off run of top-route-4 |
@@ -89,14 +89,13 @@ The run names refer to the records in `runs/`.
   them from lockup latches. `[[inserted]]` names only the top's ports, so
   this is a `tool:` row; the slice's own rtl check stands in. rtl also leaves
   52 registers undecided behind them (sign-off run of rtl alone).
-- **The project's scan-shift and reset simulations crash.** vvp 13.0 stops
-  with a segmentation fault at start-up, on the RTL as on the netlists. The
-  bench's SRAM model is the cause: the same reset simulation runs and passes
-  with the model as it was before it learnt to match flattened macro names
-  (commit 5ae1a01), and also with that model's path normalisation left out.
-  Moving the normalisation out of its function into the initial block did
-  not help. The BIST netlist simulation and sign-off's gatesim, which use the
-  same model, run.
+- **The bench's SRAM model changed after the whole sign-off runs.** vvp
+  13.0 crashed at start-up on a string concatenated with a byte in the
+  model's path normalisation (since commit 5ae1a01), which stopped the
+  project's scan-shift and reset simulations. The model now concatenates
+  one-character substrings. Reset and scan shift then pass at both levels on
+  the final netlists, and the test command and the slice's gatesim pass
+  again; the top's gatesim with the new model was not rerun.
 - **The top's layout was made with slice-final-1's views.** slice-final-2's
   LEF and scan chains are byte-identical to them, its Liberty arcs move by
   about 1 ps, and the top's ECO, final stage, GDS and sign-off run used
