@@ -56,6 +56,13 @@ check-floorplan-top: build/mgt_top/4_place.odb
 check-floorplan-selftest:
 	sh tests/cases/floorplan/run.sh
 
+# The top's supply sources for sign-off, from its power grid. The fragment is
+# committed; this rewrites it after a change to the grid or the bumps.
+.PHONY: top-sources
+top-sources: build/mgt_top/3_pdn.odb
+	DATABASE=build/mgt_top/3_pdn.odb SOURCES=signoff/mgt_top.sources.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
 # -----------------------------------------------------------------------------
 # Project checks
 # -----------------------------------------------------------------------------

@@ -6,16 +6,17 @@
 # The bumps form one array on a 50 um pitch, VDD and VSS alternating in both
 # directions. Each bump lands on the M9 straps of its own net under its pad,
 # and every such strap gets a source point every 4 um across the landing.
-# The first column sits between a VSS and a VDD strap, so that a pad of
-# either net covers a strap of its own.
-
+# The straps come in VSS and VDD pairs on a 12.5 um pitch, and the first
+# column is placed so that a pad of either net covers two straps of its own.
+# Run from the project root with the top's grid database in DATABASE and the
+# fragment to write in SOURCES ('make top-sources').
 read_db $::env(DATABASE)
 set output $::env(SOURCES)
 
 set pitch      50.0
 set pad        20.0
 set step        4.0
-set first_x    31.68
+set first_x    36.13
 set rows       {36.0 86.0 136.0}
 
 set block [ord::get_db_block]

@@ -430,4 +430,55 @@ proc unbuffer_clock_pin {port} {
     }
   }
   puts "clock root: [llength $buffers] buffers taken off the $port pin's net"
+  buffer_input_ports
+}
+
+# -----------------------------------------------------------------------------
+# Input port buffers
+# -----------------------------------------------------------------------------
+# Every input port drives one buffer next to its pin. Taking the builder's
+# buffers off the core_clk pin left the two muxes on the pin, and the scan
+# script joins a chain's first flop straight to its scan_in pin where the
+# RTL leaves the port unread, after placement has buffered the ports
+# (scan_in[32] on the ring node, whole sign-off run of top-route-4). Each
+# such port gets a buffer here, the clock pin a BUFx16f as the tree's root.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set tag   [vt_tag [lindex $::vts 0]]
+  set index 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0 || ([llength $loads] == 1
+          && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    set cell BUFx4_ASAP7_75t_$tag
+    if {[$port getName] eq "core_clk"} {
+      set cell BUFx16f_ASAP7_75t_$tag
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [ord::microns_to_dbu 3])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
+    insert_buffer \
+      -buffer_cell $cell \
+      -net         [sta::find_net [$net getName]] \
+      -location    [list [um $x] [um $y]] \
+      -buffer_name port_buffer_$index \
+      -net_name    port_net_$index
+    puts "input [$port getName] buffered ($cell, [llength $loads] loads)"
+    incr index
+  }
 }

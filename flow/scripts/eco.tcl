@@ -53,7 +53,9 @@ report_corner_slacks eco_routed $report
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack -scene slow -max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack -scene fast -min]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+puts "STAGE $level eco routed: setup $setup_slack ps, hold $hold_slack ps, $slew_misses slew misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
   puts "STAGE $level eco nothing to repair"
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
@@ -103,11 +105,24 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Hold first, with the HB hold cells freed at the top as in the earlier
-# stages. Setup follows with the same utilisation limit as before.
+# Slew first, where routing left pins over the slow corner's limit (18 at
+# the top in the whole sign-off run of top-route-4), then hold, with the HB
+# hold cells freed at the top as in the earlier stages. Setup follows with
+# the same utilisation limit as before.
+#
+# The top's setup margin covers what routing the changed nets again takes
+# back: top-route-4 repaired to +5.5 ps and ended at -18.1 ps.
 set_max_fanout 8 [current_design]
+set setup_margin 5
 if {$level eq "mgt_top"} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  set setup_margin 25
+}
+if {$slew_misses > 0} {
+  if {[catch {repair_design -slew_margin 10 -max_utilization 80} message]} {
+    puts "eco slew repair stopped: $message"
+  }
+  puts "STAGE $level eco slew misses after repair [sta::max_slew_violation_count]"
 }
 if {$hold_slack < 0} {
   if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20} message]} {
@@ -117,8 +132,8 @@ if {$hold_slack < 0} {
 # Buffer removal crashed the setup repair on the top's extracted parasitics
 # (signal 11 in estimateSlewsAfterBufferRemoval, run top-route-4), so it is
 # skipped here.
-if {[sta::time_sta_ui [sta::worst_slack -scene slow -max]] < 0} {
-  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80 \
+if {[sta::time_sta_ui [sta::worst_slack -scene slow -max]] < $setup_margin} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 \
                 -skip_buffer_removal} message]} {
     puts "eco setup repair stopped: $message"
   }
