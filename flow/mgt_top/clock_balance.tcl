@@ -171,4 +171,8 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
     puts [format "clock balance: pass %d, %d groups of %d delayed, %d buffers in all, target %.1f ps" \
       $pass $moved [llength $groups] $added $target]
   }
+
+  # The test clock's groups then follow the balanced registers
+  # (flow/mgt_top/clock_tree.tcl).
+  align_test_clock $buffer
 }

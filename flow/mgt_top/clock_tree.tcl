@@ -357,6 +357,170 @@ proc align_trees {mux gate_mux slice_insertion lag cell} {
 }
 
 # -----------------------------------------------------------------------------
+# Test clock
+# -----------------------------------------------------------------------------
+# In shift, tck clocks every register: the TAP's directly, the core's and
+# the ring node's through their clock muxes. As the tree builder left it,
+# tck reached the TAP's registers at 0.27 ns at SS and the core's at 1.31 ns,
+# with the ring node's between them, and shift missed hold by 873 ps on the
+# TAP's paths into the register file and by 368 ps at the ring outputs,
+# which count from the mean arrival (whole sign-off run of top-route-4).
+# The gates that bring tck to the muxes therefore move to a buffer of their
+# own at the root of the tck tree, and buffers in series go ahead of the
+# TAP's tree and of the ring mux's tck input until the three groups of
+# registers arrive together. In functional use the muxes do not pass tck,
+# and the TAP's port budgets follow its registers' own mean arrival.
+
+# Mean tck arrival at SS, in ps, of the top's registers that tck reaches
+# through the core muxes, through the ring mux, and directly.
+proc test_clock_arrivals {} {
+  mean_clock_arrival tck slow
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach group {core ring tap} {
+    set sum($group)   0.0
+    set count($group) 0
+  }
+  dict for {pin corners} [dict get $all tck] {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    if {[dict exists $all core_clk $pin]} {
+      set group core
+    } elseif {[dict exists $all ring_clk $pin]} {
+      set group ring
+    } else {
+      set group tap
+    }
+    set sum($group) [expr {$sum($group) + [dict get $corners slow]}]
+    incr count($group)
+  }
+  set result {}
+  foreach group {core ring tap} {
+    if {$count($group) == 0} {
+      error "clock_tree.tcl: tck reaches no $group register"
+    }
+    lappend result [sta::time_sta_ui [expr {$sum($group) / $count($group)}]]
+  }
+  return $result
+}
+
+# Input pins of the gates on the tck tree, other than buffers, registers
+# and the inverter of the TAP's falling-edge registers: the gates that bring
+# tck to the clock muxes.
+proc test_clock_gates {} {
+  set gates {}
+  set pending [list [[[ord::get_db_block] findBTerm tck] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {![$inst isBlock] && ![regexp {^(DFF|SDF|DLL|DHL|ASYNC|INV|ICG)} $master]} {
+        lappend gates $iterm
+      }
+    }
+  }
+  return $gates
+}
+
+proc align_test_clock {cell} {
+  set block [ord::get_db_block]
+
+  # The root: the net after the tck pin's buffer
+  set port_net [[$block findBTerm tck] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "clock_tree.tcl: the tck pin does not drive one buffer"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set root [[$port_buffer findITerm Y] getNet]
+  set tree_loads [root_loads $root]
+
+  # The mux gates on a buffer of their own on the root, at their centre
+  set gates [test_clock_gates]
+  if {![llength $gates]} {
+    error "clock_tree.tcl: no gate brings tck to the clock muxes"
+  }
+  set x 0
+  set y 0
+  foreach iterm $gates {
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    set x [expr {$x + $gate_x}]
+    set y [expr {$y + $gate_y}]
+  }
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
+  set mux_net [add_clock_buffer test_clock_mux_root $cell $x $y $root]
+  foreach iterm $gates {
+    puts "test clock: [[$iterm getInst] getName] moved to the root of the tck tree"
+    $iterm disconnect
+    $iterm connect $mux_net
+  }
+
+  # The ring mux's tck input: the pin of the ring mux whose net is driven
+  # by one of the gates above
+  set ring_mux [net_driver [$block findNet ring_clock]]
+  set ring_pin ""
+  foreach iterm [$ring_mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    foreach gate $gates {
+      if {$driver eq [$gate getInst]} {
+        set ring_pin [get_pins [$ring_mux getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {$ring_pin eq ""} {
+    error "clock_tree.tcl: the ring mux's tck input was not found"
+  }
+  lassign [$ring_mux getLocation] ring_x ring_y
+  lassign [$port_buffer getLocation] tap_x tap_y
+
+  for {set round 1} {$round <= 4} {incr round} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    # The first reading after the odb edits comes back stale.
+    test_clock_arrivals
+    lassign [test_clock_arrivals] core ring tap
+    puts [format "test clock: round %d, tck at the core's registers %.1f ps, the ring node's %.1f ps, the TAP's %.1f ps at SS" \
+      $round $core $ring $tap]
+    set done 1
+    # About 23 ps a BUFx12 at SS with a short wire; the rounds correct it.
+    if {$core - $tap > 15} {
+      set count [expr {max(1, int(($core - $tap) / 23.0))}]
+      delay_loads $tree_loads $count $cell $tap_x $tap_y test_align_tap_$round
+      puts "test clock: $count buffers ahead of the TAP's tree"
+      set done 0
+    }
+    if {$core - $ring > 15} {
+      set count [expr {max(1, int(($core - $ring) / 23.0))}]
+      delay_loads [list $ring_pin] $count $cell $ring_x $ring_y test_align_ring_$round
+      puts "test clock: $count buffers ahead of the ring mux"
+      set done 0
+    }
+    if {$done} {
+      break
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Lockup latches on gated clocks
 # -----------------------------------------------------------------------------
 # The scan script clocks a lockup latch like the last flop ahead of it. Where

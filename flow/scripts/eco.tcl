@@ -51,10 +51,10 @@ foreach corner $corners {
 }
 report_corner_slacks eco_routed $report
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack -scene slow -max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack -scene fast -min]]
+set setup_slack [sta::worst_slack -scene slow -max]
+set hold_slack  [sta::worst_slack -scene fast -min]
 set slew_misses [sta::max_slew_violation_count]
-puts "STAGE $level eco routed: setup $setup_slack ps, hold $hold_slack ps, $slew_misses slew misses"
+puts [format "STAGE %s eco routed: setup %.1f ps, hold %.1f ps, %d slew misses" $level $setup_slack $hold_slack $slew_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
   puts "STAGE $level eco nothing to repair"
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
@@ -132,7 +132,7 @@ if {$hold_slack < 0} {
 # Buffer removal crashed the setup repair on the top's extracted parasitics
 # (signal 11 in estimateSlewsAfterBufferRemoval, run top-route-4), so it is
 # skipped here.
-if {[sta::time_sta_ui [sta::worst_slack -scene slow -max]] < $setup_margin} {
+if {[sta::worst_slack -scene slow -max] < $setup_margin} {
   if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 \
                 -skip_buffer_removal} message]} {
     puts "eco setup repair stopped: $message"
