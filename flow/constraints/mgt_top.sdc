@@ -134,6 +134,15 @@ if {$mode in {func bist}} {
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
+# The slices' timing views give their inputs no slew limit and time them
+# with scalar setup and hold values, so a top net that reached a slice slowly
+# was neither repaired nor seen at the top: flat timing of top-route-4 found
+# 1.63 ns of slew at u_slice7's first buffer on lookup_data[31], and 193 ps
+# less slack than the views gave. OpenSTA takes no limit on a pin, so the
+# cells' own 320 ps is set on the whole design, which gives the slices'
+# inputs the limit of the cells behind them.
+set_max_transition 320 [current_design]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
