@@ -57,11 +57,16 @@ input_ns = [0.0, 8.0]
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
+# The scan script also drives each slice's scan_in pins from lockup latches,
+# where the RTL ties them low. A slice reads scan_in only with scan_enable
+# at 1: its own rtl check (whole run of slice-final-2) proves its registers'
+# next states with scan_enable at 0 equal to the RTL's, which reads no
+# scan_in. So the top compares them held at 0, as the RTL has them.
 [[inserted]]
-hold   = { scan_enable = 0, test_mode = 0 }
+hold   = { scan_enable = 0, test_mode = 0, "mgt_slice/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement by the project's scan script"
+reason = "scan chains are stitched after placement by the project's scan script, which also drives the slices' scan inputs"
 
 [[allow]]
 what   = "latch"
