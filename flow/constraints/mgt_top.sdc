@@ -73,6 +73,9 @@ if {$mode in {func bist}} {
 # -----------------------------------------------------------------------------
 # The mux gates are found from the internal clock nets, back through
 # combinational cells to the ports. Returns 1 when tck is in the fan-in.
+# depth counts gates; buffers do not count, since the clock tree puts a
+# chain of them between tck's gate and the ring mux, which aligns the ring
+# node with the core in shift.
 proc trace_clock_mux {net depth} {
   set ports [get_ports -quiet -of_objects $net]
   if {[llength $ports]} {
@@ -89,8 +92,9 @@ proc trace_clock_mux {net depth} {
     }
     lappend ::clock_mux_cells $cell
     set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    set next [expr {[llength $inputs] > 1 ? $depth - 1 : $depth}]
     foreach input $inputs {
-      if {[trace_clock_mux [get_nets -of_objects $input] [expr {$depth - 1}]]} {
+      if {[trace_clock_mux [get_nets -of_objects $input] $next]} {
         set reaches_tck 1
         if {[llength $inputs] > 1} {
           lappend ::clock_mux_tck_pins $input
