@@ -87,8 +87,9 @@ reading of the plan.
        with VDD and VSS alternating, and sources placed across each bump's
        landing on M9.
      - whole sign-off runs: the slice drops 0.20% on VDD and 0.25% on VSS
-       against its 0.4% share (slice-final-2, passes); the top drops 3.88%
-       on VDD and 9.49% on VSS against 2.0% (top-route-4, open).
+       against its 0.4% share (slice-final-2, passes); the top drops 2.03%
+       on VDD and 2.01% on VSS against 2.0% (top-route-5, open; 3.88% and
+       9.49% in top-route-4, before the grid's holes were closed).
    * - R9
      - A very short core reset pulse resets the top two cycles before the
        slices, and a credit still in flight lands on a counter already reset
@@ -118,9 +119,10 @@ reading of the plan.
      - minor
      - The flow repairs with ``test_mode`` and ``scan_enable`` free.
      - whole sign-off run of slice-final-2 (slack, shift at FF) passes; in
-       the top's run (top-route-4) shift hold fails on functional paths from
-       the TAP into the register file's D pins, which the flow's mode leaves
-       unrepaired (open)
+       the top's run (top-route-5) shift hold fails by 177 ps at SS from the
+       register file into the TAP's synchronizers, which the flow's mode
+       leaves unrepaired (open; 873 ps from the TAP into the register file
+       in top-route-4, before tck was aligned at the three groups)
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
@@ -128,8 +130,11 @@ reading of the plan.
      - Views from constraints with no case analysis and no driving cell, one
        corner per session, and flat timing in every mode at both corners.
      - slice views of slice-final-2, written one corner a session in the
-       model mode; flat timing on top-route-4 reads func setup 80 ps worse
-       than the run through the views (open)
+       model mode; flat timing on top-route-4 read func setup 80 ps worse
+       than the run through the views, on a top net with 1.63 ns of slew
+       at a slice input, which the views do not limit; the top's SDC now
+       limits slew on the whole design (flat timing of top-route-5:
+       func setup -118.7 ps at SS on input ports, whose budgets it counts from a mean that includes the slices' registers)
    * - R14
      - The first copy is accepted at edge 12, so one stage is spare against
        the limit of 13, not two.
@@ -156,7 +161,7 @@ reading of the plan.
        scan flop and lockup latch must have a ``tck`` clock.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
-       (slice-final-2) and fails in the top's (top-route-4, open)
+       (slice-final-2) and fails in the top's (top-route-5, open)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

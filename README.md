@@ -12,10 +12,9 @@ ORFS synthesis and the project's own Tcl stages.
 
 The design is **not signed off**. The slice is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run slice-final-2). The top is routed to
-GDS with no routing violation (runs top-cts-11 and top-route-4), and its
-first whole sign-off run fails on static IR drop, on timing in the shift mode
-and at one functional endpoint, on slew and on two unbuffered ports (see Open
-items and `signoff/pending`).
+GDS with no routing violation (run top-route-5, which reworked the power
+grid, the test clock and the slew into the slices after top-route-4), and
+its whole sign-off run fails on the port skew of core_clk, and stays open on static IR drop (2.03% against 2.0%), on timing in every mode and on slew at four outputs (see Open items and `signoff/pending`).
 
 The RTL is frozen at commit 3b89925. Later commits change only the bench,
 the flow, the constraints and the documents; a later RTL change needs its
@@ -39,75 +38,68 @@ The run names refer to the records in `runs/`.
 | Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
 | Slice DRC and LVS | clean | clean | slice-final-2 |
-| Gate-level bench on the netlists | every run from every start | passes at both levels | signoff gatesim, slice-final-2 and top-route-4 |
+| Gate-level bench on the netlists | every run from every start | passes at both levels | signoff gatesim, slice-final-2 and top-route-5 |
 | Slice IR drop | at most 0.4% | 0.20% VDD, 0.25% VSS | slice-final-2 |
 | Slice whole sign-off run | SIGNOFF PASS | PASS, 27 checks | slice-final-2 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
-| Top clock tree, repaired | no negative slack | setup -13.7 ps at SS, hold -38.0 ps at FF, placement parasitics | top-cts-11 |
-| Top global routing | no overflow | 0 overflow; setup -37.2 ps at SS, hold -29.5 ps at FF | top-route-4 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-4 |
-| Top setup and hold, routed (flow's mode, views of the slice) | no negative slack | setup -18.5 ps at SS (one endpoint), hold +2.6 ps at FF | top-route-4 |
+| Top clock tree, repaired | no negative slack | setup -15.6 ps at SS; hold not repaired (a clock-gating check stopped the repair, see Open items) | top-route-5 |
+| Top global routing | no overflow | 0 overflow; setup -68.6 ps at SS | top-route-5 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-5 |
+| Top setup and hold, routed (flow's mode, views of the slice) | no negative slack | setup -63.7 ps at SS, hold -35.4 ps at FF | top-route-5 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
 | Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
-| Scan shift through every chain | passes | passes at both levels, final netlists | project scan shift, top-route-4 and slice-final-2 |
-| BIST on the netlist | good passes, failures by macro and address | passes, final netlists | project BIST simulation, top-route-4 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-4 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-4 and slice-final-2 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-5 and slice-final-2 |
+| BIST on the netlist | good passes, failures by macro and address | passes, final netlists (3 runs) | project BIST simulation, top-route-5 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-5 and slice-final-2 |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-5 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
-| Top sign-off timing | no negative slack, every mode | func and bist setup -17.0 ps at SS (one endpoint); shift hold -873 ps at SS on 294 endpoints | whole sign-off run of top-route-4 |
-| Top IR drop | at most 2.0% | 3.88% VDD, 9.49% VSS | whole sign-off run of top-route-4 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-4 |
-| Top whole sign-off run | SIGNOFF PASS | FAIL: 23 passed; equiv, rtl, crossings, ir, slack and electrical failed | top-route-4 |
-| Flat timing across both levels | no negative slack | func setup -96.5 ps at SS; shift hold -873 ps | project flat timing, top-route-4 and slice-final-2 |
+| Top sign-off timing | no negative slack, every mode | func and bist: setup -63.7 ps at SS (8 endpoints), hold -35.4 ps at FF (28 endpoints); shift: hold -177 ps at SS (138 endpoints) | whole sign-off run of top-route-5 |
+| Top IR drop | at most 2.0% | 2.03% VDD, 2.01% VSS | whole sign-off run of top-route-5 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-5 |
+| Top whole sign-off run | SIGNOFF PASS | FAIL: 25 passed; clocks failed; ir, slack and electrical open | top-route-5 |
+| Flat timing across both levels | no negative slack | func setup -118.7 ps at SS, hold -35.4 ps at FF; shift hold -177.2 ps at SS | project flat timing, top-route-5 and slice-final-2 |
 
 ## Open items
 
-- **Top IR drop.** The static drop is 3.88% on VDD and 9.49% on VSS against
-  the 2.0% share (whole sign-off run of top-route-4). The worst VSS point is
-  a clock buffer in the north band. The top's grid has not been analysed or
-  reworked; this is the largest open item.
-- **Top timing in shift.** tck reaches the TAP's registers directly and the
-  register file's through the core clock mux and tree, about 1 ns later. The
-  TAP's functional outputs into the register file's D pins then miss hold by
-  up to 873 ps at SS in the shift mode, on 294 endpoints (599 at FF), and 49
-  ring outputs miss output hold by up to 368 ps. Shift captures only the
-  scan inputs, so the flow's own mode leaves these paths unrepaired, but
-  sign-off times the D pins' checks, and no exception with a proof covers
-  them yet.
-- **Top functional setup.** One endpoint misses by 17.0 ps at SS in func and
-  bist (`copy1_ready` to `u_regfile.copies_event[1]`). The ECO stage had
-  repaired setup to +5.5 ps, and rerouting its 178 nets took 24 ps back.
-- **Flat timing** reads the func mode 80 ps worse than the sign-off run,
-  which times the slices through their views: -96.5 ps at SS on a top wire
-  into `u_slice7`'s `lookup_data` pins with 733 ps of delay. The cause of the
-  difference was not found.
-- **Slew and port buffers.** 18 pins exceed the 320 ps slew limit at SS
-  (worst 356 ps). `core_clk` and `scan_in[32]` meet logic with no buffer:
-  the clock-root step puts the core clock mux on the `core_clk` pin.
-- **Logic checks against the slices' scan inputs.** equiv and rtl compare
-  the slices' 32 `scan_in` pins as macro inputs, and the scan script drives
-  them from lockup latches. `[[inserted]]` names only the top's ports, so
-  this is a `tool:` row; the slice's own rtl check stands in. rtl also leaves
-  52 registers undecided behind them (sign-off run of rtl alone).
-- **The bench's SRAM model changed after the whole sign-off runs.** vvp
-  13.0 crashed at start-up on a string concatenated with a byte in the
-  model's path normalisation (since commit 5ae1a01), which stopped the
-  project's scan-shift and reset simulations. The model now concatenates
-  one-character substrings. Reset and scan shift then pass at both levels on
-  the final netlists, and the test command and the slice's gatesim pass
-  again; the top's gatesim with the new model was not rerun.
-- **The top's layout was made with slice-final-1's views.** slice-final-2's
-  LEF and scan chains are byte-identical to them, its Liberty arcs move by
-  about 1 ps, and the top's ECO, final stage, GDS and sign-off run used
-  slice-final-2. A clean `make` redoes the top from its link step, since the
-  views are inputs of every top stage.
-- **The clock-domain crossings were not listed** for the top when its whole
-  sign-off run was made (720 unlisted crossings). They are listed now, and a
-  sign-off run of crossings alone passes on the final netlist.
-- The top's clock tree aligns its gate branches with buffers counted at
-  23 ps, against the 33 ps that each gives, so its rounds overshoot and the
-  top's registers arrive at 705 ps on average at SS (run top-route-4), about
-  30 ps later than needed.
+- **Top IR drop.** The static drop is 2.03% on VDD and 2.01% on VSS against the 2.0% share (whole sign-off run of top-route-5), both inside `u_slice7` between two bump columns at the east end. top-route-4 dropped 3.88% and 9.49%: the first row of each band had its VSS rail on the slices' power halo, without vias, and one channel between slices had no M7 VSS strap. The grid now ends its halo half a row short, centres an M7 pair in every channel, and doubles the M8 and M9 mesh (2 um straps on 12.5 um), so that each bump lands on two straps of its net.
+- **Top timing.** In the flow's mode on the extracted parasitics of
+  top-route-5, setup misses by 63.7 ps at SS and hold by 35.4 ps at FF. The
+  ECO stage had repaired setup to +10.1 ps (816 nets changed), and routing
+  those nets again took 74 ps back; its hold repair stopped after one
+  buffer (RSZ-0064). The worst setup paths run from a copy buffer's
+  `stored_valid` into `u_bist_control.quiet_count`, launched on a gated
+  leaf that arrives 240 ps after the capture. Sign-off: func and bist miss setup by 63.7 ps at SS on 8 endpoints and hold by 35.4 ps at FF on 28; shift misses hold by 177 ps at SS on 138 endpoints, from the register file into the TAP's synchronizers, since the TAP's clock arrives late (below). In top-route-4 shift had missed hold by 873 ps from the TAP into the register file, and by 368 ps at the ring outputs; the test clock's alignment removed both. Port skew on core_clk fails too: 51 of 582 port registers lie over 50 ps from the mean at SS (`u_copy0_output.bus_data[59]` 161 ps late).
+- **Hold repair on the tree was cut short.** The SDC's trace of the clock
+  muxes went 8 cells back from each mux, and the 29 buffers that the test
+  clock puts ahead of the ring mux hid tck's gate from it. Its clock-gating
+  check then stood at -9.4 ns, and the hold repair of the tree and of global
+  routing stopped on it after 3 and 23 buffers (2,629 in top-cts-11). The
+  trace now counts gates only (commit dcf3279); the ECO and final stages of
+  top-route-5 read the mended SDC, but its tree repair and global routing
+  were not run again.
+- **The test clock overshoots.** The tree stage aligned tck at the TAP's,
+  the ring node's and the core's registers within 15 ps at SS, but once
+  legalised and routed its two chains of buffers (35 and 29) are slower:
+  the TAP's registers arrive about 100 ps after the core's. `tdi` into the
+  TAP then missed hold by 85 ps at SS on the routed database in the flow's
+  mode.
+- **The slices' clock pins spread by 80 ps** at SS on the final database
+  (480 to 559 ps), against 2 ps at the tree stage; the even slices arrive
+  later. The cause was not found.
+- **Flat timing** on top-route-5: func and bist miss setup by 118.7 ps at SS, on input ports: flat timing counts the port budgets from a core_clk mean that includes the slices' registers (798.7 ps against 734.9 ps for the top's own), so its input paths have 64 ps less than in the sign-off run. Hold reads as in the sign-off run (-35.4 ps at FF in func, -177.2 ps at SS in shift). In top-route-4, flat timing
+  read func setup 80 ps worse than the sign-off run through the views, on a
+  top net into `u_slice7`'s `lookup_data` with 1.63 ns of slew at the
+  slice's first buffer. The slices' views give their inputs no slew limit,
+  so neither the flow nor sign-off saw such nets: with a limit on the
+  design, 792 slice pins were over 320 ps on top-route-4's database. The SDC
+  now sets the cells' 320 ps on the whole design, and the flow repairs
+  them.
+- **The top's stages of top-route-5 ran by hand** from the committed
+  scripts, each in a session of its own, and have no signature records. A
+  clean `make` redoes the top from its link step. The floorplan stage, run
+  again with the current scripts and views, gave a byte-identical database.
+- The clock-tree steps count 23 ps a BUFx12; at the tree stage they gave
+  about 21 ps each, and more once legalised and routed.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
