@@ -30,3 +30,8 @@ macro_mw = { fakeram_256x64 = 2.5 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at the 53% slice utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 11100

@@ -111,3 +111,8 @@ min = 7.6
 [[goal]]
 figure = "bench_max_first_copy_cycles"
 max = 13
+
+# Outline of the 5:1 strip around the slice row, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 147700

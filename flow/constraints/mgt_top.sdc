@@ -11,14 +11,15 @@
 # func, bist and shift are the sign-off modes. Placement repairs in flow, which
 # is func with test_mode and scan_enable left free, because an ICG whose test
 # enable is held at 1 passes no edge in OpenSTA and would hide its registers
-# from repair.
+# from repair. model writes the timing views of the hardened top: func
+# without driving cells.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(TIMING_MODE)]} {
   set mode $::env(TIMING_MODE)
 }
-if {$mode ni {func bist shift flow}} {
+if {$mode ni {func bist shift flow model}} {
   error "mgt_top.sdc: unknown timing mode '$mode'"
 }
 
@@ -55,7 +56,7 @@ set_timing_derate -late  1.05 -net_delay
 # -----------------------------------------------------------------------------
 # Case analysis
 # -----------------------------------------------------------------------------
-if {$mode in {func bist}} {
+if {$mode in {func bist model}} {
   # Test pins are low in functional use and during BIST.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_enable]
@@ -120,7 +121,7 @@ foreach net [dict keys $gate_clock_nets] {
   trace_clock_mux [get_nets $net] 40
 }
 
-if {$mode in {func bist}} {
+if {$mode in {func bist model}} {
   # test_mode at 0 holds the muxes on the functional clocks, but the check
   # for registers with several clocks ignores case values, so the tck inputs
   # of the mux gates are disabled as well.
@@ -136,7 +137,9 @@ if {$mode in {func bist}} {
 # Drivers and loads
 # -----------------------------------------------------------------------------
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$mode ne "model"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # The slices' timing views give their inputs no slew limit and time them
 # with scalar setup and hold values, so a top net that reached a slice slowly
@@ -261,25 +264,6 @@ if {$mode eq "flow"} {
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]
 
-  # Through the muxes tck also times the handshakes between the ring node,
-  # the TAP and the core as paths of one clock. They carry data only in
-  # functional use, and shift selects every scan input, so they get no hold
-  # repair on tck. Scan paths between the domains pass a lockup latch, which
-  # is not in these lists and keeps its check.
-  set core_flops [all_registers -edge_triggered -clock core_clk]
-  set ring_flops [all_registers -edge_triggered -clock ring_clk]
-  set functional {}
-  foreach flop [concat $core_flops $ring_flops] {
-    dict set functional [get_full_name $flop] 1
-  }
-  set other_flops {}
-  foreach flop [all_registers -edge_triggered -clock tck] {
-    if {![dict exists $functional [get_full_name $flop]]} {
-      lappend other_flops $flop
-    }
-  }
-  set_false_path -hold -from [concat $ring_flops $other_flops] -to $core_flops
-  set_false_path -hold -from $core_flops -to [concat $ring_flops $other_flops]
-  set_false_path -hold -from $other_flops -to $ring_flops
-  set_false_path -hold -from $ring_flops -to $other_flops
+  # On tck the handshakes between the core, the ring node and the TAP keep
+  # their hold checks, since shift times them as paths of one clock.
 }

@@ -9,6 +9,16 @@
 # hold by the difference. Every group that arrives early, a slice included,
 # gets buffers in front of its clock pin.
 
+# Parasitics for the clock steps: estimated from placement at the tree
+# stage, extracted in the ECO stage, where clock_placement_parasitics is 0
+# and only the nets that the steps change lose their extracted values.
+set ::clock_placement_parasitics 1
+proc clock_parasitics {} {
+  if {$::clock_placement_parasitics} {
+    estimate_parasitics -placement
+  }
+}
+
 # Clock arrival at a pin on core_clk at a corner, in ps, or "" if none.
 proc core_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
@@ -76,29 +86,22 @@ proc mean_arrival {pins corner} {
 
 # Target: the arrival at SS by which nine in ten of the top's registers are
 # clocked, so that the late branches of the tree are met rather than left
-# 150 ps behind the mean (run top-cts-7). A slice counts as
-# its clock pin's arrival plus the slice's mean insertion delay, less the
-# lag that its registers are given behind the top's. Each delaying pass
-# adds one BUFx12 for every 25 ps that a group lacks beyond 20 ps, so that
-# no group overshoots, and four passes take up what the estimate left.
-proc balance_clusters {slice_insertion slice_lag buffer} {
+# 150 ps behind the mean (run top-cts-7). Each delaying pass adds one BUFx12
+# for every 25 ps that a group lacks beyond 20 ps, so that no group
+# overshoots, and four passes take up what the estimate left. The slices
+# follow as one group at their tree's root (align_trees).
+proc balance_clusters {buffer} {
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  clock_parasitics
 
   # The SDC helper times the clock network when it first measures a clock,
   # and the arrivals below read its results.
   mean_clock_arrival core_clk slow
   set target [late_arrival 0.9]
 
-  # Groups: the slices, each clock gate with its whole branch, then each
-  # free leaf buffer
+  # Groups: each clock gate with its whole branch, then each free leaf buffer
   set groups {}
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-      lappend groups [list $inst clk {} [expr {$slice_insertion - $slice_lag}]]
-    }
-  }
   array set under_gate {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -150,12 +153,7 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
         continue
       }
       set count [expr {int(($target - 20 - $mean) / 25.0) + 1}]
-      set location [$inst getLocation]
-      if {[$inst isBlock]} {
-        set box [[$inst findITerm $input] getBBox]
-        set location [list [$box xMin] [$box yMin]]
-      }
-      lassign $location x y
+      lassign [$inst getLocation] x y
       for {set step 0} {$step < $count} {incr step} {
         insert_buffer \
           -buffer_cell $buffer \
@@ -167,12 +165,8 @@ proc balance_clusters {slice_insertion slice_lag buffer} {
       }
       incr moved
     }
-    estimate_parasitics -placement
+    clock_parasitics
     puts [format "clock balance: pass %d, %d groups of %d delayed, %d buffers in all, target %.1f ps" \
       $pass $moved [llength $groups] $added $target]
   }
-
-  # The test clock's groups then follow the balanced registers
-  # (flow/mgt_top/clock_tree.tcl).
-  align_test_clock $buffer
 }

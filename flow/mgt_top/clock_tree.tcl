@@ -95,9 +95,11 @@ proc compare_pin_x {a b} {
 # A binary tree along the north band over the slices' clock pins, which stand
 # one slice pitch apart on the slices' north edges: a root buffer at their
 # centre, a repeater halfway to each quarter point, then buffers at the
-# quarter and eighth points, each eighth-point buffer driving two slice pins.
-# Every branch has the same buffers and the same wire lengths. The tree hangs
-# on the mux output beside the register tree's root.
+# quarter and eighth points, each eighth-point buffer driving a leaf buffer
+# above each of two slice pins. Every branch has the same buffers and the
+# same wire lengths, and each slice pin shares its net only with its own
+# lockup latches. The tree hangs on the mux output beside the register
+# tree's root.
 proc add_clock_buffer {name cell x y input_net} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -138,8 +140,10 @@ proc build_slice_tree {pins root_net cell} {
       foreach pin $pins {
         set pin_x [lindex [pin_centre $pin] 0]
         if {abs($pin_x - $eighth_x) < 0.75 * $pitch} {
-          $pin connect $eighth
-          puts [format "slice tree: %s from %s" [[$pin getInst] getName] [$eighth getName]]
+          set slice [[$pin getInst] getName]
+          set leaf [add_clock_buffer slice_clock_leaf_$slice $cell $pin_x $y $eighth]
+          $pin connect $leaf
+          puts [format "slice tree: %s from %s" $slice [$leaf getName]]
         }
       }
     }
@@ -263,7 +267,7 @@ proc align_gate_tree {mux gate_mux cell} {
   lassign [$mux getLocation] x y
   for {set round 1} {$round <= 3} {incr round} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    clock_parasitics
     lassign [gated_and_free_arrivals] gated free
     puts [format "clock gates: round %d, gated registers %.1f ps, free registers %.1f ps at SS" \
       $round $gated $free]
@@ -331,7 +335,7 @@ proc align_trees {mux gate_mux slice_insertion lag cell} {
   lassign [$mux getLocation] x y
   for {set round 1} {$round <= 3} {incr round} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    clock_parasitics
     # The first reading after the odb edits above comes back stale.
     mean_clock_arrival core_clk slow
     set registers [mean_clock_arrival core_clk slow]
@@ -349,7 +353,7 @@ proc align_trees {mux gate_mux slice_insertion lag cell} {
       delay_loads [root_loads [[$gate_mux findITerm Y] getNet]] $count $cell $x $y align_gate_${round}
       set side registers
     } else {
-      delay_loads [get_pins slice_clock_root/A] $count $cell $x $y align_${round}
+      delay_loads [get_pins slice_clock_root/A] $count $cell $x $y slice_align_${round}
       set side slices
     }
     puts "clock align: $count buffers ahead of the $side"
@@ -494,7 +498,7 @@ proc align_test_clock {cell} {
 
   for {set round 1} {$round <= 4} {incr round} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    clock_parasitics
     # The first reading after the odb edits comes back stale.
     test_clock_arrivals
     lassign [test_clock_arrivals] core ring tap

@@ -117,6 +117,40 @@ foreach port [$block getBTerms] {
   puts "output [$port getName] buffered"
   incr index
 }
+
+# At the top, placement left some port buffers far from their pins: in
+# top-route-5 copy1_data[127] was driven by a BUFx2 137 um away, and four
+# outputs missed the 320 ps slew limit at SS. Every port's own buffer moves
+# next to its pin, and output buffers become BUFx4 for the 10 fF load. The
+# clock ports get their root buffers with the tree.
+if {$level eq "mgt_top"} {
+  set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag]
+  set moved 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] in {POWER GROUND CLOCK}
+          || [$port getName] in {core_clk ring_clk tck}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    if {[$port getIoType] eq "OUTPUT" && [[$buffer getMaster] getName] ne [$output_master getName]} {
+      $buffer swapMaster $output_master
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [ord::microns_to_dbu 2])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [ord::microns_to_dbu 0.54])}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+  puts "port buffers: $moved moved next to their pins"
+}
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -226,8 +260,16 @@ foreach entry $port_latches {
 # buffer of its own halfway along the wire from its driver.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+#
+# A hardened block's clock pin is left out, since the slices have a tree of
+# their own. Counted from the block's origin, the halfway point of top-route-5
+# fell inside the odd slices, whose buffers were legalised into the channels
+# halfway down, and their clock wires ran down and back.
 set far_sinks {}
 foreach pin [sta::all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
+  }
   if {[get_property $pin slew_max] > 45} {
     lappend far_sinks $pin
   }
@@ -245,14 +287,15 @@ foreach pin $far_sinks {
 # -----------------------------------------------------------------------------
 # Top alignment
 # -----------------------------------------------------------------------------
-# The slice and register trees are aligned at their root, then each group of
-# registers is balanced. The slices' mean insertion delay at SS is that of
-# their view (run slice-final-1), and their registers are set 30 ps behind
-# the top's.
+# The gated and free registers are aligned, then each group of registers is
+# balanced, then the slices' registers and the top's are put on one mean at
+# their roots, and tck follows in shift. The slices' mean insertion delay at
+# SS is that of their view (run slice-final-2).
 if {$level eq "mgt_top"} {
   align_gate_tree $clock_mux $gate_mux BUFx12_ASAP7_75t_$tag
-  align_trees $clock_mux $gate_mux 238.8 30 BUFx12_ASAP7_75t_$tag
-  balance_clusters 238.8 30 BUFx12_ASAP7_75t_$tag
+  balance_clusters BUFx12_ASAP7_75t_$tag
+  align_trees $clock_mux $gate_mux 238.5 0 BUFx12_ASAP7_75t_$tag
+  align_test_clock BUFx12_ASAP7_75t_$tag
 }
 
 # -----------------------------------------------------------------------------

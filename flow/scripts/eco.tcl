@@ -103,6 +103,21 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock alignment
+# -----------------------------------------------------------------------------
+# At the top the clock groups are aligned again on the routed parasitics
+# (flow/mgt_top/clock_eco.tcl), ahead of the repairs, which then see the
+# clock as it will be routed. The slices' mean insertion delay at SS is that
+# of their view (run slice-final-2).
+if {$level eq "mgt_top"} {
+  source flow/mgt_top/clock_balance.tcl
+  source flow/mgt_top/clock_tree.tcl
+  source flow/mgt_top/clock_eco.tcl
+  align_clocks_routed 238.5 BUFx12_ASAP7_75t_$tag
+  report_corner_slacks eco_aligned $report
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Slew first, where routing left pins over the slow corner's limit (18 at
