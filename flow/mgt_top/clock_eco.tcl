@@ -187,6 +187,7 @@ proc balance_groups_routed {step cell} {
 
   set added 0
   set removed 0
+  set lifted 0
   foreach change $changes {
     lassign $change inst input count mean size
     if {$count > 0} {
@@ -201,7 +202,8 @@ proc balance_groups_routed {step cell} {
         incr added
       }
     } else {
-      for {set step_index 0} {$step_index < -$count} {incr step_index} {
+      set step_index 0
+      for {} {$step_index < -$count} {incr step_index} {
         set driver [net_driver [[$inst findITerm $input] getNet]]
         if {$driver eq "" || ![string match balance_*_clkbuf [$driver getName]]} {
           break
@@ -209,10 +211,21 @@ proc balance_groups_routed {step cell} {
         remove_chain_buffer $driver
         incr removed
       }
+      # A group still two buffers late with no balancing buffer left moves
+      # up one level, beside the buffer that drove it, which gains that
+      # buffer and its wire (30 to 60 ps at SS).
+      set driver [net_driver [[$inst findITerm $input] getNet]]
+      if {$step_index == 0 && $mean - $target > 2 * $step && $driver ne ""
+            && [string match BUF* [[$driver getMaster] getName]]} {
+        set pin [$inst findITerm $input]
+        $pin disconnect
+        $pin connect [[$driver findITerm A] getNet]
+        incr lifted
+      }
     }
   }
-  puts [format "clock eco: %d groups of %d off the mean of %.1f ps by half a buffer or more, %d buffers added, %d taken out" \
-    [llength $changes] [llength $groups] $target $added $removed]
+  puts [format "clock eco: %d groups of %d off the mean of %.1f ps by half a buffer or more, %d buffers added, %d taken out, %d groups up one level" \
+    [llength $changes] [llength $groups] $target $added $removed $lifted]
 }
 
 proc align_clocks_routed {slice_insertion cell} {

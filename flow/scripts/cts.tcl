@@ -279,9 +279,24 @@ foreach pin $far_sinks {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [driver_location [$iterm getNet]] driver_x driver_y
   lassign [[$iterm getInst] getLocation] sink_x sink_y
+  set leaf [[$iterm getNet] getFirstOutput]
   buffer_clock_pin $pin [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}] far_$index
   puts "far sink [get_full_name $pin] buffered"
   incr index
+
+  # At the top the far buffer stands beside the leaf buffer, on the leaf's
+  # input net, rather than after it: one stage later, the far registers of
+  # top-route-5 were clocked up to 160 ps after the mean, among them the copy
+  # buses' port registers.
+  if {$level eq "mgt_top" && $leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    set far [[sta::sta_to_db_pin $pin] getNet]
+    set far_buffer [[$far getFirstOutput] getInst]
+    if {$parent ne "NULL"} {
+      [$far_buffer findITerm A] disconnect
+      [$far_buffer findITerm A] connect $parent
+    }
+  }
 }
 
 # -----------------------------------------------------------------------------
