@@ -68,10 +68,13 @@ top-sources: build/mgt_top/3_pdn.odb
 # -----------------------------------------------------------------------------
 include scripts/signoff.mk
 
+# Integration tables, cell census and layout pictures
+include scripts/docs.mk
+
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off
 # -----------------------------------------------------------------------------
-.PHONY: handoff doc-test
+.PHONY: doc-test
 
 SIGNOFF_LOGS = build/signoff/logs
 
@@ -97,38 +100,13 @@ signoff:
 	@echo "make signoff: summary (logs in $(SIGNOFF_LOGS))"; cat $(SIGNOFF_LOGS)/summary; \
 	! grep -qv ' \(PASS\|OPEN\)$$' $(SIGNOFF_LOGS)/summary
 
-# Hand-off views, each as source:destination under build
-HANDOFF_VIEWS = mgt_slice/final.gds:mgt_slice/mgt_slice.gds \
-                mgt_slice/mgt_slice.lef:mgt_slice/mgt_slice.lef \
-                mgt_slice/mgt_slice_slow.lib:mgt_slice/mgt_slice_slow.lib \
-                mgt_slice/mgt_slice_typical.lib:mgt_slice/mgt_slice_typical.lib \
-                mgt_slice/mgt_slice_fast.lib:mgt_slice/mgt_slice_fast.lib \
-                mgt_slice/final.v:mgt_slice/mgt_slice.v \
-                mgt_slice/slow.spef:mgt_slice/mgt_slice_slow.spef \
-                mgt_slice/fast.spef:mgt_slice/mgt_slice_fast.spef \
-                mgt_slice/final.sdc:mgt_slice/mgt_slice.sdc \
-                mgt_slice/scan_chains.txt:mgt_slice/mgt_slice_scan_chains.txt \
-                mgt_top/final.gds:mgt_top/mgt_top.gds \
-                mgt_top/final.v:mgt_top/mgt_top.v \
-                mgt_top/slow.spef:mgt_top/mgt_top_slow.spef \
-                mgt_top/fast.spef:mgt_top/mgt_top_fast.spef \
-                mgt_top/final.sdc:mgt_top/mgt_top.sdc \
-                mgt_top/scan_chains.txt:mgt_top/mgt_top_scan_chains.txt
-
-# Nothing is copied unless every view exists.
-handoff:
-	@missing=0; \
-	for view in $(HANDOFF_VIEWS); do \
-	  if [ ! -s build/$${view%%:*} ]; then echo "make handoff: build/$${view%%:*} is missing"; missing=$$((missing + 1)); fi; \
-	done; \
-	if [ $$missing -gt 0 ]; then echo "make handoff: FAIL, $$missing views missing"; exit 1; fi
-	@rm -rf build/handoff; mkdir -p build/handoff/mgt_slice build/handoff/mgt_top
-	@for view in $(HANDOFF_VIEWS); do cp build/$${view%%:*} build/handoff/$${view##*:}; done
-	@echo "make handoff: $(words $(HANDOFF_VIEWS)) views in build/handoff"; ls -l build/handoff/mgt_slice build/handoff/mgt_top
+# Hand-off views of both levels
+include scripts/handoff.mk
 
 doc-test:
-	tclsh scripts/scan_chain_tables.tcl -slice build/mgt_slice/scan_chains.txt \
-	  -top build/mgt_top/scan_chains.txt -document doc/test.rst
+	tclsh scripts/scan_chain_tables.tcl -slice $(SLICE_CHAINS) -top $(TOP_CHAINS) \
+	  -slice_run $(or $(SLICE_RUN),slice-final-2) -top_run $(or $(TOP_RUN),top-route-5) \
+	  -document doc/test.rst -order doc/scan_chain_order.rst
 
 # -----------------------------------------------------------------------------
 # Housekeeping
