@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] sim_common.tcl]
 
 set options  [read_options [list -design design.json -work build/checks/bist -threads 3 \
-  -sram_model $repository/tb/models/fakeram_256x64.sv -runs "good same_read two_reads"]]
+  -sram_model $repository/tb/models/fakeram_256x64.sv -runs "good same_read two_reads tap_start"]]
 set work     [dict get $options -work]
 set netlists [dict get $options -netlist]
 set design   [dict get $options -design]
@@ -20,7 +20,7 @@ file mkdir $work
 # -----------------------------------------------------------------------------
 # The project's testbench checks every BIST register read through the ring
 # and the TAP against its model, which takes the faults from the same
-# plusargs as the SRAM model. The ring answers are also printed by
+# plusargs as the SRAM model. The reads are also printed by
 # bist_netlist_sim.sv and checked here against the faults injected, so a
 # fault shared by the model and the design is still seen. Macro m of a slice
 # is 2b + w.
@@ -30,16 +30,23 @@ file mkdir $work
 # u_sram_b1_local.u_macro, so the RTL-style path u_slice3.u_sram_b1_local
 # finds the macro in the netlist as well.
 set macro_names {0 u_sram_b0_fabric 1 u_sram_b0_local 2 u_sram_b1_fabric 3 u_sram_b1_local}
-# Each fault is {slice macro address}. In two_reads, macro 3 of slice 5
-# fails at a lower address than macro 0, so its record must name macro 3
-# although macro 0 fails too.
+
+# Each run names the bench's test and its faults, {slice macro address}.
+# The bist test starts BIST from the TAP and then from the ring, and
+# bist_fault starts it from the ring in the table clear. In two_reads, macro
+# 3 of slice 5 fails at a lower address than macro 0, so its record must name
+# macro 3 although macro 0 fails too.
 set all_runs {
-  good        {}
-  same_read   {{3 3 42} {3 1 42} {6 0 200}}
-  two_reads   {{5 3 17} {5 0 99} {0 2 255} {7 1 0}}
+  good        {bist       {}}
+  same_read   {bist_fault {{3 3 42} {3 1 42} {6 0 200}}}
+  two_reads   {bist_fault {{5 3 17} {5 0 99} {0 2 255} {7 1 0}}}
+  tap_start   {bist       {{2 2 130} {2 1 201} {4 3 64}}}
 }
 set runs {}
 foreach name [dict get $options -runs] {
+  if {![dict exists $all_runs $name]} {
+    fail "no run named $name"
+  }
   lappend runs $name [dict get $all_runs $name]
 }
 
@@ -66,9 +73,10 @@ puts "bist_netlist_sim: bench built on [llength $netlists] netlists ([elapsed] s
 # Every read of a faulty word fails and the first reads ascend, so a slice's
 # record holds its lowest faulty address, with the lowest macro there. The
 # last reads of BIST_FAIL and BIST_FIRST, and the STATUS read just before
-# them, are those that follow the last BIST run.
-proc check_results {name faults lines} {
-  # Expected
+# them, are those that follow the last BIST run. The ring reads every
+# register. The bench reads STATUS, BIST_FAIL and at most two records of
+# failing slices through the TAP, so a failing run must show one of them.
+proc expected_results {faults} {
   set fail 0
   set first [dict create]
   foreach fault [lsort -integer -index 2 [lsort -integer -index 1 $faults]] {
@@ -82,12 +90,14 @@ proc check_results {name faults lines} {
   for {set slice 0} {$slice < 8} {incr slice} {
     dict set expected [expr {8 + $slice}] [expr {[dict exists $first $slice] ? [dict get $first $slice] : 0}]
   }
+  list $fail $first $expected
+}
 
-  # Read through the ring
+proc observed_results {prefix lines} {
   set observed [dict create]
   set status ""
   foreach line $lines {
-    if {![regexp {^BIST_READ ([0-9a-f]{2}) ([0-9a-f]{8})$} $line -> address value]} {
+    if {![regexp "^$prefix (\[0-9a-f\]{2}) (\[0-9a-f\]{8})\$" $line -> address value]} {
       continue
     }
     set address [scan $address %x]
@@ -101,18 +111,52 @@ proc check_results {name faults lines} {
     }
     dict set observed $address $value
   }
+  return $observed
+}
 
-  # Compare
+proc register_name {address} {
+  expr {$address == 2 ? "STATUS" : $address == 4 ? "BIST_FAIL" : "slice [expr {$address - 8}] BIST_FIRST"}
+}
+
+proc check_results {name faults lines} {
+  lassign [expected_results $faults] fail first expected
   set wrong 0
+
+  # Ring
+  set observed [observed_results BIST_READ $lines]
   dict for {address value} $expected {
-    set register [expr {$address == 2 ? "STATUS" : $address == 4 ? "BIST_FAIL" : "slice [expr {$address - 8}] BIST_FIRST"}]
     if {![dict exists $observed $address]} {
-      puts "  $name: no ring read of $register after BIST"
+      puts "  $name: no ring read of [register_name $address] after BIST"
       incr wrong
     } elseif {[dict get $observed $address] != $value} {
-      puts [format "  %s: %s %08x, expected %08x" $name $register [dict get $observed $address] $value]
+      puts [format "  %s: %s %08x, expected %08x" $name [register_name $address] [dict get $observed $address] $value]
       incr wrong
     }
+  }
+
+  # TAP
+  set observed [observed_results BIST_TAP_READ $lines]
+  set tap_records 0
+  dict for {address value} $expected {
+    if {![dict exists $observed $address]} {
+      if {$address <= 4} {
+        puts "  $name: no TAP read of [register_name $address] after BIST"
+        incr wrong
+      }
+      continue
+    }
+    if {$address >= 8} {
+      incr tap_records
+    }
+    if {[dict get $observed $address] != $value} {
+      puts [format "  %s: %s %08x, expected %08x, read through the TAP" $name [register_name $address] \
+        [dict get $observed $address] $value]
+      incr wrong
+    }
+  }
+  if {$fail != 0 && $tap_records == 0} {
+    puts "  $name: no TAP read of a failing slice's BIST_FIRST"
+    incr wrong
   }
   if {$wrong} {
     return 0
@@ -120,7 +164,7 @@ proc check_results {name faults lines} {
 
   # Summary
   if {$fail == 0} {
-    puts "  STATUS 00000009, BIST_FAIL 00000000 and every BIST_FIRST 0, read through the ring"
+    puts "  STATUS 00000009, BIST_FAIL 00000000 and every BIST_FIRST 0 through the ring, STATUS and BIST_FAIL through the TAP"
   }
   foreach slice [lsort -integer [dict keys $first]] {
     set record [dict get $first $slice]
@@ -130,8 +174,12 @@ proc check_results {name faults lines} {
         lappend macros $macro
       }
     }
-    puts [format "  slice %d: fail bits for macros %s, BIST_FIRST %08x (macro %d address %d), read through the ring" \
-      $slice [join $macros ,] $record [expr {($record >> 8) & 3}] [expr {$record & 0xff}]]
+    set paths ring
+    if {[dict exists $observed [expr {8 + $slice}]]} {
+      set paths "ring and TAP"
+    }
+    puts [format "  slice %d: fail bits for macros %s, BIST_FIRST %08x (macro %d address %d), read through the %s" \
+      $slice [join $macros ,] $record [expr {($record >> 8) & 3}] [expr {$record & 0xff}] $paths]
   }
   return 1
 }
@@ -142,18 +190,14 @@ proc check_results {name faults lines} {
 # The runs go CHECK_THREADS at a time, each with its own log.
 set threads [dict get $options -threads]
 set pending {}
-foreach {name faults} $runs {
-  set arguments [list +period_ns=1.0]
-  if {[llength $faults]} {
-    lappend arguments +test=bist_fault
-    set index 0
-    foreach fault $faults {
-      lassign $fault slice macro address
-      lappend arguments "+sram_fault$index=u_slice$slice.[dict get $macro_names $macro]:$address"
-      incr index
-    }
-  } else {
-    lappend arguments +test=bist
+foreach {name run} $runs {
+  lassign $run test faults
+  set arguments [list +period_ns=1.0 +test=$test]
+  set index 0
+  foreach fault $faults {
+    lassign $fault slice macro address
+    lappend arguments "+sram_fault$index=u_slice$slice.[dict get $macro_names $macro]:$address"
+    incr index
   }
   lappend pending [list $name $faults $arguments]
 }

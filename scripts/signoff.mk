@@ -255,6 +255,9 @@ project-checks-selftest:
 	$(call expect_failure,bist_last_failure,two_reads: slice 5 BIST_FIRST 80000063, \
 	  tclsh scripts/bist_netlist_sim.tcl -work $(SELFTEST)/bist_last -threads $(CHECK_THREADS) -runs two_reads \
 	  $(foreach file,$(subst rtl/mgt_bist_engine.sv,tests/cases/bist_netlist/mgt_bist_engine_last_failure.sv,$(SELFTEST_RTL)),-netlist $(file)))
+	@grep -q 'two_reads: slice 5 BIST_FIRST 80000063, expected 80000311, read through the TAP' $(SELFTEST)/bist_last_failure.log \
+	  && { echo "selftest bist_last_failure_tap: ok, the TAP read of slice 5 failed too"; echo pass >> $(SELFTEST)/results; } \
+	  || { echo "selftest bist_last_failure_tap: FAIL, the TAP read of slice 5 was not caught"; echo fail >> $(SELFTEST)/results; }
 	@passed=$$(grep -c pass $(SELFTEST)/results); failed=$$(grep -c fail $(SELFTEST)/results); \
 	echo "project checks selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
