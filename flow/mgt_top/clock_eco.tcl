@@ -136,6 +136,84 @@ proc step_count {gap step} {
   return [expr {int(round($gap / $step))}]
 }
 
+# A late group's root buffer moves to the clock net, within 80 um of it,
+# whose arrival lies closest to its own input's arrival less its lateness.
+# The new wire to it is not counted, so a moved group stays a little late.
+# Only the free register tree is searched: no clock gate's branch, no slice
+# or balancing chain, and no net of the group's own branch.
+proc rehang_late_groups {late gated_buffers} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 80]
+  array set excluded {}
+  foreach name $gated_buffers {
+    set excluded($name) 1
+  }
+
+  # Clock buffers of the free tree, with the arrival at their input
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [info exists excluded($name)]
+        || [regexp {^(slice_|test_align|align_|gate_align|eco_|port_buffer)} $name]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set arrival [clock_pin_arrival $name/A core_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend candidates [list $net $arrival $x $y]
+  }
+
+  # Each net takes at most two moved groups, so that its own loads stay on
+  # time.
+  array set added {}
+  set moved 0
+  foreach entry $late {
+    lassign $entry inst input lateness
+    set pin [$inst findITerm $input]
+    set arrival [clock_pin_arrival [$inst getName]/$input core_clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    set wanted [expr {$arrival - $lateness}]
+    lassign [$inst getLocation] x y
+    set own [$pin getNet]
+    set best ""
+    set best_error inf
+    foreach candidate $candidates {
+      lassign $candidate net time cx cy
+      if {$net eq $own || abs($cx - $x) + abs($cy - $y) > $reach
+            || [info exists added([$net getName])] && $added([$net getName]) >= 2
+            || [llength [$net getITerms]] > 12} {
+        continue
+      }
+      set error [expr {abs($time - $wanted)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    if {$best eq "" || $best_error > $lateness / 2} {
+      puts [format "clock eco: %s stays, %.1f ps late, no clock net near it arrives early enough" \
+        [$inst getName] $lateness]
+      continue
+    }
+    lassign $best net time
+    $pin disconnect
+    $pin connect $net
+    incr added([$net getName])
+    puts [format "clock eco: %s %.1f ps late, hung on %s (%.1f ps against %.1f ps wanted)" \
+      [$inst getName] $lateness [$net getName] $time $wanted]
+    incr moved
+  }
+  return $moved
+}
+
 # Groups of the top's registers, as in balance_clusters: each clock gate
 # with its branch, and each free leaf buffer. An early group gets buffers
 # ahead of its root, and a late one gives up the balancing buffers there.
@@ -187,7 +265,7 @@ proc balance_groups_routed {step cell} {
 
   set added 0
   set removed 0
-  set lifted 0
+  set late {}
   foreach change $changes {
     lassign $change inst input count mean size
     if {$count > 0} {
@@ -211,21 +289,16 @@ proc balance_groups_routed {step cell} {
         remove_chain_buffer $driver
         incr removed
       }
-      # A group still two buffers late with no balancing buffer left moves
-      # up one level, beside the buffer that drove it, which gains that
-      # buffer and its wire (30 to 60 ps at SS).
-      set driver [net_driver [[$inst findITerm $input] getNet]]
-      if {$step_index == 0 && $mean - $target > 2 * $step && $driver ne ""
-            && [string match BUF* [[$driver getMaster] getName]]} {
-        set pin [$inst findITerm $input]
-        $pin disconnect
-        $pin connect [[$driver findITerm A] getNet]
-        incr lifted
+      # A group still two buffers late with no balancing buffer left is
+      # hung on a nearby clock net that arrives early enough.
+      if {$step_index == 0 && $mean - $target > 2 * $step} {
+        lappend late [list $inst $input [expr {$mean - $target}]]
       }
     }
   }
-  puts [format "clock eco: %d groups of %d off the mean of %.1f ps by half a buffer or more, %d buffers added, %d taken out, %d groups up one level" \
-    [llength $changes] [llength $groups] $target $added $removed $lifted]
+  set rehung [rehang_late_groups $late [dict keys [array get under_gate]]]
+  puts [format "clock eco: %d groups of %d off the mean of %.1f ps by half a buffer or more, %d buffers added, %d taken out, %d of %d late groups hung higher" \
+    [llength $changes] [llength $groups] $target $added $removed $rehung [llength $late]]
 }
 
 proc align_clocks_routed {slice_insertion cell} {
