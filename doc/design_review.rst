@@ -87,9 +87,10 @@ reading of the plan.
        with VDD and VSS alternating, and sources placed across each bump's
        landing on M9.
      - whole sign-off runs: the slice drops 0.20% on VDD and 0.25% on VSS
-       against its 0.4% share (slice-final-2, passes); the top drops 2.03%
-       on VDD and 2.01% on VSS against 2.0% (top-route-5, open; 3.88% and
-       9.49% in top-route-4, before the grid's holes were closed).
+       against its 0.4% share (slice-final-2, passes); the top drops 1.88%
+       on VDD and 1.76% on VSS against 2.0% (top-route-6, passes, with the
+       bump array centred on the slice row; 2.03% and 2.01% in
+       top-route-5, 3.88% and 9.49% in top-route-4).
    * - R9
      - A very short core reset pulse resets the top two cycles before the
        slices, and a credit still in flight lands on a counter already reset
@@ -118,11 +119,12 @@ reading of the plan.
        OpenSTA, so the flow's shift repair leaves gated registers untimed.
      - minor
      - The flow repairs with ``test_mode`` and ``scan_enable`` free.
-     - whole sign-off run of slice-final-2 (slack, shift at FF) passes; in
-       the top's run (top-route-5) shift hold fails by 177 ps at SS from the
-       register file into the TAP's synchronizers, which the flow's mode
-       leaves unrepaired (open; 873 ps from the TAP into the register file
-       in top-route-4, before tck was aligned at the three groups)
+     - whole sign-off run of slice-final-2 (slack, shift at FF) passes. In
+       the top's run (top-route-6) the paths between the register file and
+       the TAP pass, since the flow's mode now keeps their hold checks on
+       tck; shift hold still fails by 57.7 ps at SS on the ring inputs,
+       which the flow's mode times against ring_clk only (open; 177 ps into
+       the TAP's synchronizers in top-route-5, 873 ps in top-route-4)
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
@@ -133,8 +135,10 @@ reading of the plan.
        model mode; flat timing on top-route-4 read func setup 80 ps worse
        than the run through the views, on a top net with 1.63 ns of slew
        at a slice input, which the views do not limit; the top's SDC now
-       limits slew on the whole design (flat timing of top-route-5:
-       func setup -118.7 ps at SS on input ports, whose budgets it counts from a mean that includes the slices' registers)
+       limits slew on the whole design. Flat timing of top-route-6, with
+       the slices' registers on the top's mean: func setup -66.2 ps at SS
+       on the update inputs, against -43.7 ps in the sign-off run (-118.7 ps
+       in top-route-5)
    * - R14
      - The first copy is accepted at edge 12, so one stage is spare against
        the limit of 13, not two.
@@ -161,7 +165,8 @@ reading of the plan.
        scan flop and lockup latch must have a ``tck`` clock.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
-       (slice-final-2) and fails in the top's (top-route-5, open)
+       (slice-final-2) and fails in the top's on the ring inputs
+       (top-route-6, -39.5 ps at FF, open)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

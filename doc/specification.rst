@@ -320,8 +320,9 @@ that pin:
 * the slice tree, built by the project along the north band: a root buffer at
   the centre of the slices' clock pins, then a repeater, a quarter-point
   buffer and an eighth-point buffer on each side, each eighth-point buffer
-  driving two slice pins, with the same buffers and wire lengths on every
-  branch.
+  driving a leaf buffer above each of two slice pins, with the same buffers
+  and wire lengths on every branch. A slice pin shares its leaf net only with
+  the four lockup latches at that slice's scan inputs.
 
 The lockup latches that the scan script places on gated clocks are moved to
 their clock gate's input first, which is open in shift, so the builder does not
@@ -329,24 +330,36 @@ clone the copy buffers' clock gates into the north band. The builder runs
 without its latency balancing, which at the top walks from ``tck`` through the
 clock muxes and padded the register tree by several hundred picoseconds, and
 the buffers that it puts between the ``core_clk`` pin and the two muxes are
-taken out again.
+taken out again. A register whose clock pin still sees over 45 ps of slew gets
+a buffer of its own, driven from its leaf buffer's input so that it stays at
+the leaf's level. The slices' clock pins are left out of that step, since
+their tree is balanced by construction.
 
-The three trees are aligned at their roots by buffers in series: first the
-gated registers against the free ones, then the slices' registers, at their
-pin's arrival plus their own mean insertion delay from the view, 30 ps behind
-the top's registers. Finally a balancing step delays every slice, clock gate
-and free leaf buffer whose registers arrive more than 20 ps ahead of the
-arrival by which nine in ten of the top's registers are clocked at SS.
-The slice figures of the routed slice (run slice-final-1) are given in the
-table below.
+The trees are aligned at their roots by buffers in series. First the gated
+registers are aligned with the free ones. Then a balancing step delays every
+clock gate and free leaf buffer whose registers arrive more than 20 ps ahead
+of the arrival by which nine in ten of the top's registers are clocked at SS.
+Then the slices' registers, at their pin's arrival plus their own mean
+insertion delay from the view, are put on the same mean as the top's, so
+that the port budgets count from one arrival at the top and in flat timing.
+Finally ``tck`` is aligned at the TAP's, the ring node's and the core's
+registers for shift. Once the top is routed, the ECO stage measures the same
+groups on the extracted parasitics and lengthens or shortens each balancing
+chain by whole buffers, from the delay of one ``BUFx12`` measured on the
+routed chains. A group still two buffers late with no balancing buffer left
+moves up one level of the tree.
+
+The slice figures of the routed slice (run slice-final-2) are given in the
+table below. The first three rows are timed with the port's driving cell, and
+the last is the mean of the timing view, which is written without it.
 
 ================================== ========== ==========
 Slice clock tree                   SS         FF
 ================================== ========== ==========
-Mean register arrival              264.0 ps   157.3 ps
-Register arrival spread            85.9 ps    52.4 ps
-SRAM clock pins                    270-278 ps 159-166 ps
-Clock-tree path in the view        181-288 ps 116-175 ps
+Mean register arrival              263.7 ps   157.3 ps
+Register arrival spread            110.2 ps   67.2 ps
+SRAM clock pins                    272-279 ps 161-167 ps
+Mean register arrival in the view  238.5 ps   147.6 ps
 ================================== ========== ==========
 
 Resets
@@ -519,7 +532,12 @@ supply pins, and M6 straps, which are the slice's supply pins. The top adds M7
 straps over the slices and an M8 and M9 mesh fed at bumps. The bumps form one
 array on a 50 um pitch in which VDD and VSS alternate in both directions, so
 the nearest bumps of one rail are 71 um apart. Each bump lands on several M9
-straps, and the top's voltage sources are placed across that landing.
+straps, and the top's voltage sources are placed across that landing. The
+array starts 47.63 um from the west edge, with rows at 36, 86 and 136 um. It is
+centred on the slice row, so every slice's centre lies within 10.5 um of a bump
+column. The slices repeat every 102.8 um against columns 100 um apart, and an
+array that started at 36.13 um left the centre of ``u_slice7`` 22 um from its
+column, where the top dropped 2.03% (whole sign-off run of top-route-5).
 
 The static IR limit of 3% per rail applies at 1.25 times the power drawn with
 all slices expanding at full rate while updates run. At that workload's own

@@ -7,9 +7,9 @@ Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
 derates; placement runs use ideal clocks and placement parasitics, so hold is
 only indicative. Utilization is cells, taps and macros over the outline (the
 top counts the slices as macros). Overflow is the global placer's final
-overflow, and for top-route-3 to top-route-5 the global router's. The
+overflow, and for top-route-3 to top-route-6 the global router's. The
 final rows read extracted parasitics; cells of top-cts-11 count every
-instance, those of top-route-4 and top-route-5 leave out fill and taps.
+instance, those of top-route-4 to top-route-6 leave out fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -213,4 +213,14 @@ instance, those of top-route-4 and top-route-5 leave out fill and taps.
      - 0
      - 0
      - 42,112
+     - 64.6%
+   * - top-route-6
+     - top
+     - GDS
+     - -46.0
+     - -390
+     - -11.3
+     - 0
+     - 0
+     - 42,096
      - 64.6%
