@@ -545,6 +545,17 @@ power the drop may therefore be 3% / 1.25 = 2.4%. The drops of the two levels
 add, so the budget is split into 0.4% in the slice and 2.0% in the top. Each
 SRAM macro is taken at 2.5 mW, 80 mW for the 32 macros.
 
+The drops of the two levels at the workload's power, and their sum at 1.25
+times that power, are given in the table below (whole sign-off runs of
+slice-final-2 and top-route-6).
+
+========= ======== ======== ================ ==========================
+Rail      Slice    Top      Both at 1.25 x   Limit at 1.25 x
+========= ======== ======== ================ ==========================
+VDD       0.20%    1.88%    2.60%            3%
+VSS       0.25%    1.76%    2.51%            3%
+========= ======== ======== ================ ==========================
+
 Timing budgets
 ==============
 

@@ -11,14 +11,23 @@ ORFS synthesis and the project's own Tcl stages.
 ![Routed top level](runs/mgt_top_routed.png)
 
 The design is **not signed off**. The slice is signed off: its whole
-sign-off run ends in SIGNOFF PASS (run slice-final-2). The top is routed to
-GDS with no routing violation (run top-route-5, which reworked the power
-grid, the test clock and the slew into the slices after top-route-4), and
-its whole sign-off run fails on the port skew of core_clk, and stays open on static IR drop (2.03% against 2.0%), on timing in every mode and on slew at four outputs (see Open items and `signoff/pending`).
+sign-off run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run --release`
+on it. The top is routed to GDS through `make top-final` (run top-route-6)
+with no routing violation, and its whole sign-off run passes every check but
+two, which stay open: timing (setup -43.7 ps at SS in func and bist, hold
+-11.3 ps at FF, and hold -57.7 ps at SS in shift on the ring inputs) and
+slew at 10 internal pins. See Open items and `signoff/pending`.
 
-The RTL is frozen at commit 3b89925. Later commits change only the bench,
-the flow, the constraints and the documents; a later RTL change needs its
-reason in a run record.
+The figures below come from the databases of runs top-route-6 and
+slice-final-2, which `make` made and finds up to date at commit 78604b8 (the
+flow has not changed since), and were recorded at commit 642deaa. The RTL
+is frozen at commit 3b89925; later commits change only the bench, the flow, the
+constraints and the documents.
+
+The whole block places 241,040 cells, the top's 42,096 and eight slices of
+24,868, against the requirements' estimate of about 206,000 (117%). Hold
+buffers (28,408) and repair repeaters (38,911) make up the excess
+(`make cell-census`, runs top-route-6 and slice-final-2).
 
 ## Targets and results
 
@@ -33,73 +42,103 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Slice cells | about 24,000 (plan) | 19,188 at LANES = 4 | slice-synth-1 |
+| Placed cells, whole block | about 206,000 | 241,040 (top 42,096, slice 24,868) | cell census, top-route-6 and slice-final-2 |
+| Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
-| Slice setup at SS, placed | WNS no worse than -50 ps | -14.6 ps | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
 | Slice DRC and LVS | clean | clean | slice-final-2 |
-| Gate-level bench on the netlists | every run from every start | passes at both levels | signoff gatesim, slice-final-2 and top-route-5 |
 | Slice IR drop | at most 0.4% | 0.20% VDD, 0.25% VSS | slice-final-2 |
-| Slice whole sign-off run | SIGNOFF PASS | PASS, 27 checks | slice-final-2 |
-| Top setup at SS, placed | WNS no worse than -50 ps | -0.9 ps | top-place-6 |
-| Top clock tree, repaired | no negative slack | setup -15.6 ps at SS; hold not repaired (a clock-gating check stopped the repair, see Open items) | top-route-5 |
-| Top global routing | no overflow | 0 overflow; setup -68.6 ps at SS | top-route-5 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-5 |
-| Top setup and hold, routed (flow's mode, views of the slice) | no negative slack | setup -63.7 ps at SS, hold -35.4 ps at FF | top-route-5 |
+| Slice whole sign-off run | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 29 checks | slice-final-2 |
+| Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
+| Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
+| Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6 |
+| Top sign-off timing, func and bist | no negative slack | setup -43.7 ps at SS (17 endpoints), hold -11.3 ps at FF (2 endpoints) | whole sign-off run of top-route-6 |
+| Top sign-off timing, shift | no negative slack | hold -57.7 ps at SS (22 endpoints), -39.5 ps at FF (194) | whole sign-off run of top-route-6 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-6 |
+| Top slew | at most 320 ps | 10 pins over, worst 432 ps | whole sign-off run of top-route-6 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-6 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-6 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-6 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN: 27 passed; slack and electrical open | top-route-6 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 33 x 956 and 3 x 955 flops | project scan shift on the placed top |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-5 and slice-final-2 |
-| BIST on the netlist | good passes, failures by macro and address | passes, final netlists (3 runs) | project BIST simulation, top-route-5 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-5 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-5 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-6 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-6 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-6 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-6 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -66.2 ps at SS, hold -11.3 ps at FF; shift: hold -24.1 ps at SS, -14.3 ps at FF | project flat timing, top-route-6 and slice-final-2 |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-6 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
-| Top sign-off timing | no negative slack, every mode | func and bist: setup -63.7 ps at SS (8 endpoints), hold -35.4 ps at FF (28 endpoints); shift: hold -177 ps at SS (138 endpoints) | whole sign-off run of top-route-5 |
-| Top IR drop | at most 2.0% | 2.03% VDD, 2.01% VSS | whole sign-off run of top-route-5 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-5 |
-| Top whole sign-off run | SIGNOFF PASS | FAIL: 25 passed; clocks failed; ir, slack and electrical open | top-route-5 |
-| Flat timing across both levels | no negative slack | func setup -118.7 ps at SS, hold -35.4 ps at FF; shift hold -177.2 ps at SS | project flat timing, top-route-5 and slice-final-2 |
+
+The hand-off views of both levels are built by `make handoff` with a
+manifest of every file and its read-back: from slice-final-2 and
+top-route-6, 22 of its 26 files were read back and passed, and the two
+supply-pin netlists and two chain files were not read. The chip team's notes are in `doc/integration.rst`, and test
+engineering's in `doc/test.rst`, with the full chain order in
+`doc/scan_chain_order.rst` and the test simulations of the netlists in
+`runs/test-sim-1.rst`.
 
 ## Open items
 
-- **Top IR drop.** The static drop is 2.03% on VDD and 2.01% on VSS against the 2.0% share (whole sign-off run of top-route-5), both inside `u_slice7` between two bump columns at the east end. top-route-4 dropped 3.88% and 9.49%: the first row of each band had its VSS rail on the slices' power halo, without vias, and one channel between slices had no M7 VSS strap. The grid now ends its halo half a row short, centres an M7 pair in every channel, and doubles the M8 and M9 mesh (2 um straps on 12.5 um), so that each bump lands on two straps of its net.
-- **Top timing.** In the flow's mode on the extracted parasitics of
-  top-route-5, setup misses by 63.7 ps at SS and hold by 35.4 ps at FF. The
-  ECO stage had repaired setup to +10.1 ps (816 nets changed), and routing
-  those nets again took 74 ps back; its hold repair stopped after one
-  buffer (RSZ-0064). The worst setup paths run from a copy buffer's
-  `stored_valid` into `u_bist_control.quiet_count`, launched on a gated
-  leaf that arrives 240 ps after the capture. Sign-off: func and bist miss setup by 63.7 ps at SS on 8 endpoints and hold by 35.4 ps at FF on 28; shift misses hold by 177 ps at SS on 138 endpoints, from the register file into the TAP's synchronizers, since the TAP's clock arrives late (below). In top-route-4 shift had missed hold by 873 ps from the TAP into the register file, and by 368 ps at the ring outputs; the test clock's alignment removed both. Port skew on core_clk fails too: 51 of 582 port registers lie over 50 ps from the mean at SS (`u_copy0_output.bus_data[59]` 161 ps late).
-- **Hold repair on the tree was cut short.** The SDC's trace of the clock
-  muxes went 8 cells back from each mux, and the 29 buffers that the test
-  clock puts ahead of the ring mux hid tck's gate from it. Its clock-gating
-  check then stood at -9.4 ns, and the hold repair of the tree and of global
-  routing stopped on it after 3 and 23 buffers (2,629 in top-cts-11). The
-  trace now counts gates only (commit dcf3279); the ECO and final stages of
-  top-route-5 read the mended SDC, but its tree repair and global routing
-  were not run again.
-- **The test clock overshoots.** The tree stage aligned tck at the TAP's,
-  the ring node's and the core's registers within 15 ps at SS, but once
-  legalised and routed its two chains of buffers (35 and 29) are slower:
-  the TAP's registers arrive about 100 ps after the core's. `tdi` into the
-  TAP then missed hold by 85 ps at SS on the routed database in the flow's
-  mode.
-- **The slices' clock pins spread by 80 ps** at SS on the final database
-  (480 to 559 ps), against 2 ps at the tree stage; the even slices arrive
-  later. The cause was not found.
-- **Flat timing** on top-route-5: func and bist miss setup by 118.7 ps at SS, on input ports: flat timing counts the port budgets from a core_clk mean that includes the slices' registers (798.7 ps against 734.9 ps for the top's own), so its input paths have 64 ps less than in the sign-off run. Hold reads as in the sign-off run (-35.4 ps at FF in func, -177.2 ps at SS in shift). In top-route-4, flat timing
-  read func setup 80 ps worse than the sign-off run through the views, on a
-  top net into `u_slice7`'s `lookup_data` with 1.63 ns of slew at the
-  slice's first buffer. The slices' views give their inputs no slew limit,
-  so neither the flow nor sign-off saw such nets: with a limit on the
-  design, 792 slice pins were over 320 ps on top-route-4's database. The SDC
-  now sets the cells' 320 ps on the whole design, and the flow repairs
-  them.
-- **The top's stages of top-route-5 ran by hand** from the committed
-  scripts, each in a session of its own, and have no signature records. A
-  clean `make` redoes the top from its link step. The floorplan stage, run
-  again with the current scripts and views, gave a byte-identical database.
-- The clock-tree steps count 23 ps a BUFx12; at the tree stage they gave
-  about 21 ps each, and more once legalised and routed.
+- **Top timing** (whole sign-off run of top-route-6). Func and bist miss
+  setup by 43.7 ps at SS on 17 endpoints, all from `update_valid` and
+  `update_data` into `u_update_skid`. The port's 550 ps count from the
+  reference register's late arrival (684.0 ps with the 5% derate) and the
+  skid flop's early arrival is 632.7 ps, with no reconvergence credit
+  between a port's reference pin and its flop, so the derates on the
+  640 ps insertion take about 50 ps from every port path. The paths also
+  hold 164 ps of hold buffers that the inputs' zero minimum delay called
+  for at FF. Hold misses by 11.3 ps at FF on two scan
+  paths. Shift misses hold by 57.7 ps at SS on the ring inputs: their zero
+  minimum delay counts from a register near tck's mean arrival, the ring
+  node's registers are clocked later, and the flow's own mode times the
+  ring inputs against `ring_clk` only, so they were never repaired on
+  `tck`. top-route-5 missed setup by 63.7 ps, hold by 35.4 ps at FF and
+  shift hold by 177 ps (the register file into the TAP).
+- **Slew** at 10 internal pins, worst `fanout21383/A` at 432 ps at SS. The
+  ECO stage's slew repair met them on its estimates, and routing the
+  changed nets again made them slower. The four output pins of
+  top-route-5 are now within the limit, with every port buffer at its pin.
+- **The top's clock.** The causes found in top-route-5 are fixed (the
+  slices' far-sink buffers, the late gated leaves, the unrepaired shift
+  paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
+  groups, the slices and `tck` again on the routed parasitics. What is left:
+  the tree stages estimate the clock on M5 wires, and global routing then
+  reads the long clock wires of the 858 um strip up to three times slower,
+  so the tree is balanced on figures that routing does not keep (the core
+  tree spreads over 335 ps at the tree stage and 397 ps on a global route).
+  The slices' clock pins arrive 31 ps apart once routed (the western four
+  later), against 10 ps asked, and the slices' registers about 20 ps after
+  the top's. 21 of the 43 groups that the ECO stage found late had no clock
+  net near them that arrives early enough. The global-routing stage repairs
+  hold ahead of routing on the platform's clock wire resistance rather than
+  the tree's M5 figure, which read -296 ps and placed 21 buffers. The
+  structure that the next run needs is a trunk along the strip with its own
+  routing rule and a tap per slice column, balanced on the routed
+  parasitics.
+- **Repair in the sign-off modes.** The flow now keeps the shift hold
+  checks between the core, the ring node and the TAP, but it still repairs
+  in its own mode, which times the functional ports only against their own
+  clocks; shift's port checks on `tck` are not repaired (the ring inputs
+  above).
+- **Flat timing** on the final netlists of top-route-6 and slice-final-2
+  misses setup by 66.2 ps at SS in func and bist, on the same update inputs
+  as the sign-off run, whose -43.7 ps it reads 22 ps worse since its port
+  budgets count from a mean that takes in the slices' registers, which stay
+  about 20 ps behind the top's. Hold misses by 11.3 ps at FF, as in the
+  sign-off run, and in shift by 24.1 ps at SS on the ring inputs. Whether
+  the slice's own paths keep their margins inside the flat run was not
+  read: the check lists only its worst paths, all of them in the top.
+  top-route-5 read -118.7 ps, with the slices' registers set
+  30 ps behind on purpose and further behind once routed.
+- **SLVT** is not used (0% at both levels, 32% allowed). The flow loads the
+  LVT libraries only (`ASAP7_USE_VT`, a signed setting of every stage), so
+  a swap in the ECO stage needs both levels rebuilt with SLVT loaded.
+- **Release 1.0 is not made.** `make signoff` from a clean checkout
+  rebuilds both levels to GDS and takes about seven hours, more than this
+  round of work had left; the slice passes `signoff run --release`, and the
+  top cannot until its two open checks close. The timing views in the
+  hand-off rest on the typical-only SRAM model and are estimates.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
@@ -113,6 +152,9 @@ The run names refer to the records in `runs/`.
   the requirements' estimates; they only bound the synthesized size from above.
 - Slack at the slice is thin: +8.9 ps setup at SS and +5.9 ps hold at FF
   (slice-final-2).
+- func and bist read the same constraints, since BIST is started by a
+  register write and no port selects it, so their sign-off figures are the
+  same.
 
 The sign-off misses also stand in `signoff/pending`.
 
@@ -124,9 +166,9 @@ The sign-off misses also stand in `signoff/pending`.
 | `tb/` | self-checking testbench, reference model, ring and TAP drivers, SRAM model |
 | `model/` | Murphi models of the bank pipeline and the ring node protocol |
 | `flow/` | SDC by mode, ORFS synthesis settings, floorplan, power grid, scan, placement, clock tree, routing and final stages |
-| `scripts/` | the project's own checks: floorplan targets, scan shift, four-state reset, BIST on the netlist, flat timing, layout figures |
+| `scripts/` | the project's own checks (floorplan targets, scan shift, four-state reset, BIST on the netlist, flat timing, layout figures), hand-off views, integration tables, cell census and layout pictures |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface specification, design review, test description |
+| `doc/` | specification, interface specification, design review, test description with the generated chain order, integration notes |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs for the self-tests of the project's own checks |
 
@@ -145,10 +187,13 @@ Debian package `rumur`.
 | `make top-place` | the same for the top, with the slice's views |
 | `make slice-final`, `make slice-views` | slice clock tree, routing, fill, GDS, netlist, SPEF and timing views |
 | `make top-cts`, `make top-final` | the top's clock tree, and the top to GDS |
-| `make top-image-final` | picture of the routed top, as in `runs/mgt_top_routed.png` |
+| `make top-image-final` | picture of the routed top in `build/mgt_top/mgt_top_final.png` |
+| `make layout-pictures` | the pictures in `runs/` (`mgt_top_routed.png`, `mgt_top_routed_centre.png`, `mgt_slice_routed.png`), with the top's cells coloured by region and its clock tree in red |
+| `make cell-census`, `make integration-tables` | the top's cells by kind and the tables of the integration notes, from the final databases |
 | `make signoff` | builds both levels to GDS, runs the whole sign-off of each level and the project's checks |
 | `make adopt-signatures` | signs a build made before the flow's signatures, without running any stage |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC and chain files in `build/handoff` |
+| `make handoff` | the views of both levels in `build/handoff` (GDS, netlists with and without supplies, SPEF at both corners, LEF, Liberty at SS, typical and FF, the SDC of each mode), with a manifest and a read-back of each view by the tool that takes it |
+| `make doc-test` | the chain tables of the test description and the generated chain order |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make project-checks` | the project's own sign-off scripts |
 | `.ci/run` | what CI runs on every landing |
