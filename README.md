@@ -73,23 +73,22 @@ The run names refer to the records in `runs/`.
 The hand-off views of both levels are built by `make handoff` with a
 manifest of every file and its read-back: from slice-final-2 and
 top-route-6, 22 of its 26 files were read back and passed, and the two
-supply-pin netlists and two chain files were not read. The chip team's notes are in `doc/integration.rst`, and test
-engineering's in `doc/test.rst`, with the full chain order in
+supply-pin netlists and two chain files were not read. The chip team's
+notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, with the full chain order in
 `doc/scan_chain_order.rst` and the test simulations of the netlists in
 `runs/test-sim-1.rst`.
 
 ## Open items
 
 - **Top timing** (whole sign-off run of top-route-6). Func and bist miss
-  setup by 43.7 ps at SS on 17 endpoints, all from `update_valid` and
-  `update_data` into `u_update_skid`. The port's 550 ps count from the
+  setup by 43.7 ps at SS on 17 endpoints, all into `u_update_skid`, the
+  worst from `update_valid`. The port's 550 ps count from the
   reference register's late arrival (684.0 ps with the 5% derate) and the
   skid flop's early arrival is 632.7 ps, with no reconvergence credit
   between a port's reference pin and its flop, so the derates on the
   640 ps insertion take about 50 ps from every port path. The paths also
   hold 164 ps of hold buffers that the inputs' zero minimum delay called
-  for at FF. Hold misses by 11.3 ps at FF on two scan
-  paths. Shift misses hold by 57.7 ps at SS on the ring inputs: their zero
+  for at FF. Hold misses by 11.3 ps at FF on two scan paths. Shift misses hold by 57.7 ps at SS on the ring inputs: their zero
   minimum delay counts from a register near tck's mean arrival, the ring
   node's registers are clocked later, and the flow's own mode times the
   ring inputs against `ring_clk` only, so they were never repaired on
