@@ -49,6 +49,17 @@ PORT_NAME = re.compile(r"^(input\d+|output\d+|port_buffer_\d+|output_buffer_\d+)
 HOLD_NAME = re.compile(r"^hold\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
+CLOCK_PORTS = ["core_clk", "ring_clk", "tck"]
+SELECT_PORT = "test_mode"
+TREES = {
+    ("core_clk",):        "core_clk",
+    ("ring_clk",):        "ring_clk",
+    ("tck",):             "tck",
+    ("core_clk", "tck"):  "core_clk and tck",
+    ("ring_clk", "tck"):  "ring_clk and tck",
+    (SELECT_PORT,):       f"mux selects ({SELECT_PORT})",
+}
+
 
 def fail(text):
     print(f"CENSUS FAIL {text}")
@@ -62,6 +73,13 @@ def is_clock_sink(iterm):
     if mterm.getSigType() == "CLOCK":
         return True
     return iterm.getInst().getMaster().isBlock() and mterm.getName() in BLOCK_CLOCK_PINS
+
+
+def followed_nets(inst):
+    inputs = [term for term in inst.getITerms()
+              if term.isInputSignal() and term.getNet() is not None]
+    clocked = [term for term in inputs if term.getMTerm().getSigType() == "CLOCK"]
+    return [term.getNet() for term in clocked or inputs]
 
 
 def clock_cells(block):
@@ -85,11 +103,7 @@ def clock_cells(block):
             if driver.getMaster().isBlock() or driver.getId() in cells:
                 continue
             cells.add(driver.getId())
-            inputs = [term for term in driver.getITerms()
-                      if term.isInputSignal() and term.getNet() is not None]
-            clocked = [term for term in inputs if term.getMTerm().getSigType() == "CLOCK"]
-            for term in clocked or inputs:
-                pending.append(term.getNet())
+            pending.extend(followed_nets(driver))
 
     # Dummy loads of the tree drive nothing, so the trace does not reach them.
     for inst in block.getInsts():
@@ -102,7 +116,70 @@ def clock_cells(block):
     return cells
 
 
-def census(path, expected_name, expected_macros):
+def fanin_ports(block, cells):
+    ports = {}
+    drivers = {}
+    for inst in block.getInsts():
+        if inst.getId() not in cells:
+            continue
+        names = set()
+        sources = set()
+        for net in followed_nets(inst):
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            names.update(bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT")
+            sources.update(iterm.getInst().getId() for iterm in net.getITerms()
+                           if iterm.isOutputSignal() and iterm.getInst().getId() in cells)
+        ports[inst.getId()] = names
+        drivers[inst.getId()] = sources
+
+    # Repeat until no set grows, so that loops in the trace end.
+    changed = True
+    while changed:
+        changed = False
+        for cell, sources in drivers.items():
+            size = len(ports[cell])
+            for source in sources:
+                ports[cell] |= ports[source]
+            changed |= len(ports[cell]) != size
+    return ports
+
+
+def split_trees(path, block, cells, clock_insts):
+    for name in CLOCK_PORTS + [SELECT_PORT]:
+        if block.findBTerm(name) is None:
+            fail(f"{path}: no port {name}")
+    ports = fanin_ports(block, cells)
+
+    # The trace follows every input of a mux, so the buffers on its select
+    # line are clock cells too. They get a row of their own only if test_mode
+    # is the one port they reach.
+    trees = {tree: 0 for tree in TREES}
+    unreached = []
+    others = {}
+    for inst in clock_insts:
+        reached = ports[inst.getId()]
+        tree = tuple(name for name in CLOCK_PORTS if name in reached)
+        if not tree and reached == {SELECT_PORT}:
+            tree = (SELECT_PORT,)
+        if not tree:
+            unreached.append(inst.getName())
+        elif tree in trees:
+            trees[tree] += 1
+        else:
+            others.setdefault(tree, []).append(inst.getName())
+
+    if unreached:
+        fail(f"{path}: {len(unreached)} clock cells reach no clock port, {unreached[0]} among them")
+    total = sum(trees.values())
+    if total != len(clock_insts):
+        mixed = ", ".join(f"{len(names):,} reach {' and '.join(tree)} ({names[0]} among them)"
+                          for tree, names in others.items())
+        fail(f"{path}: the trees hold {total:,} of {len(clock_insts):,} clock cells, {mixed or 'none left over'}")
+    return trees
+
+
+def census(path, expected_name, expected_macros, split=False):
     tech = Tech()
     design = Design(tech)
     design.readDb(path)
@@ -114,6 +191,7 @@ def census(path, expected_name, expected_macros):
 
     clock = clock_cells(block)
     counts = {kind: 0 for kind in KINDS}
+    clock_insts = []
     unplaced = 0
     registers = 0
     taps = 0
@@ -138,6 +216,7 @@ def census(path, expected_name, expected_macros):
             kind = "port"
         elif inst.getId() in clock:
             kind = "clock"
+            clock_insts.append(inst)
         elif master_name.startswith("HB") or HOLD_NAME.match(name):
             kind = "hold"
         elif BUFFER_MASTER.match(master_name) and inst.getSourceType() == "TIMING":
@@ -156,7 +235,8 @@ def census(path, expected_name, expected_macros):
     if counts["macro"] != expected_macros:
         fail(f"{path}: {counts['macro']} macros placed, expected {expected_macros}")
     placed = sum(counts.values()) - counts["fill"] - counts["macro"] - taps
-    return counts, registers, placed
+    trees = split_trees(path, block, clock, clock_insts) if split else None
+    return counts, registers, placed, trees
 
 
 def rst_table(columns, rows):
@@ -182,8 +262,8 @@ parser.add_argument("--include", required=True, help="include file for the integ
 parser.add_argument("--fragment", required=True, help="the same table for a run record")
 arguments = parser.parse_args()
 
-top, top_registers, top_placed = census(arguments.top_odb, "mgt_top", SLICES)
-part, slice_registers, slice_placed = census(arguments.slice_odb, "mgt_slice", SRAMS)
+top, top_registers, top_placed, trees = census(arguments.top_odb, "mgt_top", SLICES, split=True)
+part, slice_registers, slice_placed, _ = census(arguments.slice_odb, "mgt_slice", SRAMS)
 block_placed = top_placed + SLICES * slice_placed
 share = 100.0 * block_placed / REQUIRED
 
@@ -204,6 +284,16 @@ print(f"{'requirement, about':32}{'':>10}{'':>10}{'':>12}{REQUIRED:>12,}")
 print(rule)
 print("placed cells: every standard cell but fill, decap and well taps")
 print("macros: the top's are the slices, so the block counts the slices' SRAMs only")
+print()
+print(rule)
+print(f"{'Top clock cells by tree':32}{'Top':>10}")
+print(rule)
+for tree, label in TREES.items():
+    print(f"{label:32}{trees[tree]:>10,}")
+print(rule)
+print(f"{'clock cells':32}{top['clock']:>10,}")
+print(rule)
+print("tree: the clock ports that reach a cell through the clock network")
 
 # -----------------------------------------------------------------------------
 # Include file and run record fragment
@@ -227,9 +317,16 @@ body = (f"The block holds {block_placed:,} placed cells in the top and its eight
           "macros are the slices, so the block column counts the slices' SRAMs only.\n")
 header = (f".. Generated by scripts/cell_census.py (make cell-census) from runs {runs}; do not edit.\n"
           f".. Read from: the final databases of both levels\n\n")
-for path in (arguments.include, arguments.fragment):
+tree_rows = [[label, f"{trees[tree]:,}"] for tree, label in TREES.items()]
+tree_rows.append(["clock cells", f"{top['clock']:,}"])
+split = (f"\nThe top's {top['clock']:,} clock cells are split by tree in the table below "
+         f"(run {arguments.top_run}). A cell belongs to the clock ports that reach it through "
+         f"the clock network, so the cells behind a clock mux are counted with ``tck`` and the "
+         f"functional clock. The cells on the mux select lines reach ``{SELECT_PORT}`` only.\n\n"
+         + rst_table(["Clock ports", "Top"], tree_rows))
+for path, text in ((arguments.include, body), (arguments.fragment, body + split)):
     with open(path, "w") as file:
-        file.write(header + body)
+        file.write(header + text)
     print(f"CENSUS wrote {path}")
 
 # -----------------------------------------------------------------------------
@@ -239,6 +336,8 @@ for kind in KINDS:
     key = kind.replace(" and ", "_").replace(" ", "_")
     print(f"FIGURE top_{key}_cells {top[kind]}")
     print(f"FIGURE slice_{key}_cells {part[kind]}")
+for tree in TREES:
+    print(f"FIGURE top_tree_{'_'.join(tree)}_cells {trees[tree]}")
 print(f"FIGURE top_registers {top_registers}")
 print(f"FIGURE slice_registers {slice_registers}")
 print(f"FIGURE top_placed_cells {top_placed}")

@@ -72,7 +72,8 @@ layout-pictures:
 # Each bad input must fail with its message (expect_failure, scripts/
 # signoff.mk), and the good inputs must pass. The truncated DEFs are cut from
 # the top's own DEF, and the stand-in slice is the one of the layout figures'
-# self-test.
+# self-test. The census also gets two copies of the top's own database, one
+# with tck cut from its tree and one with ring_clk on the core_clk tree.
 DOCS_SELFTEST = $(DOCS_BUILD)/selftest
 DOCS_COMMA   := ,
 DOCS_TABLE_INPUTS = --clocks $(DOCS_TOP_CLOCKS) --top-report $(DOCS_TOP_REPORT) \
@@ -90,6 +91,9 @@ docs-selftest:
 	@DATABASE=$(DOCS_SELFTEST)/standin.odb FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit -threads 1 tests/cases/layout_figures/make_database.tcl \
 	  > $(DOCS_SELFTEST)/standin.log 2>&1 || { cat $(DOCS_SELFTEST)/standin.log; echo fail >> $(DOCS_SELFTEST)/results; }
+	@TOP_DATABASE=$(DOCS_TOP_ODB) OUT=$(DOCS_SELFTEST) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/cell_census/make_databases.tcl \
+	  > $(DOCS_SELFTEST)/trees.log 2>&1 || { cat $(DOCS_SELFTEST)/trees.log; echo fail >> $(DOCS_SELFTEST)/results; }
 
 	@python3 $(DOCS_TABLES) --def $(DOCS_TOP_DEF) $(DOCS_TABLE_INPUTS) > $(DOCS_SELFTEST)/tables_good.log 2>&1 \
 	  && { echo "selftest tables_good: ok, passed"; echo pass >> $(DOCS_SELFTEST)/results; } \
@@ -106,7 +110,11 @@ docs-selftest:
 	  $(DOCS_CENSUS) $(DOCS_SLICE_ODB) $(DOCS_TOP_ODB) $(DOCS_CENSUS_OUTPUTS))
 	$(call expect_failure,census_standin,CENSUS FAIL .*standin.odb: no clock cells, \
 	  $(DOCS_CENSUS) $(DOCS_TOP_ODB) $(DOCS_SELFTEST)/standin.odb $(DOCS_CENSUS_OUTPUTS))
+	$(call expect_failure,census_tck_cut,CENSUS FAIL .*tck_cut.odb: [0-9$(DOCS_COMMA)]* clock cells reach no clock port, \
+	  $(DOCS_CENSUS) $(DOCS_SELFTEST)/tck_cut.odb $(DOCS_SLICE_ODB) $(DOCS_CENSUS_OUTPUTS))
+	$(call expect_failure,census_merged_trees,CENSUS FAIL .*merged_trees.odb: the trees hold [0-9$(DOCS_COMMA)]* of [0-9$(DOCS_COMMA)]* clock cells, \
+	  $(DOCS_CENSUS) $(DOCS_SELFTEST)/merged_trees.odb $(DOCS_SLICE_ODB) $(DOCS_CENSUS_OUTPUTS))
 
 	@passed=$$(grep -c pass $(DOCS_SELFTEST)/results); failed=$$(grep -c fail $(DOCS_SELFTEST)/results); \
 	echo "docs selftest: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 6
+	test $$failed -eq 0 && test $$passed -eq 8
