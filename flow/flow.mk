@@ -319,6 +319,7 @@ build/mgt_top/5_2_route.odb: build/mgt_top/5_2_route.signature
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_top/5_3_eco.signature,build/mgt_top/5_3_eco.odb, \
   build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/mgt_top/clock_eco.tcl \
+  flow/mgt_top/eco_util.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
 	$(call run_stage,mgt_top,5_3_eco,flow/scripts/eco.tcl)

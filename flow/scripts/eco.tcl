@@ -5,26 +5,79 @@
 
 # Global-route parasitics miss the routed ones by tens of ps on the top's
 # clock and hold paths (run top-route-3), so what detailed routing leaves is
-# repaired here, on the extracted parasitics that the final stage writes:
-# hold at FF, then setup at SS. Unchanged cells stay where they are; only
-# new and resized cells are legalised, and only the nets whose pins changed
-# or moved lose their wires and are routed again. A database with nothing to
-# repair is written unchanged.
+# repaired here, on extracted parasitics: slew, hold and setup. Unchanged
+# cells stay where they are; only new and resized cells are legalised, and
+# only the nets whose pins changed or moved lose their wires and are routed
+# again. A database with nothing to repair is written unchanged.
+#
+# The repair works in rounds, each in a process of its own that reads the
+# database of the round before and ends with it routed and extracted again.
+# The nets that a round changes have no parasitics until they are routed, so
+# the repair sees them through wire-load estimates; in top-route-6, 10 pins
+# that one round had met came out up to 432 ps slow once routed, and setup
+# lost 34 ps. A later round repairs on the new extraction. The top gets up
+# to two rounds, the slice one. This file is the driver when ECO_ROUND is
+# unset, and a round when it names one.
 
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_2_route.odb
+file mkdir $build/reports
+set report $build/reports/5_3_eco_timing.txt
+
+# -----------------------------------------------------------------------------
+# Driver
+# -----------------------------------------------------------------------------
+if {![info exists ::env(ECO_ROUND)]} {
+  file delete $report
+  set rounds [expr {$level eq "mgt_top" ? 2 : 1}]
+  set database $build/5_2_route.odb
+  set spef {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    file delete $build/reports/5_3_eco_round$round.status
+    exec env ECO_ROUND=$round ECO_INPUT=$database ECO_INPUT_SPEF=$spef ECO_LAST=[expr {$round == $rounds}] \
+      openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/scripts/eco.tcl \
+      >@ stdout 2>@ stderr
+    set in [open $build/reports/5_3_eco_round$round.status]
+    set status [string trim [read $in]]
+    close $in
+    puts "STAGE $level eco round $round $status"
+    if {$status eq "unchanged"} {
+      break
+    }
+    set database $build/5_3_eco_round$round.odb
+    set spef $build/reports/5_3_eco_round$round.spef
+    if {$status eq "met"} {
+      break
+    }
+  }
+  file copy -force $database $build/5_3_eco.odb
+  if {$spef ne ""} {
+    file copy -force $spef $build/reports/5_3_eco.spef
+  }
+  puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Round
+# -----------------------------------------------------------------------------
+set round $::env(ECO_ROUND)
+set status_file $build/reports/5_3_eco_round$round.status
+proc write_status {status} {
+  global status_file
+  set out [open $status_file w]
+  puts $out $status
+  close $out
+}
+
+read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set tag   [vt_tag [lindex $vts 0]]
-
-file mkdir $build/reports
-set report $build/reports/5_3_eco_timing.txt
-file delete $report
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -43,22 +96,34 @@ proc extract_corners {database spef} {
 }
 
 set_parasitics
-extract_corners $build/5_2_route.odb $build/reports/5_3_eco_routed.spef
+if {$::env(ECO_INPUT_SPEF) eq ""} {
+  set input_spef $build/reports/5_3_eco_routed.spef
+  extract_corners $::env(ECO_INPUT) $input_spef
+} else {
+  set input_spef $::env(ECO_INPUT_SPEF)
+  foreach corner $corners {
+    read_spef -corner $corner $input_spef
+  }
+}
 set ::clock_tree_built 1
 read_constraints
-foreach corner $corners {
-  read_spef -corner $corner $build/reports/5_3_eco_routed.spef
+if {$level eq "mgt_top"} {
+  source flow/mgt_top/eco_util.tcl
+  add_shift_port_checks
 }
-report_corner_slacks eco_routed $report
+foreach corner $corners {
+  read_spef -corner $corner $input_spef
+}
+report_corner_slacks eco_round${round}_start $report
 
 set setup_slack [sta::worst_slack -scene slow -max]
-set hold_slack  [sta::worst_slack -scene fast -min]
+set hold_slack  [tcl::mathfunc::min [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
 set slew_misses [sta::max_slew_violation_count]
-puts [format "STAGE %s eco routed: setup %.1f ps, hold %.1f ps, %d slew misses" $level $setup_slack $hold_slack $slew_misses]
+puts [format "STAGE %s eco round %d: setup %.1f ps, hold %.1f ps, %d slew misses" \
+  $level $round $setup_slack $hold_slack $slew_misses]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0} {
   puts "STAGE $level eco nothing to repair"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
+  write_status unchanged
   exit 0
 }
 
@@ -106,15 +171,15 @@ foreach inst [$block getInsts] {
 # Clock alignment
 # -----------------------------------------------------------------------------
 # At the top the clock groups are aligned again on the routed parasitics
-# (flow/mgt_top/clock_eco.tcl), ahead of the repairs, which then see the
-# clock as it will be routed. The slices' mean insertion delay at SS is that
-# of their view (run slice-final-2).
-if {$level eq "mgt_top"} {
+# (flow/mgt_top/clock_eco.tcl), in the first round, ahead of the repairs,
+# which then see the clock as it will be routed. The slices' mean insertion
+# delay at SS is that of their view (run slice-final-2).
+if {$level eq "mgt_top" && $round == 1} {
   source flow/mgt_top/clock_balance.tcl
   source flow/mgt_top/clock_tree.tcl
   source flow/mgt_top/clock_eco.tcl
   align_clocks_routed 238.5 BUFx12_ASAP7_75t_$tag
-  report_corner_slacks eco_aligned $report
+  report_corner_slacks eco_round${round}_aligned $report
 }
 
 # -----------------------------------------------------------------------------
@@ -123,27 +188,41 @@ if {$level eq "mgt_top"} {
 # Slew first, where routing left pins over the slow corner's limit (18 at
 # the top in the whole sign-off run of top-route-4), then hold, with the HB
 # hold cells freed at the top as in the earlier stages. Setup follows with
-# the same utilisation limit as before.
+# the same utilisation limit as before, and hold again, since upsizing for
+# setup took hold from -2.5 ps to -28.8 ps at SS in top-route-6's ECO.
 #
 # The top's setup margin covers what routing the changed nets again takes
-# back: top-route-4 repaired to +5.5 ps and ended at -18.1 ps.
+# back: top-route-4 repaired to +5.5 ps and ended at -18.1 ps, top-route-6
+# to 0.0 ps and ended at -34.4 ps. Its slew margin is 20% for the same
+# reason. Ahead of all that, loads with setup misses and hold to spare are
+# moved ahead of the hold buffers that delay them (eco_util.tcl).
 set_max_fanout 8 [current_design]
 set setup_margin 5
+set slew_margin  10
 if {$level eq "mgt_top"} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   set setup_margin 25
+  set slew_margin  20
+  if {$setup_slack < $setup_margin} {
+    rehang_hold_buffers $setup_margin 10
+    report_corner_slacks eco_round${round}_rehung $report
+  }
 }
 if {$slew_misses > 0} {
-  if {[catch {repair_design -slew_margin 10 -max_utilization 80} message]} {
+  if {[catch {repair_design -slew_margin $slew_margin -max_utilization 80} message]} {
     puts "eco slew repair stopped: $message"
   }
   puts "STAGE $level eco slew misses after repair [sta::max_slew_violation_count]"
 }
-if {$hold_slack < 0} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20} message]} {
-    puts "eco hold repair stopped: $message"
+proc repair_hold {} {
+  set hold [tcl::mathfunc::min [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
+  if {$hold < 0} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20} message]} {
+      puts "eco hold repair stopped: $message"
+    }
   }
 }
+repair_hold
 # Buffer removal crashed the setup repair on the top's extracted parasitics
 # (signal 11 in estimateSlewsAfterBufferRemoval, run top-route-4), so it is
 # skipped here.
@@ -152,8 +231,11 @@ if {[sta::worst_slack -scene slow -max] < $setup_margin} {
                 -skip_buffer_removal} message]} {
     puts "eco setup repair stopped: $message"
   }
+  if {$level eq "mgt_top"} {
+    repair_hold
+  }
 }
-report_corner_slacks eco_repaired $report
+report_corner_slacks eco_round${round}_repaired $report
 
 # -----------------------------------------------------------------------------
 # Legalisation of the new and resized cells
@@ -204,8 +286,7 @@ check_supplies
 
 if {$changed == 0} {
   puts "STAGE $level eco repair changed no net"
-  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  puts [format "STAGE %s 5_3_eco %d s" $level [expr {[clock seconds] - $stage_start}]]
+  write_status unchanged
   exit 0
 }
 
@@ -227,8 +308,19 @@ if {$violations > 0} {
   write_db $build/5_3_eco-failed.odb
   error "$level: ECO routing left $violations violations, see $build/reports/5_3_eco_drc.rpt"
 }
-write_stage 5_3_eco
+write_stage 5_3_eco_round$round
 
-# The slack after the ECO, on the extraction of the database as written
-extract_corners $build/5_3_eco.odb $build/reports/5_3_eco.spef
-report_corner_slacks eco $report
+# The slack after the round, on the extraction of the database as written.
+# The last round's figures are the stage's.
+extract_corners $build/5_3_eco_round$round.odb $build/reports/5_3_eco_round$round.spef
+report_corner_slacks eco_round$round $report
+set setup_slack [sta::worst_slack -scene slow -max]
+set hold_slack  [tcl::mathfunc::min [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "STAGE %s eco round %d routed: setup %.1f ps, hold %.1f ps, %d slew misses" \
+  $level $round $setup_slack $hold_slack $slew_misses]
+set met [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0}]
+if {$met || $::env(ECO_LAST)} {
+  report_corner_slacks eco $report
+}
+write_status [expr {$met ? "met" : "open"}]
