@@ -7,9 +7,9 @@ Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
 derates; placement runs use ideal clocks and placement parasitics, so hold is
 only indicative. Utilization is cells, taps and macros over the outline (the
 top counts the slices as macros). Overflow is the global placer's final
-overflow, and for top-route-3 to top-route-6 the global router's. The
+overflow, and for top-route-3 to top-route-7 the global router's. The
 final rows read extracted parasitics; cells of top-cts-11 count every
-instance, those of top-route-4 to top-route-6 leave out fill and taps.
+instance, those of top-route-4 to top-route-7 leave out fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -223,4 +223,14 @@ instance, those of top-route-4 to top-route-6 leave out fill and taps.
      - 0
      - 0
      - 42,096
+     - 64.6%
+   * - top-route-7
+     - top
+     - GDS (ECO and final stages again, two rounds)
+     - -38.3
+     - -68
+     - +4.9
+     - 0
+     - 0
+     - 42,263
      - 64.6%
