@@ -226,7 +226,7 @@ instance, those of top-route-4 to top-route-7 leave out fill and taps.
      - 64.6%
    * - top-route-7
      - top
-     - GDS (ECO and final stages again, two rounds)
+     - GDS, ECO and final stages again in two rounds
      - -38.3
      - -68
      - +4.9

@@ -12,22 +12,23 @@ ORFS synthesis and the project's own Tcl stages.
 
 The design is **not signed off**. The slice is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run --release`
-on it. The top is routed to GDS through `make top-final` (run top-route-6)
+on it. The top is routed to GDS through `make top-final` (run top-route-7)
 with no routing violation, and its whole sign-off run passes every check but
-two, which stay open: timing (setup -43.7 ps at SS in func and bist, hold
--11.3 ps at FF, and hold -57.7 ps at SS in shift on the ring inputs) and
-slew at 10 internal pins. See Open items and `signoff/pending`.
+one, timing, which stays open: setup -35.2 ps at SS in func and bist on two
+input-port paths, and hold -32.2 ps at FF in shift on the update and
+copy-ready inputs. See Open items and `signoff/pending`.
 
-The figures below come from the databases of runs top-route-6 and
-slice-final-2, which `make` made and finds up to date at commit 78604b8 (the
-flow has not changed since), and were recorded at commit 642deaa. The RTL
-is frozen at commit 3b89925; later commits change only the bench, the flow, the
-constraints and the documents.
+The figures below come from the databases of runs top-route-7 and
+slice-final-2, which `make` made and finds up to date at commit 6972e5e,
+and were recorded at commit ee409de. The RTL is frozen at commit 3b89925;
+later commits change only the bench, the flow, the constraints and the
+documents.
 
-The whole block places 241,040 cells, the top's 42,096 and eight slices of
+The whole block places 241,207 cells, the top's 42,263 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
-buffers (28,408) and repair repeaters (38,911) make up the excess
-(`make cell-census`, runs top-route-6 and slice-final-2).
+buffers (28,506, 224 of them left without a load by the top's ECO stage)
+and repair repeaters (38,980) make up the excess (`make cell-census`, runs
+top-route-7 and slice-final-2).
 
 ## Targets and results
 
@@ -42,7 +43,7 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Placed cells, whole block | about 206,000 | 241,040 (top 42,096, slice 24,868) | cell census, top-route-6 and slice-final-2 |
+| Placed cells, whole block | about 206,000 | 241,207 (top 42,263, slice 24,868) | cell census, top-route-7 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
@@ -52,27 +53,27 @@ The run names refer to the records in `runs/`.
 | Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6 |
-| Top sign-off timing, func and bist | no negative slack | setup -43.7 ps at SS (17 endpoints), hold -11.3 ps at FF (2 endpoints) | whole sign-off run of top-route-6 |
-| Top sign-off timing, shift | no negative slack | hold -57.7 ps at SS (22 endpoints), -39.5 ps at FF (194) | whole sign-off run of top-route-6 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-6 |
-| Top slew | at most 320 ps | 10 pins over, worst 432 ps | whole sign-off run of top-route-6 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-6 |
-| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-6 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-6 |
-| Top whole sign-off run | SIGNOFF PASS | OPEN: 27 passed; slack and electrical open | top-route-6 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, and the ECO rounds of top-route-7 |
+| Top sign-off timing, func and bist | no negative slack | setup -35.2 ps at SS (2 endpoints); hold passes | whole sign-off run of top-route-7 |
+| Top sign-off timing, shift | no negative slack | hold -26.0 ps at SS (34 endpoints), -26.8 ps at TT (113), -32.2 ps at FF (192) | whole sign-off run of top-route-7 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-7 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-7 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-7 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-7 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-7 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open | top-route-7 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-6 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-6 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-6 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-6 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -66.2 ps at SS, hold -11.3 ps at FF; shift: hold -24.1 ps at SS, -14.3 ps at FF | project flat timing, top-route-6 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-6 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-7 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-7 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-7 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-7 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -58.8 ps at SS, hold passes; shift: hold -6.2 ps at FF | project flat timing, top-route-7 and slice-final-2 |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-7 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
 manifest of every file and its read-back: from slice-final-2 and
-top-route-6, 22 of its 26 files were read back and passed, and the two
+top-route-7, 22 of its 26 files were read back and passed, and the two
 supply-pin netlists and two chain files were not read. The chip team's
 notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, with the full chain order in
 `doc/scan_chain_order.rst` and the test simulations of the netlists in
@@ -80,24 +81,23 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 
 ## Open items
 
-- **Top timing** (whole sign-off run of top-route-6). Func and bist miss
-  setup by 43.7 ps at SS on 17 endpoints, all into `u_update_skid`, the
-  worst from `update_valid`. The port's 550 ps count from the
-  reference register's late arrival (684.0 ps with the 5% derate) and the
-  skid flop's early arrival is 632.7 ps, with no reconvergence credit
-  between a port's reference pin and its flop, so the derates on the
-  640 ps insertion take about 50 ps from every port path. The paths also
-  hold 164 ps of hold buffers that the inputs' zero minimum delay called
-  for at FF. Hold misses by 11.3 ps at FF on two scan paths. Shift misses hold by 57.7 ps at SS on the ring inputs: their zero
-  minimum delay counts from a register near tck's mean arrival, the ring
-  node's registers are clocked later, and the flow's own mode times the
-  ring inputs against `ring_clk` only, so they were never repaired on
-  `tck`. top-route-5 missed setup by 63.7 ps, hold by 35.4 ps at FF and
-  shift hold by 177 ps (the register file into the TAP).
-- **Slew** at 10 internal pins, worst `fanout21383/A` at 432 ps at SS. The
-  ECO stage's slew repair met them on its estimates, and routing the
-  changed nets again made them slower. The four output pins of
-  top-route-5 are now within the limit, with every port buffer at its pin.
+- **Top timing** (whole sign-off run of top-route-7). Func and bist miss
+  setup by 35.2 ps at SS on two input-port paths (`update_data[63]` into
+  `u_update_skid.tail_data[63]`, `copy0_ready` into
+  `u_regfile.copies_event[1]`). Shift misses hold by 26.0 ps at SS and
+  32.2 ps at FF on the update and copy-ready inputs. These ports need hold
+  delay for their zero minimum delay at FF, in shift more than in func,
+  while their 450 and 550 ps budgets leave little at SS: a port's budget
+  counts from its reference register's late arrival and the flop's early
+  one, with no reconvergence credit between the two, so the 5% derates take
+  about 10% of the insertion (640 ps for `core_clk` and 920 ps for `tck` at
+  SS), and in top-route-6 `u_update_skid`'s flops were clocked 58 ps after
+  the reference register at FF. The ECO stage moved loads ahead of hold buffers where the flow's mode
+  showed hold to spare, and that mode does not time these ports on `tck`,
+  so the moves that took func setup from -43.7 ps to -35.2 ps moved the
+  shift misses from the ring inputs to these ports. top-route-6 missed
+  func setup by 43.7 ps, func hold by 11.3 ps at FF and shift hold by
+  57.7 ps at SS on the ring inputs.
 - **The top's clock.** The causes found in top-route-5 are fixed (the
   slices' far-sink buffers, the late gated leaves, the unrepaired shift
   paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
@@ -115,28 +115,35 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   structure that the next run needs is a trunk along the strip with its own
   routing rule and a tap per slice column, balanced on the routed
   parasitics.
-- **Repair in the sign-off modes.** The flow now keeps the shift hold
-  checks between the core, the ring node and the TAP, but it still repairs
-  in its own mode, which times the functional ports only against their own
-  clocks; shift's port checks on `tck` are not repaired (the ring inputs
-  above).
-- **Flat timing** on the final netlists of top-route-6 and slice-final-2
-  misses setup by 66.2 ps at SS in func and bist, on the same update inputs
-  as the sign-off run, whose -43.7 ps it reads 22 ps worse since its port
-  budgets count from a mean that takes in the slices' registers, which stay
-  about 20 ps behind the top's. Hold misses by 11.3 ps at FF, as in the
-  sign-off run, and in shift by 24.1 ps at SS on the ring inputs. Whether
-  the slice's own paths keep their margins inside the flat run was not
-  read: the check lists only its worst paths, all of them in the top.
-  top-route-5 read -118.7 ps, with the slices' registers set
-  30 ps behind on purpose and further behind once routed.
+- **Repair in the sign-off modes.** The flow keeps the shift hold checks
+  between the core, the ring node and the TAP, and the ECO stage adds the
+  ring inputs' shift delay on `tck`, but the flow still repairs in its own
+  mode, which times the update, lookup and copy ports on `core_clk` only.
+  Adding their shift delay on `tck` in a first try stopped the hold repair
+  on paths with no setup room (see `runs/top-route-7.rst`).
+- **The ECO stage's estimates.** The nets that a round changes are read on
+  their pin loads alone until they are routed: round 1 of top-route-7 met
+  setup on its estimates and read -150.4 ps once routed, round 2 -39.4 ps.
+  Estimating every net by placement before reading the extraction gives
+  the changed nets an estimate and leaves the others' extracted figures
+  as they are (a probe on round 1's database); it is not yet in the flow.
+  The moves leave 224 hold buffers that drive nothing, since deleting one
+  in the same session stopped the timer.
+- **Flat timing** on the final netlists of top-route-7 and slice-final-2
+  misses setup by 58.8 ps at SS in func and bist, on the same input ports
+  as the sign-off run, which it reads worse since its port budgets count
+  from a mean that takes in the slices' registers, about 20 ps behind the
+  top's. Hold passes in func and bist and misses by 6.2 ps at FF in shift.
+  Whether the slice's own paths keep their margins inside the flat run was
+  not read: the check lists only its worst paths, all of them in the top.
+  top-route-6 read -66.2 ps, top-route-5 -118.7 ps.
 - **SLVT** is not used (0% at both levels, 32% allowed). The flow loads the
   LVT libraries only (`ASAP7_USE_VT`, a signed setting of every stage), so
   a swap in the ECO stage needs both levels rebuilt with SLVT loaded.
 - **Release 1.0 is not made.** `make signoff` from a clean checkout
   rebuilds both levels to GDS and takes about seven hours, more than this
   round of work had left; the slice passes `signoff run --release`, and the
-  top cannot until its two open checks close. The timing views in the
+  top cannot until its open timing check closes. The timing views in the
   hand-off rest on the typical-only SRAM model and are estimates.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
@@ -206,8 +213,9 @@ database of the one before: synthesis (ORFS), `2_floorplan`, `3_pdn`,
 `4_place` (with scan stitching), `5_0_tree` (the clock tree), `5_cts` (repair
 on the tree), `5_1_grt` (global routing and its repair), `5_2_route` (fill
 and detailed routing), `5_3_eco` (repair on the extracted parasitics, and
-routing of the nets that it changed), `final` (database, DEF, netlist, SPEF
-and timing) and the GDS merge. The slice then writes its timing views, one
+routing of the nets that it changed, in rounds that each start from a new
+extraction, two at the top), `final` (database, DEF, netlist, SPEF and
+timing) and the GDS merge. The slice then writes its timing views, one
 corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
