@@ -137,6 +137,15 @@ func setup improved from -43.7 ps to -35.2 ps, func hold at FF from
 -11.3 ps to a pass and shift hold at SS from -57.7 ps to -26.0 ps, and
 shift hold at FF went from -39.5 ps to -32.2 ps.
 
+A timing session on the sign-off run's database and parasitics, in func,
+added each input-port endpoint's setup slack at SS and hold slack at FF.
+That window is -8.8 ps on ``u_update_skid.tail_data[63]`` and 26 to 36 ps
+on the next ten ``u_update_skid`` flops, while shift asks those inputs for
+about 30 ps more hold at FF. No placement of hold delay can then meet both
+modes: the reference register and the port flops have to come closer in
+their clock arrivals at both corners, or the insertion that the derates
+act on has to shrink.
+
 The project's checks on the final netlists (``make project-checks``):
 scan shift through 4 and 36 chains, the four-state reset simulation and
 BIST on the netlist (four runs, through the TAP and the ring) pass. Flat
