@@ -251,7 +251,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_3_eco.odb
+top-route: build/mgt_top/5_4_modes.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -325,8 +325,16 @@ build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
 	$(call run_stage,mgt_top,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
 
+# Repair of the sign-off modes' port checks, on the ECO's routed database
+$(call stage_signature,build/mgt_top/5_4_modes.signature,build/mgt_top/5_4_modes.odb, \
+  build/mgt_top/5_3_eco.odb flow/mgt_top/mode_eco.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_4_modes.odb: build/mgt_top/5_4_modes.signature
+	$(call run_stage,mgt_top,5_4_modes,flow/mgt_top/mode_eco.tcl)
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_3_eco.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_4_modes.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/scripts/final.tcl)
 	$(record_inputs)

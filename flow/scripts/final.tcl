@@ -6,7 +6,13 @@
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_3_eco.odb
+# The top's last repair stage is that of the sign-off modes' port checks
+# (flow/mgt_top/mode_eco.tcl), the slice's the ECO.
+if {$level eq "mgt_top"} {
+  read_db $build/5_4_modes.odb
+} else {
+  read_db $build/5_3_eco.odb
+}
 
 set block [ord::get_db_block]
 
