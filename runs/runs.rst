@@ -7,9 +7,9 @@ Timing is at SS with both corners loaded, 30 ps setup uncertainty and 5%
 derates; placement runs use ideal clocks and placement parasitics, so hold is
 only indicative. Utilization is cells, taps and macros over the outline (the
 top counts the slices as macros). Overflow is the global placer's final
-overflow, and for top-route-3 to top-route-7 the global router's. The
+overflow, and for top-route-3 to top-route-8 the global router's. The
 final rows read extracted parasitics; cells of top-cts-11 count every
-instance, those of top-route-4 to top-route-7 leave out fill and taps.
+instance, those of top-route-4 to top-route-8 leave out fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -233,4 +233,14 @@ instance, those of top-route-4 to top-route-7 leave out fill and taps.
      - 0
      - 0
      - 42,263
+     - 64.6%
+   * - top-route-8
+     - top
+     - GDS, repair of the sign-off modes' port checks and final stage
+     - -30.3
+     - -147
+     - +8.5
+     - 0
+     - 0
+     - 42,855
      - 64.6%
