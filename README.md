@@ -12,23 +12,24 @@ ORFS synthesis and the project's own Tcl stages.
 
 The design is **not signed off**. The slice is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run --release`
-on it. The top is routed to GDS through `make top-final` (run top-route-7)
+on it. The top is routed to GDS through `make top-final` (run top-route-8)
 with no routing violation, and its whole sign-off run passes every check but
-one, timing, which stays open: setup -35.2 ps at SS in func and bist on two
-input-port paths, and hold -32.2 ps at FF in shift on the update and
-copy-ready inputs. See Open items and `signoff/pending`.
+one, timing, which stays open: setup -27.2 ps at SS in func and bist on 15
+input-port paths, and hold -9.1 ps at TT and -19.1 ps at FF in shift on the
+update inputs. See Open items and `signoff/pending`.
 
-The figures below come from the databases of runs top-route-7 and
-slice-final-2, which `make` made and finds up to date at commit 6972e5e,
-and were recorded at commit ee409de. The RTL is frozen at commit 3b89925;
+The figures below come from the databases of runs top-route-8 and
+slice-final-2, which `make` made and finds up to date at commit 5ed72ab,
+and were recorded at commit ce77b97. The RTL is frozen at commit 3b89925;
 later commits change only the bench, the flow, the constraints and the
 documents.
 
-The whole block places 241,207 cells, the top's 42,263 and eight slices of
+The whole block places 241,799 cells, the top's 42,855 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
-buffers (28,506, 224 of them left without a load by the top's ECO stage)
-and repair repeaters (38,980) make up the excess (`make cell-census`, runs
-top-route-7 and slice-final-2).
+buffers (28,845) and repair repeaters (39,233) make up the excess; 326 of
+the top's hold buffers and delay cells drive nothing, left so by its ECO
+and port-check stages (`make cell-census`, runs top-route-8 and
+slice-final-2).
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Placed cells, whole block | about 206,000 | 241,207 (top 42,263, slice 24,868) | cell census, top-route-7 and slice-final-2 |
+| Placed cells, whole block | about 206,000 | 241,799 (top 42,855, slice 24,868) | cell census, top-route-8 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
@@ -53,27 +54,27 @@ The run names refer to the records in `runs/`.
 | Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, and the ECO rounds of top-route-7 |
-| Top sign-off timing, func and bist | no negative slack | setup -35.2 ps at SS (2 endpoints); hold passes | whole sign-off run of top-route-7 |
-| Top sign-off timing, shift | no negative slack | hold -26.0 ps at SS (34 endpoints), -26.8 ps at TT (113), -32.2 ps at FF (192) | whole sign-off run of top-route-7 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-7 |
-| Top slew | at most 320 ps | passes | whole sign-off run of top-route-7 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-7 |
-| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-7 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-7 |
-| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open | top-route-7 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7 and the port-check stage of top-route-8 |
+| Top sign-off timing, func and bist | no negative slack | setup -27.2 ps at SS (15 endpoints); hold passes | whole sign-off run of top-route-8 |
+| Top sign-off timing, shift | no negative slack | hold passes at SS, -9.1 ps at TT (1 endpoint), -19.1 ps at FF (68) | whole sign-off run of top-route-8 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-8 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-8 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-8 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-8 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-8 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open | top-route-8 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-7 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-7 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-7 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-7 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -58.8 ps at SS, hold passes; shift: hold -6.2 ps at FF | project flat timing, top-route-7 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-7 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-8 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-8 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-8 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-8 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -51.8 ps at SS, hold passes; shift passes | project flat timing, top-route-8 and slice-final-2 |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-8 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
 manifest of every file and its read-back: from slice-final-2 and
-top-route-7, 22 of its 26 files were read back and passed, and the two
+top-route-8, 22 of its 26 files were read back and passed, and the two
 supply-pin netlists and two chain files were not read. The chip team's
 notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, with the full chain order in
 `doc/scan_chain_order.rst` and the test simulations of the netlists in
@@ -81,23 +82,26 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 
 ## Open items
 
-- **Top timing** (whole sign-off run of top-route-7). Func and bist miss
-  setup by 35.2 ps at SS on two input-port paths (`update_data[63]` into
-  `u_update_skid.tail_data[63]`, `copy0_ready` into
-  `u_regfile.copies_event[1]`). Shift misses hold by 26.0 ps at SS and
-  32.2 ps at FF on the update and copy-ready inputs. These ports need hold
-  delay for their zero minimum delay at FF, in shift more than in func,
-  while their 450 and 550 ps budgets leave little at SS: a port's budget
-  counts from its reference register's late arrival and the flop's early
-  one, with no reconvergence credit between the two, so the 5% derates take
-  about 10% of the insertion (640 ps for `core_clk` and 920 ps for `tck` at
-  SS), and in top-route-6 `u_update_skid`'s flops were clocked 58 ps after
-  the reference register at FF. The ECO stage moved loads ahead of hold buffers where the flow's mode
-  showed hold to spare, and that mode does not time these ports on `tck`,
-  so the moves that took func setup from -43.7 ps to -35.2 ps moved the
-  shift misses from the ring inputs to these ports. top-route-6 missed
-  func setup by 43.7 ps, func hold by 11.3 ps at FF and shift hold by
-  57.7 ps at SS on the ring inputs.
+- **Top timing** (whole sign-off run of top-route-8). Func and bist miss
+  setup by 27.2 ps at SS on 15 input-port paths (`update_data[63]` into
+  `u_update_skid.tail_data[63]` the worst; `copy0_ready` into
+  `u_regfile.copies_event[1]` and `[2]`). Shift misses hold by 9.1 ps at
+  TT on one endpoint and by 19.1 ps at FF on 68, all `u_update_skid`
+  flops; it passes at SS. The new stage `5_4_modes` adds shift's zero
+  minimum delay on `tck` to every functional input, which the flow's own
+  mode had never timed, and mends hold at the input pin of each path with
+  the most setup slack (see `runs/top-route-8.rst`). Of the 68 misses at
+  FF, 22 come in from `update_valid` with 40 ps or more of setup to spare
+  at some pin of their path; the stage took each path once a pass and
+  delayed a branch that was no longer the worst. The other 38 come in on
+  their own `update_data` bit with under 40 ps of setup at any pin, and a
+  delay cell costs more setup at SS than it gives hold at FF, so for those
+  flops no data delay meets both modes: their clock comes late against the
+  reference register at both corners, and the 5% derates act on about
+  640 ps of `core_clk` insertion at SS and 610 ps of `tck` at FF with no
+  reconvergence credit between a port's reference register and its flop.
+  top-route-7 missed func setup by 35.2 ps (2 endpoints) and shift hold by
+  26.0 ps at SS, 26.8 ps at TT and 32.2 ps at FF (192).
 - **The top's clock.** The causes found in top-route-5 are fixed (the
   slices' far-sink buffers, the late gated leaves, the unrepaired shift
   paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
@@ -115,28 +119,31 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   structure that the next run needs is a trunk along the strip with its own
   routing rule and a tap per slice column, balanced on the routed
   parasitics.
-- **Repair in the sign-off modes.** The flow keeps the shift hold checks
-  between the core, the ring node and the TAP, and the ECO stage adds the
-  ring inputs' shift delay on `tck`, but the flow still repairs in its own
-  mode, which times the update, lookup and copy ports on `core_clk` only.
-  Adding their shift delay on `tck` in a first try stopped the hold repair
-  on paths with no setup room (see `runs/top-route-7.rst`).
+- **Repair in the sign-off modes.** The ECO and port-check stages time
+  shift's port delays on `tck` beside the flow's own mode at SS and FF; the
+  typical corner, where sign-off reads one shift miss, is not loaded in the
+  flow, and bist is read as func.
 - **The ECO stage's estimates.** The nets that a round changes are read on
   their pin loads alone until they are routed: round 1 of top-route-7 met
   setup on its estimates and read -150.4 ps once routed, round 2 -39.4 ps.
   Estimating every net by placement before reading the extraction gives
   the changed nets an estimate and leaves the others' extracted figures
-  as they are (a probe on round 1's database); it is not yet in the flow.
-  The moves leave 224 hold buffers that drive nothing, since deleting one
-  in the same session stopped the timer.
-- **Flat timing** on the final netlists of top-route-7 and slice-final-2
-  misses setup by 58.8 ps at SS in func and bist, on the same input ports
+  as they are (a probe on round 1's database), but `insert_buffer` then
+  stops on an inconsistent parasitics state (EST-0104), so the port-check
+  stage times its changed nets on their pin loads as well: it met setup on
+  them and read -30.4 ps once routed. The moves and bypassed delay cells
+  leave 326 cells that drive nothing, since deleting one in the same
+  session stopped the timer.
+- **Flat timing** on the final netlists of top-route-8 and slice-final-2
+  misses setup by 51.8 ps at SS in func and bist, on the same input ports
   as the sign-off run, which it reads worse since its port budgets count
   from a mean that takes in the slices' registers, about 20 ps behind the
-  top's. Hold passes in func and bist and misses by 6.2 ps at FF in shift.
-  Whether the slice's own paths keep their margins inside the flat run was
-  not read: the check lists only its worst paths, all of them in the top.
-  top-route-6 read -66.2 ps, top-route-5 -118.7 ps.
+  top's; its setup total grew from -207.1 ps to -2,198.7 ps, as the delay
+  cells took setup from input paths that sign-off still passes. Hold
+  passes in every mode (+3.0 ps at FF in shift). Whether the slice's own
+  paths keep their margins inside the flat run was not read: the check
+  lists only its worst paths, all of them in the top. top-route-7 read
+  -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
 - **SLVT** is not used (0% at both levels, 32% allowed). The flow loads the
   LVT libraries only (`ASAP7_USE_VT`, a signed setting of every stage), so
   a swap in the ECO stage needs both levels rebuilt with SLVT loaded.
@@ -214,7 +221,9 @@ database of the one before: synthesis (ORFS), `2_floorplan`, `3_pdn`,
 on the tree), `5_1_grt` (global routing and its repair), `5_2_route` (fill
 and detailed routing), `5_3_eco` (repair on the extracted parasitics, and
 routing of the nets that it changed, in rounds that each start from a new
-extraction, two at the top), `final` (database, DEF, netlist, SPEF and
+extraction, two at the top), at the top `5_4_modes` (hold of the sign-off
+shift mode's port checks, mended by delay cells on the extraction, and
+routing of the changed nets), `final` (database, DEF, netlist, SPEF and
 timing) and the GDS merge. The slice then writes its timing views, one
 corner a session.
 
