@@ -153,6 +153,18 @@ and ``[2]`` from ``copy0_ready``, a long route to the register file that
 the stock repair did not mend, ``u_copy0_output.output_owner[6]`` and
 ``u_lookup_skid.tail_data[25]``.
 
+A probe ran the stage's repairs once more on this run's routed database
+and extraction, without routing, with two changes: an endpoint whose
+latest cell did not improve it is tried again in the next pass on its path
+as it then stands, and the cells keep 20 ps of setup. On its estimates it
+moved two loads (setup -30.3 ps to -10.1 ps, hold at FF -19.1 ps to
+-21.6 ps), mended ``tail_data[65]`` (+9.0 ps) among others, and ended with
+69 endpoints under 6 ps of hold and -23.4 ps at FF. A second round on the
+routed extraction would thus mend some of the ``update_valid`` misses but
+not the others. An earlier form of that change, which fetched each
+endpoint's path with ``find_timing_paths -to``, aborted at once on an
+assertion in OpenSTA's vertex table and was not run further.
+
 What closes the ``update_data`` flops is on the clock side. Against the
 reference register, the update flops' clock comes late at both corners,
 and the 5% derates act on about 640 ps of ``core_clk`` insertion at SS and
