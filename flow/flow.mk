@@ -64,7 +64,8 @@ endef
 # so that a checkout, a copy or a touched script redoes nothing. Every stage
 # depends only on its signature beside its outputs, which holds the SHA-256 of
 # each input file and make variable of the stage. flow/signature.sh writes it
-# on every run, and a stage that succeeds copies it to its record (.built).
+# on every run, and a stage that succeeds keeps the one that it started from
+# as its record (.built).
 # The signature is rewritten only when it differs, and is dated no later than
 # the outputs when it equals the record and after them otherwise. The
 # database of an earlier stage is an input like any other, so a stage redone
@@ -99,8 +100,9 @@ endef
 # the common ones
 stage_signature = $(eval $(call signature_rule,$(1),$(2),$(3),$(SIGNED_VARIABLES) $(4),$(filter build/%,$(3))))
 
-# Last line of every stage, whose first prerequisite is its signature
-record_inputs = @cp $< $(<:.signature=.built)
+# Last line of every stage, whose first prerequisite is its signature: the
+# inputs that the stage started from become its record.
+record_inputs = @mv $(<:.signature=.inputs) $(<:.signature=.built)
 
 .PHONY: FORCE adopt-signatures
 FORCE:
@@ -251,7 +253,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_4_modes.odb
+top-route: build/mgt_top/5_6_port_paths.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -333,8 +335,24 @@ build/mgt_top/5_4_modes.odb: build/mgt_top/5_4_modes.signature
 	$(call run_stage,mgt_top,5_4_modes,flow/mgt_top/mode_eco.tcl)
 	$(record_inputs)
 
+# Port registers' clock branches moved to their leaves, on the routed database
+$(call stage_signature,build/mgt_top/5_5_port_clock.signature,build/mgt_top/5_5_port_clock.odb, \
+  build/mgt_top/5_4_modes.odb flow/mgt_top/port_clock.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_5_port_clock.odb: build/mgt_top/5_5_port_clock.signature
+	$(call run_stage,mgt_top,5_5_port_clock,flow/mgt_top/port_clock.tcl)
+	$(record_inputs)
+
+# Port paths on the port registers' new clock arrivals
+$(call stage_signature,build/mgt_top/5_6_port_paths.signature,build/mgt_top/5_6_port_paths.odb, \
+  build/mgt_top/5_5_port_clock.odb flow/mgt_top/port_paths.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+build/mgt_top/5_6_port_paths.odb: build/mgt_top/5_6_port_paths.signature
+	$(call run_stage,mgt_top,5_6_port_paths,flow/mgt_top/port_paths.tcl)
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_4_modes.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_6_port_paths.odb flow/scripts/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/scripts/final.tcl)
 	$(record_inputs)

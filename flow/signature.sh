@@ -136,7 +136,11 @@ else
 fi
 
 # A run can stop half way and leave some outputs rewritten, so the record
-# goes as soon as the stage is to be redone.
+# goes as soon as the stage is to be redone. The inputs that the stage starts
+# from are kept aside for its record: a dry run while the stage runs rewrites
+# the signature (with the inputs that it would make first marked pending), and
+# a record copied from that would not match the outputs.
 if [ $mode = make ]; then
   rm -f "$record"
+  cp "$signature" "$stage.inputs"
 fi

@@ -6,10 +6,10 @@
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-# The top's last repair stage is that of the sign-off modes' port checks
-# (flow/mgt_top/mode_eco.tcl), the slice's the ECO.
+# The top's last repair stage is that of the port paths
+# (flow/mgt_top/port_paths.tcl), the slice's the ECO.
 if {$level eq "mgt_top"} {
-  read_db $build/5_4_modes.odb
+  read_db $build/5_6_port_paths.odb
 } else {
   read_db $build/5_3_eco.odb
 }
