@@ -124,12 +124,14 @@ reading of the plan.
        since top-route-6, whose flow keeps their hold checks on tck, and the
        ring inputs pass in top-route-7, whose ECO stage adds their shift
        delay on tck. top-route-8's port-check stage adds it on every
-       functional input: shift hold passes at SS and fails by 9.1 ps at TT
-       (1 endpoint) and 19.1 ps at FF (68) on the update inputs, where func
-       setup at SS leaves too little room for the delay (open; -32.2 ps at
-       FF on the update and copy-ready inputs in top-route-7, -57.7 ps at SS
-       on the ring inputs in top-route-6, 177 ps into the TAP's
-       synchronizers in top-route-5)
+       functional input. top-route-9 moves the clock buffer behind the
+       latest update registers to their leaves and mends the port paths
+       again: shift hold passes at SS and TT and fails by 9.8 ps at FF (31
+       endpoints) on the update inputs, where func setup at SS leaves too
+       little room for the delay (open; -19.1 ps at FF on 68 in top-route-8,
+       -32.2 ps at FF on the update and copy-ready inputs in top-route-7,
+       -57.7 ps at SS on the ring inputs in top-route-6, 177 ps into the
+       TAP's synchronizers in top-route-5)
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
@@ -171,7 +173,7 @@ reading of the plan.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
        (slice-final-2) and fails in the top's on the update inputs
-       (top-route-8, -19.1 ps at FF, open)
+       (top-route-9, -9.8 ps at FF, open)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

@@ -244,3 +244,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 42,855
      - 64.6%
+   * - top-route-9
+     - top
+     - GDS, port registers' clock branches, port paths and final stage
+     - -17.2
+     - -20
+     - +8.5
+     - 0
+     - 0
+     - 42,971
+     - 64.6%
