@@ -194,6 +194,18 @@ route to the register file, through a BUFx3 hold buffer that the flow's
 hold repair placed and that the stage's shortening does not size (it
 takes the BUFx2 and HB cells only).
 
+Two probes on the final database, in the stage's timing (flow mode with
+shift's port delays, SS and FF, estimates for changed nets), without
+routing:
+
+- ``hold32065`` also drives the route's long wire: sized down to BUFx2 it
+  took ``copies_event[1]`` from -17.2 to -29.4 ps. The endpoint has 72.3 ps
+  of hold and the buffer's output 15.2 ps, so moving that load ahead of the
+  buffer is the likely mend; it was not tried.
+- The stage's hold repair with a 3 ps hold margin and a 5 ps setup margin
+  placed 54 cells, bypassed 25 and still left 35 endpoints under 3 ps:
+  delay cells alone do not close the 31.
+
 The project's checks on the final netlists (``make project-checks``):
 scan shift through 4 and 36 chains, the four-state reset simulation, BIST
 on the netlist (four runs, through the TAP and the ring) and the layout
