@@ -85,8 +85,7 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 - **Top timing** (whole sign-off run of top-route-9). Func and bist miss
   setup by 15.4 ps at SS on 2 endpoints (`copy0_ready` into
   `u_regfile.copies_event[1]` the worst, a long route to the register
-  file that the stock repair has not mended). Shift misses
-  hold by 9.8 ps at FF on 31 `u_update_skid` endpoints (`update_valid`
+  file that the stock repair has not mended). Shift misses hold by 9.8 ps at FF on 31 `u_update_skid` endpoints (`update_valid`
   into `tail_valid` the worst), and passes at SS and TT. Read per
   register on top-route-8, the worst of those flops hung on leaf buffers
   that a BUFx24 drove over 170 um of wire from 120 um away; wire delay
@@ -99,10 +98,11 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   each endpoint's current path (see `runs/top-route-9.rst`). The 31 left
   have 10 to 30 ps of setup at SS and miss by up to 9.8 ps; 22 are behind
   the moved buffer, and 9 behind two leaf buffers (94, 115) whose branch
-  buffers' loads centre within the stage's 60 um limit. The stock setup repair in the stage's last step took back
-  hold that the delay cells had given (-10.5 to -15.1 ps at FF on its
-  estimates), and a second round of the stage on its own extraction read
-  the same (probe, -18.4 ps). Behind all of it, the 5% derates act on about
+  buffers' loads centre within the stage's 60 um limit. The stock setup
+  repair in the stage's last step took back hold that the delay cells had
+  given (-10.5 to -15.1 ps at FF on its estimates), and a second round of
+  the stage on its own extraction did so again (probe: -18.4 ps at FF on
+  its estimates). Behind all of it, the 5% derates act on about
   640 ps of `core_clk` insertion at SS and 610 ps of `tck` at FF, with no
   reconvergence credit between a port's reference register and its flop.
   top-route-8 missed func setup by 27.2 ps (15 endpoints) and shift hold by
