@@ -1,6 +1,6 @@
 # =============================================================================
 # port_clock.tcl
-# Port registers' clock branches on the routed database
+# Port registers' clock branches and port paths on the routed database
 # =============================================================================
 
 # Stage 5_5_port_clock, after the sign-off modes' port checks (5_4_modes).
@@ -15,16 +15,43 @@
 # with the corner, so the registers came out later against the reference
 # register at FF (hold in shift) than at SS, and the 38 shift hold misses at
 # FF that no data delay could mend without breaking setup at SS were all
-# behind those leaves.
+# behind those leaves. A delay cell on a data path costs about 2.75 ps of
+# setup at SS for each ps of hold that it buys at FF, since cell delay scales
+# with the corner; an earlier clock at a register costs setup and buys hold
+# about one for one where the change is in wire.
 #
-# Rule: a buffer of the core clock tree that drives leaf buffers of port
-# registers (registers that an input port reaches through logic alone) and
-# stands more than 60 um from the centre of its loads moves to that centre,
-# and a repeater goes midway on its input wire where that wire would be longer
-# than 60 um. Only the moved buffer's two nets and the repeater's net change;
-# the new cells are legalised with every other cell locked, those nets are
-# routed again, and the result is extracted for the next stage, which mends
-# the data paths on the new clock arrivals.
+# Three edits, each judged on the extraction of 5_4_modes with shift's port
+# checks added as in that stage; the rest of the stage routes the changed
+# nets and extracts the result for the next stage, which mends the data paths
+# on the new arrivals.
+#
+# 1. Hold buffers on setup misses (top-route-9): the whole sign-off run's two
+#    setup misses at SS ran from copy0_ready through hold32065, a BUFx3 hold
+#    buffer with a single load, which took 46.5 ps there; the endpoints kept
+#    over 70 ps of hold. A setup path under 0 ps moves its load ahead of such
+#    a buffer where the load keeps 10 ps of hold (rehang_hold_buffers of the
+#    ECO rounds). Done here, where the touched nets are routed and extracted
+#    before the next stage times them; a move drops the parasitics of the
+#    nets that it touches.
+#
+# 2. Late leaves (top-route-9): of the 31 shift hold misses at FF in its whole
+#    sign-off run, 7 were behind clkbuf_leaf_94, which a BUFx12 with 24 loads
+#    drove over 47 um of wire that took 38 ps at either corner and left the
+#    leaf's input slew so poor that the leaf took 30.7 ps at FF against 17.3
+#    for its neighbour 9 um away, which hangs on a balance buffer of its own.
+#    The registers behind it came out 14 ps later than the neighbour's at FF
+#    and 2 ps later at SS. A leaf buffer of port registers whose registers
+#    cannot all be mended by delay cells moves to the output of a nearby leaf
+#    driver where, on the measured arrivals, they can (rehang_port_leaves).
+#
+# 3. Far branches (top-route-8): a buffer of the core clock tree that drives
+#    leaf buffers of port registers (registers that an input port reaches
+#    through logic alone) and stands more than 60 um from the centre of its
+#    loads moves to that centre, and a repeater goes midway on its input wire
+#    where that wire would be longer than 60 um.
+#
+# The moved and new cells are legalised with every other cell locked, and
+# only the nets whose pins changed are routed again.
 
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
@@ -59,9 +86,23 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_constraints
+
+# Shift's minimum delay on tck, on every functional input, as in 5_4_modes and
+# 5_6_port_paths, so that the hold that the edits below keep is shift's too.
+# Only minimum delays are added: on tck, shift's maximum budgets would meet
+# the crossing bounds of the flow's mode, which count them as data.
+proc add_all_shift_port_checks {} {
+  set outside [at_mean_arrival tck]
+  set inputs [get_ports {ring_in_valid ring_in_data[*] update_valid update_data[*]
+                         lookup_valid lookup_data[*] copy0_ready copy1_ready}]
+  set_input_delay {*}$outside -add_delay -min 0 $inputs
+  puts "port clock: shift's minimum input delay on tck added to [llength $inputs] functional inputs"
+}
+add_all_shift_port_checks
 foreach corner $corners {
   read_spef -corner $corner $input_spef
 }
+report_corner_slacks port_clock_start $report
 
 # -----------------------------------------------------------------------------
 # Port registers and their clock arrivals
@@ -176,6 +217,301 @@ proc is_clock_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
+# -----------------------------------------------------------------------------
+# Late leaves: plan, on the extraction of 5_4_modes before any edit
+# -----------------------------------------------------------------------------
+# Arrival of core_clk at a pin at each corner, in ps: {corner ps ...}.
+proc core_arrivals {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $times core_clk]} {
+    return {}
+  }
+  set found {}
+  dict for {corner time} [dict get $times core_clk] {
+    dict set found $corner [sta::time_sta_ui $time]
+  }
+  return $found
+}
+
+# Worst hold (slack_min, over both corners) and setup (slack_max, SS) of a
+# register's data inputs, and of its outputs, as {capture hold setup} and
+# {launch hold setup}. A slack beyond 1 ns counts as 1 ns.
+proc register_terms {inst} {
+  set name [$inst getName]
+  set terms {}
+  foreach {kind test} {capture isInputSignal launch isOutputSignal} {
+    set hold 1000.0
+    set setup 1000.0
+    set found 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm $test] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      foreach {property var} {slack_min hold slack_max setup} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value < [set $var]} {
+          set $var $value
+          set found 1
+        }
+      }
+    }
+    if {$found} {
+      lappend terms [list $kind $hold $setup]
+    }
+  }
+  return $terms
+}
+
+# How far each of a leaf's registers is from what delay cells can mend, if
+# the leaf's output comes delta_fast ps later at FF and delta_slow ps later
+# at SS: for each input and output term, the setup left at SS over 3 ps after
+# buying 3 ps of hold at FF at 2.75 ps of setup for each ps. Negative where
+# the register is out of reach. Returns {total missing, terms in reach}.
+proc leaf_score {terms delta_fast delta_slow} {
+  set missing 0.0
+  set reached {}
+  foreach term $terms {
+    lassign $term kind hold setup
+    if {$kind eq "capture"} {
+      set hold  [expr {$hold - $delta_fast}]
+      set setup [expr {$setup + $delta_slow}]
+    } else {
+      set hold  [expr {$hold + $delta_fast}]
+      set setup [expr {$setup - $delta_slow}]
+    }
+    set score [expr {$setup - 3.0 - 2.75 * max(0.0, 3.0 - $hold)}]
+    if {$score < 0} {
+      set missing [expr {$missing - $score}]
+      lappend reached 0
+    } else {
+      lappend reached 1
+    }
+  }
+  return [list $missing $reached]
+}
+
+# A move may not put out of reach a term that was in reach.
+proc keeps_reach {before after} {
+  foreach was $before now $after {
+    if {$was && !$now} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Leaf drivers: clock buffers whose loads include a leaf buffer of registers.
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set leaf [driver_inst [$clock_pin getNet]]
+  if {$leaf eq "" || ![is_clock_buffer $leaf]} {
+    continue
+  }
+  set parent [driver_inst [[$leaf findITerm A] getNet]]
+  if {$parent ne "" && [is_clock_buffer $parent]} {
+    dict set leaf_drivers [$parent getName] $parent
+  }
+}
+
+# The tree builder's dummy loads (clkload<n>: an inverter whose output drives
+# nothing) sit on some leaves beside the registers.
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        return 0
+      }
+    }
+  }
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Port leaves whose loads are registers (and dummy loads), and their
+# registers' terms.
+set port_leaves [dict create]
+foreach inst $registers {
+  set leaf [driver_inst [[$inst findITerm CLK] getNet]]
+  if {$leaf ne "" && [is_clock_buffer $leaf]} {
+    dict set port_leaves [$leaf getName] $leaf
+  }
+}
+
+set corner_fast [lindex $corners end]
+set corner_slow [lindex $corners 0]
+set reach [expr {30 * $dbu}]
+set planned {}
+set added [dict create]
+set ranked {}
+dict for {name leaf} $port_leaves {
+  set terms {}
+  set all_registers 1
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {![is_register $sink]} {
+      if {![is_dummy_load $sink]} {
+        set all_registers 0
+        break
+      }
+      continue
+    }
+    lappend terms {*}[register_terms $sink]
+  }
+  if {!$all_registers || ![llength $terms]} {
+    continue
+  }
+  lassign [leaf_score $terms 0 0] missing reached
+  if {$missing > 0} {
+    lappend ranked [list $missing $name $terms]
+  }
+}
+
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  lassign $entry missing name terms
+  set reached [lindex [leaf_score $terms 0 0] 1]
+  set leaf [$block findInst $name]
+  set parent [driver_inst [[$leaf findITerm A] getNet]]
+  set leaf_in  [core_arrivals $name/A]
+  set leaf_out [core_arrivals $name/Y]
+  if {![dict exists $leaf_in $corner_fast] || ![dict exists $leaf_out $corner_fast]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best ""
+  set best_missing $missing
+  set best_deltas {}
+  dict for {driver_name driver} $leaf_drivers {
+    if {$parent ne "" && $driver_name eq [$parent getName]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    # One new leaf a driver: the prediction below leaves out the load that
+    # the leaf adds to the driver's net.
+    if {[dict exists $added $driver_name]} {
+      continue
+    }
+    set driver_out [core_arrivals $driver_name/Y]
+    if {![dict exists $driver_out $corner_fast] || ![dict exists $driver_out $corner_slow]} {
+      continue
+    }
+    # The leaf's own delay with the driver's input slew: the median delay of
+    # the driver's present leaves of the same cell, where that is shorter.
+    set deltas {}
+    foreach corner [list $corner_fast $corner_slow] {
+      set own [expr {[dict get $leaf_out $corner] - [dict get $leaf_in $corner]}]
+      set others {}
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$other getMaster] getName] ne [[$leaf getMaster] getName]} {
+          continue
+        }
+        set in  [core_arrivals [$other getName]/A]
+        set out [core_arrivals [$other getName]/Y]
+        if {[dict exists $in $corner] && [dict exists $out $corner]} {
+          lappend others [expr {[dict get $out $corner] - [dict get $in $corner]}]
+        }
+      }
+      if {[llength $others]} {
+        set own [expr {min($own, [median $others])}]
+      }
+      set arrival [expr {[dict get $driver_out $corner] + 0.35 * $distance / double($dbu) + $own}]
+      lappend deltas [expr {$arrival - [dict get $leaf_out $corner]}]
+    }
+    lassign $deltas delta_fast delta_slow
+    if {abs($delta_fast) > 20 || abs($delta_slow) > 20} {
+      continue
+    }
+    lassign [leaf_score $terms $delta_fast $delta_slow] candidate now_reached
+    if {$candidate < $best_missing && [keeps_reach $reached $now_reached]} {
+      set best $driver_name
+      set best_missing $candidate
+      set best_deltas [list $delta_fast $delta_slow [expr {$distance / double($dbu)}]]
+    }
+  }
+  set line [format "port clock: leaf %s, %d register terms, %.1f ps out of reach" $name [llength $terms] $missing]
+  if {$best ne "" && $best_missing < 0.7 * $missing && $best_missing < $missing - 5.0} {
+    lassign $best_deltas delta_fast delta_slow distance
+    lappend planned [list $name $best]
+    dict incr added $best
+    append line [format ", moves from %s to %s (%.0f um): %+.1f ps at FF, %+.1f ps at SS, %.1f ps out of reach" \
+      [expr {$parent eq "" ? "none" : [$parent getName]}] $best $distance $delta_fast $delta_slow $best_missing]
+  } else {
+    append line ", stays"
+  }
+  puts $line
+  append_report $report $line
+}
+
+# -----------------------------------------------------------------------------
+# Connections before the edits
+# -----------------------------------------------------------------------------
+proc net_keys {} {
+  set keys [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set keys [$net getName] [lsort $pins]
+  }
+  return $keys
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+remove_fillers
+global_route -start_incremental
+set before [net_keys]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
+
+# -----------------------------------------------------------------------------
+# 1. Hold buffers on setup misses
+# -----------------------------------------------------------------------------
+set rehung [rehang_hold_buffers 0 10]
+append_report $report "port clock: $rehung loads moved ahead of hold buffers on setup paths under 0 ps"
+
+# -----------------------------------------------------------------------------
+# 2. Late leaves
+# -----------------------------------------------------------------------------
+foreach move $planned {
+  lassign $move name driver_name
+  set iterm [[$block findInst $name] findITerm A]
+  $iterm disconnect
+  $iterm connect [[[$block findInst $driver_name] findITerm Y] getNet]
+}
+append_report $report "port clock: [llength $planned] leaf buffers moved to another driver"
+
+# -----------------------------------------------------------------------------
+# 3. Far branches, found after the leaves moved
+# -----------------------------------------------------------------------------
 set limit [expr {60 * $dbu}]
 set branches [dict create]
 foreach inst $registers {
@@ -189,11 +525,6 @@ foreach inst $registers {
   }
   dict set branches [$branch getName] $branch
 }
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-remove_fillers
-global_route -start_incremental
 
 set moved 0
 set moved_names {}
@@ -255,8 +586,8 @@ dict for {name branch} $branches {
   }
   incr moved
 }
-if {$moved == 0} {
-  error "port_clock.tcl: no port register's clock branch stands over 60 um from its leaves"
+if {$moved == 0 && ![llength $planned] && $rehung == 0} {
+  error "port_clock.tcl: no edit: no setup path runs through a hold buffer, no leaf moves and no branch stands over 60 um from its leaves"
 }
 
 # -----------------------------------------------------------------------------
@@ -279,28 +610,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+set after [net_keys]
 set changed 0
-foreach name $moved_names {
-  set inst [$block findInst $name]
-  foreach pin {A Y} {
-    set net [[$inst findITerm $pin] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
   }
-}
-foreach inst [$block getInsts] {
-  if {[string match port_clock_repeater_* [$inst getName]]} {
-    foreach pin {A Y} {
-      set wire [[[$inst findITerm $pin] getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr changed
-      }
-    }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
+  incr changed
 }
 puts "STAGE $level port clock nets routed again $changed"
 global_route -end_incremental -congestion_report_file $build/reports/5_5_congestion.rpt

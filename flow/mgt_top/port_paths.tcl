@@ -26,6 +26,8 @@
 #      new cell keeps 20 ps of setup at its input;
 #   3. repairs setup, legalises the new and resized cells with every other
 #      cell locked, and routes the changed nets.
+# Ahead of these, a long net on a setup miss gets a repeater (split_long_wires
+# below).
 # Reads build/mgt_top/5_5_port_clock.odb and its extraction, writes
 # build/mgt_top/5_6_port_paths.odb and its extraction.
 
@@ -404,6 +406,157 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Long wires on setup misses
+# -----------------------------------------------------------------------------
+# The whole sign-off run of top-route-9 missed setup at SS on two paths from
+# copy0_ready into u_regfile.copies_event, which cross the slice row from the
+# copy logic in the south band to the register file in the north band: their
+# last net ran 132 um from wire14964 (in the channel at x 346 um) to the AND
+# gate beside the register, took 51 ps and reached the gate with a 155 ps
+# slew, which made the gate take 52 ps. The stock setup repair of this stage
+# mended them on its estimate, where the nets that the hold repair touched
+# had lost their parasitics, and routing gave the loss back (-17.0 ps).
+# Here, on the extraction and before any other edit, a net on the worst
+# path of a setup miss that takes more than 30 ps from its driver to a single
+# load, with 20 ps of hold at that load, gets a BUFx12f midway along the
+# route that it is likely to take: upright first through a channel, then
+# across the band. A point over a slice, where the top has no rows, is
+# avoided by taking the other corner, or the net is left alone.
+proc inside_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc route_midpoint {x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set half [expr {$length / 2.0}]
+  # Upright first, then across; then across first, then upright.
+  foreach order {upright across} {
+    if {$order eq "upright"} {
+      set leg [expr {abs($y1 - $y0)}]
+      if {$half <= $leg} {
+        set point [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $half}]]
+      } else {
+        set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($half - $leg)}] $y1]
+      }
+    } else {
+      set leg [expr {abs($x1 - $x0)}]
+      if {$half <= $leg} {
+        set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $half}] $y0]
+      } else {
+        set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($half - $leg)}]]
+      }
+    }
+    if {![inside_block {*}$point]} {
+      return $point
+    }
+  }
+  return {}
+}
+
+proc pin_arrival_max {pin} {
+  set worst -1e9
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc split_long_wires {wire_limit hold_margin} {
+  global tag
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # Names first: a slack query starts a new search, which frees the paths.
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                 -slack_max 0 -sort_by_slack] {
+    # Lockup latches read 0 ps where they borrow time: not a miss.
+    set iterm [sta::sta_to_db_pin [$end pin]]
+    if {$iterm ne "NULL" && [regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach pin [lreverse [[$end path] pins]] {
+      lappend pins [list [get_full_name $pin] [get_property $pin direction]]
+    }
+    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] $pins]
+  }
+  set nets {}
+  foreach item $ends {
+    lassign $item endpoint slack pins
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      lassign [lindex $pins $i] load_name load_direction
+      lassign [lindex $pins [expr {$i - 1}]] driver_name driver_direction
+      if {$load_direction ne "input" || $driver_direction ne "output"} {
+        continue
+      }
+      set load [get_pins $load_name]
+      set driver [get_pins $driver_name]
+      set delay [expr {[pin_arrival_max $load] - [pin_arrival_max $driver]}]
+      if {$delay <= $wire_limit} {
+        continue
+      }
+      set load_iterm [sta::sta_to_db_pin $load]
+      set driver_iterm [sta::sta_to_db_pin $driver]
+      if {$load_iterm eq "NULL" || $driver_iterm eq "NULL"} {
+        continue
+      }
+      set net [$load_iterm getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        continue
+      }
+      if {[dict exists $nets [$net getName]]} {
+        continue
+      }
+      set hold [get_property $load slack_min]
+      if {$hold < $hold_margin} {
+        puts [format "port paths: %s takes %.1f ps to %s, but keeps only %.1f ps of hold" \
+          [$net getName] $delay $load_name $hold]
+        continue
+      }
+      dict set nets [$net getName] [list $load_name $driver_iterm $delay $slack $endpoint]
+    }
+  }
+  set placed 0
+  dict for {name item} $nets {
+    lassign $item load driver_iterm delay slack endpoint
+    set load_iterm [sta::sta_to_db_pin [get_pins $load]]
+    set box0 [[$driver_iterm getInst] getBBox]
+    set box1 [[$load_iterm getInst] getBBox]
+    set x0 [expr {([$box0 xMin] + [$box0 xMax]) / 2}]
+    set y0 [expr {([$box0 yMin] + [$box0 yMax]) / 2}]
+    set x1 [expr {([$box1 xMin] + [$box1 xMax]) / 2}]
+    set y1 [expr {([$box1 yMin] + [$box1 yMax]) / 2}]
+    set point [route_midpoint $x0 $y0 $x1 $y1]
+    if {![llength $point]} {
+      puts "port paths: $name: both routes' midpoints lie over a slice, left alone"
+      continue
+    }
+    lassign $point x y
+    incr placed
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$tag -load_pins [get_pins $load] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_path_repeater$placed -net_name port_path_repeater_net$placed
+    set line [format "port paths: %s took %.1f ps to %s (setup %.1f ps at %s): repeater at (%.1f, %.1f)" \
+      $name $delay $load $slack $endpoint [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts $line
+    append_report $::report $line
+  }
+  sta::delays_invalid
+  return $placed
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Margins as in the ECO rounds: 25 ps of setup for the moves, 10 ps of hold
@@ -413,9 +566,21 @@ foreach inst [$block getInsts] {
 set_max_fanout 8 [current_design]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 puts [format "STAGE %s port paths start: register setup %.1f ps" $level [worst_register_setup]]
+set repeaters [split_long_wires 30 20]
+puts "STAGE $level port paths long-wire repeaters $repeaters"
 trim_delay_cells 25 6
 report_corner_slacks port_paths_trimmed $report
 repair_port_hold 6 20
+# A second round for the endpoints still under 3 ps, with 3 ps of hold and
+# 10 ps of setup at the new cell's input: at 2.75 ps of setup at SS for each
+# ps of hold at FF, the first round's margins need 20 ps of setup plus 2.75
+# times the hold to mend, and gave up on endpoints that a smaller margin
+# closes (top-route-9: the whole sign-off run's FF misses of -0.2 to -2.8 ps
+# kept 13 to 30 ps of setup). The new cells stand beside their loads, so
+# their nets are short; in top-route-9 the routed hold at FF (-9.8 ps) came
+# out no worse than the stage's estimates (-10.5 ps after the delay cells,
+# -15.1 ps after the setup repair).
+repair_port_hold 3 10
 report_corner_slacks port_paths_hold $report
 if {[worst_register_setup] < 0} {
   if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
@@ -424,6 +589,7 @@ if {[worst_register_setup] < 0} {
   }
   trim_delay_cells 25 6
   repair_port_hold 6 20
+  repair_port_hold 3 10
 }
 if {[sta::max_slew_violation_count] > 0} {
   if {[catch {repair_design -slew_margin 20 -max_utilization 80} message]} {
