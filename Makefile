@@ -105,7 +105,7 @@ include scripts/handoff.mk
 
 doc-test:
 	tclsh scripts/scan_chain_tables.tcl -slice $(SLICE_CHAINS) -top $(TOP_CHAINS) \
-	  -slice_run $(or $(SLICE_RUN),slice-final-2) -top_run $(or $(TOP_RUN),top-route-5) \
+	  -slice_run $(or $(SLICE_RUN),$(DOCS_SLICE_RUN)) -top_run $(or $(TOP_RUN),$(DOCS_TOP_RUN)) \
 	  -document doc/test.rst -order doc/scan_chain_order.rst
 
 # -----------------------------------------------------------------------------
