@@ -126,9 +126,12 @@ reading of the plan.
        delay on tck. top-route-8's port-check stage adds it on every
        functional input. top-route-9 moves the clock buffer behind the
        latest update registers to their leaves and mends the port paths
-       again: shift hold passes at SS and TT and fails by 9.8 ps at FF (31
-       endpoints) on the update inputs, where func setup at SS leaves too
-       little room for the delay (open; -19.1 ps at FF on 68 in top-route-8,
+       again; top-route-10 moves a late leaf of update registers onto a
+       balance buffer beside it and mends the port paths with a second,
+       smaller-margin hold round: shift hold passes at SS and TT and fails
+       by 2.3 ps at FF (10 endpoints) on the update inputs, where func
+       setup at SS leaves too little room for the delay (open; -9.8 ps at
+       FF on 31 in top-route-9, -19.1 ps at FF on 68 in top-route-8,
        -32.2 ps at FF on the update and copy-ready inputs in top-route-7,
        -57.7 ps at SS on the ring inputs in top-route-6, 177 ps into the
        TAP's synchronizers in top-route-5)
@@ -173,7 +176,7 @@ reading of the plan.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
        (slice-final-2) and fails in the top's on the update inputs
-       (top-route-9, -9.8 ps at FF, open)
+       (top-route-10, -2.3 ps at FF, open)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

@@ -254,3 +254,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 42,971
      - 64.6%
+   * - top-route-10
+     - top
+     - GDS, late port leaves moved, long-wire repeater and port paths again, final stage
+     - -14.3
+     - -45
+     - +8.5
+     - 0
+     - 0
+     - 43,018
+     - 64.6%
