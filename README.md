@@ -236,8 +236,12 @@ shift mode's port checks, mended by delay cells on the extraction, and
 routing of the changed nets), `5_5_port_clock` (clock buffers of the port
 registers moved to their leaves, with a repeater on the input wire) and
 `5_6_port_paths` (delay cells shortened where hold allows, hold and setup
-mended on the new clock arrivals), `final` (database, DEF, netlist, SPEF and
-timing) and the GDS merge. The slice then writes its timing views, one
+mended on the new clock arrivals), `5_7_endpoints` and its second round
+`5_8_endpoints` (every endpoint read in each sign-off mode at each corner,
+a session apiece, the last misses mended by swapping cells for other
+sizes, with a delay cell where no swap serves, and the swapped cells' nets
+routed again; the second round swaps no cell with a net over 25 um),
+`final` (database, DEF, netlist, SPEF and timing) and the GDS merge. The slice then writes its timing views, one
 corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
