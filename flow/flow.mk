@@ -253,7 +253,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_8_endpoints.odb
+top-route: build/mgt_top/5_7_endpoints.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -360,19 +360,8 @@ build/mgt_top/5_7_endpoints.odb: build/mgt_top/5_7_endpoints.signature
 	$(call run_stage,mgt_top,5_7_endpoints,flow/mgt_top/endpoint_eco.tcl)
 	$(record_inputs)
 
-# Its second round, on the first round's routed result, swapping no cell
-# with a net longer than 25 um (see flow/mgt_top/endpoint_eco.tcl)
-TOP_ENDPOINT_ROUND2 = ENDPOINT_INPUT=5_7_endpoints ENDPOINT_OUTPUT=5_8_endpoints ENDPOINT_TAG=5_8 \
-                      ENDPOINT_CELL_PREFIX=endpoint2_hold ENDPOINT_MAX_NET_UM=25
-$(call stage_signature,build/mgt_top/5_8_endpoints.signature,build/mgt_top/5_8_endpoints.odb, \
-  build/mgt_top/5_7_endpoints.odb flow/mgt_top/endpoint_eco.tcl flow/mgt_top/endpoint_table.tcl \
-  flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ENDPOINT_ROUND2)
-build/mgt_top/5_8_endpoints.odb: build/mgt_top/5_8_endpoints.signature
-	$(call run_stage,mgt_top,5_8_endpoints,flow/mgt_top/endpoint_eco.tcl,$(TOP_ENDPOINT_ROUND2))
-	$(record_inputs)
-
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_8_endpoints.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_7_endpoints.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl)
 	$(record_inputs)

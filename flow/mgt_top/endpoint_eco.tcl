@@ -4,8 +4,7 @@
 # the routed database
 # =============================================================================
 
-# Stage 5_7_endpoints, after the port paths (port_paths.tcl), and its second
-# round 5_8_endpoints (below). The whole
+# Stage 5_7_endpoints, after the port paths (port_paths.tcl). The whole
 # sign-off run of top-route-10 left five setup misses at SS in func and bist
 # (-11.3 ps at worst, all u_update_skid) and ten hold misses at FF in shift
 # (-2.3 ps at worst, the same block). The stages before this one time in the
@@ -36,8 +35,8 @@
 # Reads build/mgt_top/5_6_port_paths.odb and its extraction, writes
 # build/mgt_top/5_7_endpoints.odb and its extraction.
 #
-# A second round (5_8_endpoints) runs the same script on the first round's
-# result, with these environment settings:
+# Settings for a further round on this stage's result, read from the
+# environment (the flow runs one round and sets none of them):
 #   ENDPOINT_INPUT, ENDPOINT_OUTPUT  the stages read and written
 #                                    (5_6_port_paths and 5_7_endpoints);
 #   ENDPOINT_TAG                     the prefix of its tables and reports (5_7);
@@ -45,11 +44,13 @@
 #   ENDPOINT_MAX_NET_UM              a cell with a net longer than this (half
 #                                    the perimeter of its pins' box, in um) is
 #                                    not swapped; 0, the default, sets no bound.
-# The second round bounds the nets since routing the swapped cells' nets
-# again moved the first round's figures by up to 5 ps where a net was long
-# (top-route-11: u_regfile.copies_event[1], predicted 5.0 ps of setup,
-# read 0.3 ps; u_update_skid.out_data[70] went from 4.5 to -0.4 ps behind a
-# swapped buffer's 9 ps input wire).
+# Routing the swapped cells' nets again moved this round's setup figures by
+# up to 5.3 ps where a net was long (top-route-11: copies_event[1], predicted
+# 5.0 ps, read 0.3 ps; out_data[70], untouched, from 4.5 to -0.4 ps behind a
+# swapped buffer's 9 ps input wire). A second round with a 25 um bound
+# (top-route-12) mended out_data[70] but read -1.6 ps on two endpoints that
+# it could not reach, since the router's first passes reroute nets beside
+# the changed ones over the whole die; it was not kept.
 
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl

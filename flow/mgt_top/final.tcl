@@ -4,13 +4,13 @@
 # =============================================================================
 
 # The shared final stage (flow/scripts/final.tcl), read from the top's last
-# repair stage, the second round of the endpoint ECO
-# (flow/mgt_top/endpoint_eco.tcl). The slice keeps the shared script.
+# repair stage, the endpoint ECO (flow/mgt_top/endpoint_eco.tcl). The slice
+# keeps the shared script.
 
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_8_endpoints.odb
+read_db $build/5_7_endpoints.odb
 
 set block [ord::get_db_block]
 
