@@ -128,13 +128,15 @@ reading of the plan.
        latest update registers to their leaves and mends the port paths
        again; top-route-10 moves a late leaf of update registers onto a
        balance buffer beside it and mends the port paths with a second,
-       smaller-margin hold round: shift hold passes at SS and TT and fails
-       by 2.3 ps at FF (10 endpoints) on the update inputs, where func
-       setup at SS leaves too little room for the delay (open; -9.8 ps at
-       FF on 31 in top-route-9, -19.1 ps at FF on 68 in top-route-8,
-       -32.2 ps at FF on the update and copy-ready inputs in top-route-7,
-       -57.7 ps at SS on the ring inputs in top-route-6, 177 ps into the
-       TAP's synchronizers in top-route-5)
+       smaller-margin hold round; top-route-11's endpoint ECO reads every
+       endpoint in each sign-off mode at each corner and mends the last
+       misses with cell swaps and one delay cell: shift hold passes at
+       every corner (+2.0 ps at FF, whole sign-off run of top-route-11;
+       -2.3 ps at FF on 10 endpoints in top-route-10, -9.8 ps on 31 in
+       top-route-9, -19.1 ps on 68 in top-route-8, -32.2 ps at FF on the
+       update and copy-ready inputs in top-route-7, -57.7 ps at SS on the
+       ring inputs in top-route-6, 177 ps into the TAP's synchronizers in
+       top-route-5)
    * - R13
      - Slice timing views written from the functional constraints hide the
        scan and BIST arcs from the top.
@@ -175,8 +177,8 @@ reading of the plan.
        scan flop and lockup latch must have a ``tck`` clock.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
-       (slice-final-2) and fails in the top's on the update inputs
-       (top-route-10, -2.3 ps at FF, open)
+       (slice-final-2) and in the top's (top-route-11, +2.0 ps at FF;
+       top-route-10 failed by 2.3 ps on the update inputs)
    * - S2
      - With synchronous resets only, an asserted ``trst_n`` resets nothing
        while ``tck`` is stopped. A TAP request flop that powers up at 1

@@ -547,7 +547,7 @@ SRAM macro is taken at 2.5 mW, 80 mW for the 32 macros.
 
 The drops of the two levels at the workload's power, and their sum at 1.25
 times that power, are given in the table below (whole sign-off runs of
-slice-final-2 and top-route-10, the top's drop as in top-route-6 to top-route-9).
+slice-final-2 and top-route-11, the top's drop as in top-route-6 to top-route-10).
 
 ========= ======== ======== ================ ==========================
 Rail      Slice    Top      Both at 1.25 x   Limit at 1.25 x

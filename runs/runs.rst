@@ -264,3 +264,23 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 43,018
      - 64.6%
+   * - top-route-11
+     - top
+     - GDS, endpoint ECO on the sign-off modes' figures, final stage
+     - -3.0
+     - -9
+     - +8.5
+     - 0
+     - 0
+     - 43,024
+     - 64.6%
+   * - top-route-12
+     - top
+     - a second endpoint ECO round and final stage, not kept (its GDS replaced by top-route-11's)
+     - -2.3
+     - -4
+     - +8.5
+     - 0
+     - 0
+     - 43,024
+     - 64.6%

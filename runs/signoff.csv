@@ -22,16 +22,16 @@ mgt_top,bench_first_copy_cycles,12
 mgt_top,bench_slice_copies_per_cycle,4
 mgt_top,bench_steady_end_ns,5050.5
 mgt_top,bench_steady_start_ns,1050.5
-mgt_top,cell_area_um2,6349.79
+mgt_top,cell_area_um2,6350.19
 mgt_top,core_area_um2,145431
 mgt_top,die_area_um2,147652
 mgt_top,excepted_endpoints,956
 mgt_top,exceptions,12
-mgt_top,hold_slack_ns,-0.002274
+mgt_top,hold_slack_ns,0.002004
 mgt_top,max_delays_ns,19
 mgt_top,period_ns,1
 mgt_top,power_mw,222.615
-mgt_top,setup_slack_ns,-0.011306
+mgt_top,setup_slack_ns,-0.000382
 mgt_top,synth_cells,25180
 mgt_top,timed_endpoints,41596
-mgt_top,wire_length_um,652671
+mgt_top,wire_length_um,652668

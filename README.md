@@ -12,23 +12,24 @@ ORFS synthesis and the project's own Tcl stages.
 
 The design is **not signed off**. The slice is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run --release`
-on it. The top is routed to GDS through `make top-final` (run top-route-10)
+on it. The top is routed to GDS through `make top-final` (run top-route-11)
 with no routing violation, and its whole sign-off run passes every check but
-one, timing, which stays open: setup -11.3 ps at SS in func and bist on 5
-update-input paths, and hold -2.3 ps at FF in shift on 10 update-input
-paths. See Open items and `signoff/pending`.
+one, timing, which stays open: setup -0.4 ps at SS in func and bist on one
+update-input path (`update_data[70]` into `u_update_skid.out_data[70]`);
+hold passes in every mode at every corner. See Open items and
+`signoff/pending`.
 
-The figures below come from the databases of runs top-route-10 and
-slice-final-2, which `make` made and finds up to date at commit 2c88a44,
-and were recorded at the commit that adds `runs/top-route-10.rst`. The RTL
+The figures below come from the databases of runs top-route-11 and
+slice-final-2, which `make` made and finds up to date at the commit that
+adds `runs/top-route-11.rst`, where they were recorded. The RTL
 is frozen at commit 3b89925; later commits change only the bench, the
 flow, the constraints and the documents.
 
-The whole block places 241,962 cells, the top's 43,018 and eight slices of
+The whole block places 241,968 cells, the top's 43,024 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
-buffers (28,841) and repair repeaters (39,400) make up the excess; 378 of
-the top's hold buffers and delay cells drive nothing, left so by its ECO
-and port stages (`make cell-census`, runs top-route-10 and
+buffers (28,842) and repair repeaters (39,405) make up the excess; 383 of
+the top's hold buffers and delay cells drive nothing, left so by its ECO,
+port and endpoint stages (`make cell-census`, runs top-route-11 and
 slice-final-2).
 
 ## Targets and results
@@ -44,7 +45,7 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Placed cells, whole block | about 206,000 | 241,962 (top 43,018, slice 24,868) | cell census, top-route-10 and slice-final-2 |
+| Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-11 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
@@ -54,27 +55,27 @@ The run names refer to the records in `runs/`.
 | Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8 and the port stages of top-route-9 and top-route-10 |
-| Top sign-off timing, func and bist | no negative slack | setup -11.3 ps at SS (5 endpoints); hold passes | whole sign-off run of top-route-10 |
-| Top sign-off timing, shift | no negative slack | hold passes at SS and TT, -2.3 ps at FF (10 endpoints) | whole sign-off run of top-route-10 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-10 |
-| Top slew | at most 320 ps | passes | whole sign-off run of top-route-10 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-10 |
-| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-10 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-10 |
-| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open | top-route-10 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11 |
+| Top sign-off timing, func and bist | no negative slack | setup -0.4 ps at SS (1 endpoint); hold passes | whole sign-off run of top-route-11 |
+| Top sign-off timing, shift | no negative slack | passes (hold +2.0 ps at FF) | whole sign-off run of top-route-11 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-11 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-11 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-11 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-11 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-11 |
+| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open (61 of 63 items) | top-route-11 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-10 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-10 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-10 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-10 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -37.4 ps at SS, hold passes; shift passes | project flat timing, top-route-10 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-10 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-11 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-11 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-11 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-11 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -24.5 ps at SS, hold passes; shift passes | project flat timing, top-route-11 and slice-final-2 |
+| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-11 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
 manifest of every file and its read-back: from slice-final-2 and
-top-route-10, 22 of its 26 files were read back and passed, and the two
+top-route-11, 22 of its 26 files were read back and passed, and the two
 supply-pin netlists and two chain files were not read. The chip team's
 notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, with the full chain order in
 `doc/scan_chain_order.rst` and the test simulations of the netlists in
@@ -82,33 +83,29 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 
 ## Open items
 
-- **Top timing** (whole sign-off run of top-route-10). Func and bist miss
-  setup by 11.3 ps at SS on 5 `u_update_skid` endpoints (`update_data[79]`
-  into `out_data[79]` the worst, -24.9 ps in all), and shift misses hold by
-  2.3 ps at FF on 10 (`update_data[41]` into `out_data[41]` the worst,
-  -10.6 ps in all), passing at SS and TT. Wire delay barely changes with
-  the corner while cell delay does, so a port register whose clock comes
-  through much wire is late against the reference register at FF, where
-  shift's hold is checked, and each picosecond of hold that a delay cell
-  buys at FF costs about 2.75 ps of setup at SS. The port stages work on
-  that: `5_5_port_clock` moves a far clock buffer of port registers to its
-  leaves (top-route-9) and a leaf with registers out of the delay cells'
-  reach onto a nearby driver where the measured arrivals bring them in
-  reach (top-route-10: leaf 94, 13.5 ps earlier at FF and 0.3 ps later at
-  SS, which passes top-route-9's worst hold misses), and `5_6_port_paths`
-  puts a repeater on a long net of a setup miss (which passes top-route-9's
-  two `copy0_ready` misses), shortens delay cells that no longer buy hold
-  and mends hold with two rounds of delay cells (see `runs/top-route-10.rst`).
-  The five setup misses run through delay cells that the hold rounds put on
-  loads of long input nets: inserting a cell drops the parasitics of the
-  net that it sits on, so the stage timed the cell's input without that
-  wire, and routing put it back (about 21 ps on the worst). Counting that
-  wire, measured before the insertion, in the setup that a new cell keeps
-  is the next step; not tried. Behind all of it, the 5% derates act on
-  about 640 ps of `core_clk` insertion at SS and 610 ps of `tck` at FF,
-  with no reconvergence credit between a port's reference register and its
-  flop. top-route-9 missed func setup by 15.4 ps (2 endpoints) and shift
-  hold by 9.8 ps at FF (31), top-route-8 by 27.2 ps (15) and 19.1 ps (68).
+- **Top timing** (whole sign-off run of top-route-11). Func and bist miss
+  setup by 0.4 ps at SS on one endpoint, `update_data[70]` into
+  `u_update_skid.out_data[70]`; hold passes in every mode at every corner
+  (+2.0 ps at FF in shift). The endpoint stage `5_7_endpoints` reads every
+  endpoint in each sign-off mode at each corner, as sign-off does, and
+  mends the misses by swapping cells on their paths for other sizes,
+  judged on the routed extraction: it took top-route-10's 5 setup misses
+  (-11.3 ps) and 10 hold misses (-2.3 ps at FF) to a pass on its
+  predictions (see `runs/top-route-11.rst`). Routing the swapped cells'
+  nets again then cost up to 5.3 ps of setup where a net was long, and
+  `out_data[70]`, which no swap touched, went from +4.5 to -0.4 ps behind a
+  rerouted input net. A second round that swapped cells on short nets only
+  (top-route-12) mended it but put two other endpoints at -1.6 and -1.2 ps,
+  since the router reroutes nets beside the changed ones too; it was not
+  kept. A next round needs margins above that disturbance (about 2 ps) on
+  the endpoints near 0 ps that it leaves alone. Behind all of it, the 5%
+  derates act on about 640 ps of `core_clk` insertion at SS and 610 ps of
+  `tck` at FF, with no reconvergence credit between a port's reference
+  register and its flop, and each picosecond of hold that a delay cell
+  buys at FF costs about 2.75 ps of setup at SS. top-route-10 missed func
+  setup by 11.3 ps (5 endpoints) and shift hold by 2.3 ps at FF (10),
+  top-route-9 by 15.4 ps (2) and 9.8 ps (31), top-route-8 by 27.2 ps (15)
+  and 19.1 ps (68).
 - **The top's clock.** The causes found in top-route-5 are fixed (the
   slices' far-sink buffers, the late gated leaves, the unrepaired shift
   paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
@@ -140,20 +137,28 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   stage times its changed nets on their pin loads as well: it met setup on
   them and read -30.4 ps once routed; top-route-9's port-path stage met
   +10.2 ps on its estimates and read -17.0 ps, top-route-10's 0.0 ps and
-  -14.1 ps. The moves and bypassed
-  delay cells leave 378 cells that drive nothing, since deleting one in
-  the same session stopped the timer.
-- **Flat timing** on the final netlists of top-route-10 and slice-final-2
-  misses setup by 37.4 ps at SS in func and bist, on the same five
-  update-input endpoints as the sign-off run, which it reads about 26 ps
-  worse since its port budgets count from a mean that takes in the slices'
-  registers, about 20 ps behind the top's; its setup total is -1,038.3 ps
-  (top-route-9: -709.2 ps). Hold passes in every
-  mode (+3.9 ps at FF in shift). Whether the slice's own paths keep their
-  margins inside the flat run was not read: the check lists only its worst
-  paths, all of them in the top. top-route-9 read -40.1 ps, top-route-8
-  -51.8 ps, top-route-7 -58.8 ps, top-route-6 -66.2 ps, top-route-5
-  -118.7 ps.
+  -14.1 ps. The endpoint stage of top-route-11 changes cell sizes, which
+  keeps every net's extraction, and put in one delay cell: its hold
+  predictions came out within 2.2 ps, its setup predictions up to 5.3 ps
+  too high where a swapped cell's long nets were routed again. The moves
+  and bypassed delay cells leave 383 cells that drive nothing (5 of them
+  from the endpoint stage), since deleting one in the same session stopped
+  the timer.
+- **Flat timing** on the final netlists of top-route-11 and slice-final-2
+  misses setup by 24.5 ps at SS in func and bist, on the update and
+  copy-ready input paths that sign-off reads at -0.4 to +5 ps
+  (`out_data[70]` the worst), since flat timing counts the port budgets
+  from a mean that takes in the slices' registers, 706.4 ps against the
+  top's 682.3 ps for the late reference arrival at SS; its setup total is
+  -1,020.2 ps (top-route-10: -1,038.3 ps). Hold passes in every mode
+  (+3.6 ps at FF in shift). Taking the 24 ps out of these paths at SS would
+  take about 9 ps of hold from them at FF, which sign-off's shift hold,
+  counted from the top's own mean, does not have (2.0 ps at the least), so
+  the endpoint stage times the sign-off modes only. Whether the slice's own
+  paths keep their margins inside the flat run was not read: the check
+  lists only its worst paths, all of them in the top. top-route-10 read
+  -37.4 ps, top-route-9 -40.1 ps, top-route-8 -51.8 ps, top-route-7
+  -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
 - **SLVT** is not used (0% at both levels, 32% allowed). The flow loads the
   LVT libraries only (`ASAP7_USE_VT`, a signed setting of every stage), so
   a swap in the ECO stage needs both levels rebuilt with SLVT loaded.
@@ -236,12 +241,11 @@ shift mode's port checks, mended by delay cells on the extraction, and
 routing of the changed nets), `5_5_port_clock` (clock buffers of the port
 registers moved to their leaves, with a repeater on the input wire) and
 `5_6_port_paths` (delay cells shortened where hold allows, hold and setup
-mended on the new clock arrivals), `5_7_endpoints` and its second round
-`5_8_endpoints` (every endpoint read in each sign-off mode at each corner,
-a session apiece, the last misses mended by swapping cells for other
-sizes, with a delay cell where no swap serves, and the swapped cells' nets
-routed again; the second round swaps no cell with a net over 25 um),
-`final` (database, DEF, netlist, SPEF and timing) and the GDS merge. The slice then writes its timing views, one
+mended on the new clock arrivals) and `5_7_endpoints` (every endpoint read
+in each sign-off mode at each corner, a session apiece, the last misses
+mended by swapping cells for other sizes, with a delay cell where no swap
+serves, and the swapped cells' nets routed again), `final` (database, DEF,
+netlist, SPEF and timing) and the GDS merge. The slice then writes its timing views, one
 corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
