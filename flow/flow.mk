@@ -40,6 +40,18 @@ CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS  = $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# The Vt of the top's last setup swaps (stage 5_8_vt) and the margin that
+# they give every setup endpoint, in ps. The stages from 5_8_vt on, and the
+# hand-off sessions of the top, load its libraries besides ASAP7_USE_VT's.
+TOP_ECO_VT          = SLVT
+TOP_VT_SETUP_MARGIN = 5.0
+TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))
+TOP_ECO_ENV  = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT)"
+TOP_ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_ECO_TAG)_1x_220121a.lef
+TOP_ECO_GDS  = $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(TOP_ECO_TAG)_220121a.gds
+TOP_MACRO_LEFS = build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef $(TOP_ECO_LEFS)
+TOP_MACRO_GDS  = build/mgt_slice/final.gds $(TOP_ECO_GDS)
+
 # Streams a level's final DEF and merges the cells' layouts into it, as the
 # ORFS flow does. The .lyt names its LEFs relative to the DEF's folder, and
 # build is a link, so the DEF is given by its resolved path. The platform has
@@ -253,7 +265,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_7_endpoints.odb
+top-route: build/mgt_top/5_8_vt.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -360,16 +372,28 @@ build/mgt_top/5_7_endpoints.odb: build/mgt_top/5_7_endpoints.signature
 	$(call run_stage,mgt_top,5_7_endpoints,flow/mgt_top/endpoint_eco.tcl)
 	$(record_inputs)
 
+# Last setup margins by Vt swaps on the routed database: a cell of the same
+# outline and pins in TOP_ECO_VT, so that nothing is placed or routed again.
+# This stage and those after it load that Vt's libraries besides the flow's.
+$(call stage_signature,build/mgt_top/5_8_vt.signature,build/mgt_top/5_8_vt.odb, \
+  build/mgt_top/5_7_endpoints.odb flow/mgt_top/endpoint_eco.tcl flow/mgt_top/endpoint_table.tcl \
+  flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT TOP_VT_SETUP_MARGIN)
+build/mgt_top/5_8_vt.odb: build/mgt_top/5_8_vt.signature
+	$(call run_stage,mgt_top,5_8_vt,flow/mgt_top/endpoint_eco.tcl,$(TOP_ECO_ENV) ENDPOINT_SWAP=vt \
+	  ENDPOINT_INPUT=5_7_endpoints ENDPOINT_OUTPUT=5_8_vt ENDPOINT_TAG=5_8_vt \
+	  ENDPOINT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN))
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_7_endpoints.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_top/5_8_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
 $(TOP_FINAL) &: build/mgt_top/final.signature
-	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl)
+	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl,$(TOP_ECO_ENV))
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_top/final_gds.signature,build/mgt_top/final.gds, \
-  build/mgt_top/final.def build/mgt_slice/final.gds build/mgt_slice/mgt_slice.lef)
+  build/mgt_top/final.def build/mgt_slice/final.gds build/mgt_slice/mgt_slice.lef,TOP_ECO_VT)
 build/mgt_top/final.gds: build/mgt_top/final_gds.signature
-	$(call merge_gds,mgt_top,build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef,build/mgt_slice/final.gds)
+	$(call merge_gds,mgt_top,$(TOP_MACRO_LEFS),$(TOP_MACRO_GDS))
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_top/image.signature,build/mgt_top/mgt_top.png, \
@@ -382,7 +406,7 @@ build/mgt_top/mgt_top.png: build/mgt_top/image.signature
 $(call stage_signature,build/mgt_top/image_final.signature,build/mgt_top/mgt_top_final.png, \
   build/mgt_top/final.odb flow/scripts/image.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl)
 build/mgt_top/mgt_top_final.png: build/mgt_top/image_final.signature
-	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,IMAGE_STAGE=final)
+	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,$(TOP_ECO_ENV) IMAGE_STAGE=final)
 	$(record_inputs)
 
 # -----------------------------------------------------------------------------

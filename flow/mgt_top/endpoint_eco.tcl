@@ -43,7 +43,15 @@
 #   ENDPOINT_CELL_PREFIX             the name of its delay cells (endpoint_hold);
 #   ENDPOINT_MAX_NET_UM              a cell with a net longer than this (half
 #                                    the perimeter of its pins' box, in um) is
-#                                    not swapped; 0, the default, sets no bound.
+#                                    not swapped; 0, the default, sets no bound;
+#   ENDPOINT_SETUP_MARGIN            the setup margin in ps (3.0);
+#   ENDPOINT_SWAP                    sizes (the default, as above) or vt: each
+#                                    cell on an endpoint's worst setup path may
+#                                    take the same cell of the last Vt that
+#                                    ASAP7_USE_VT names, which has the same
+#                                    outline and pins, so that no cell moves
+#                                    and no net is routed again. Hold is then
+#                                    only kept, not mended.
 # Routing the swapped cells' nets again moved this round's setup figures by
 # up to 5.3 ps where a net was long (top-route-11: copies_event[1], predicted
 # 5.0 ps, read 0.3 ps; out_data[70], untouched, from 4.5 to -0.4 ps behind a
@@ -69,6 +77,10 @@ set output_stage [setting ENDPOINT_OUTPUT 5_7_endpoints]
 set ::tag_prefix [setting ENDPOINT_TAG 5_7]
 set ::cell_prefix [setting ENDPOINT_CELL_PREFIX endpoint_hold]
 set ::max_net_um [setting ENDPOINT_MAX_NET_UM 0]
+set ::swap_kind [setting ENDPOINT_SWAP sizes]
+if {$::swap_kind ni {sizes vt}} {
+  error "endpoint ECO: ENDPOINT_SWAP is '$::swap_kind', not sizes or vt"
+}
 
 set report $build/reports/${output_stage}_timing.txt
 file delete $report
@@ -79,7 +91,7 @@ set input_spef $build/reports/$input_stage.spef
 # Margins, in ps, against the sign-off figures of step 1. The swaps keep the
 # extracted nets, and only the swapped cells' own pins move when they are
 # legalised and routed again.
-set setup_margin 3.0
+set setup_margin [setting ENDPOINT_SETUP_MARGIN 3.0]
 set hold_margin  2.0
 set max_steps    6
 
@@ -187,6 +199,18 @@ puts "STAGE mgt_top endpoints start: [llength $setup_misses] endpoints under $se
 # Timing session
 # -----------------------------------------------------------------------------
 read_db $input_db
+# A Vt swap's masters come from the last Vt named, whose cells the database
+# may not hold yet.
+if {$::swap_kind eq "vt"} {
+  set ::swap_tag [vt_tag [lindex $vts end]]
+  if {[llength $vts] < 2} {
+    error "endpoint ECO: a Vt swap needs a second Vt in ASAP7_USE_VT ($vts)"
+  }
+  set swap_lef [glob $platform/lef/asap7sc7p5t_28_${::swap_tag}_1x_*.lef]
+  if {[[ord::get_db] findLib [file rootname [file tail $swap_lef]]] eq "NULL"} {
+    read_lef -library $swap_lef
+  }
+}
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -278,6 +302,25 @@ proc size_order {master} {
 # Up to three sizes on the side asked for: faster (stronger) for setup,
 # slower (weaker) for hold.
 proc swap_masters {master side} {
+  if {$::swap_kind eq "vt"} {
+    if {$side ne "setup" || ![regexp "^(.*)_ASAP7_75t_$::tag\$" $master -> base]} {
+      return {}
+    }
+    # The flow's list of cells not to use names them for every Vt; the
+    # delay cells are freed from it, as above.
+    set twin ${base}_ASAP7_75t_$::swap_tag
+    if {![llength [get_lib_cells -quiet */$twin]] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+      return {}
+    }
+    if {![regexp {^HB[1-4]xp67_} $twin]} {
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $twin]} {
+          return {}
+        }
+      }
+    }
+    return [list $twin]
+  }
   set order [size_order $master]
   set index [lsearch -exact $order $master]
   if {$index < 0} {
@@ -341,7 +384,16 @@ proc path_cells {pin delay} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[is_endpoint_master [$inst getMaster]] || [llength [size_order $master]] < 2} {
+      if {[is_endpoint_master [$inst getMaster]]} {
+        continue
+      }
+      if {$::swap_kind eq "vt"} {
+        if {[llength [swap_masters $master setup]]} {
+          lappend gates [$inst getName]
+        }
+        continue
+      }
+      if {[llength [size_order $master]] < 2} {
         continue
       }
       if {$::max_net_um > 0 && [longest_net_um $inst] > $::max_net_um} {
@@ -353,6 +405,9 @@ proc path_cells {pin delay} {
         lappend gates [$inst getName]
       }
     }
+  }
+  if {$::swap_kind eq "vt"} {
+    return $gates
   }
   return [concat $buffers [lrange $gates end-5 end]]
 }
@@ -742,13 +797,18 @@ proc insert_hold_cell {table name} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+# A Vt swap moves no cell and routes no net.
+if {$::swap_kind eq "sizes"} {
+  remove_fillers
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+}
 
+# A Vt swap mends setup only: the faster cells cannot give hold back.
+set sides [expr {$::swap_kind eq "vt" ? {setup} : {setup hold}}]
 set table $base
-foreach side {setup hold} {
+foreach side $sides {
   lassign [table_misses $table] setup_misses hold_misses
   set misses [expr {$side eq "setup" ? $setup_misses : $hold_misses}]
   foreach item $misses {
@@ -761,8 +821,10 @@ foreach side {setup hold} {
   }
 }
 lassign [table_misses $table] setup_misses hold_misses
-foreach item $hold_misses {
-  set table [insert_hold_cell $table [lindex $item 0]]
+if {$::swap_kind eq "sizes"} {
+  foreach item $hold_misses {
+    set table [insert_hold_cell $table [lindex $item 0]]
+  }
 }
 lassign [table_misses $table] setup_misses hold_misses
 foreach item [concat $setup_misses $hold_misses] {
@@ -783,61 +845,73 @@ if {[dict size $::swapped] == 0 && [dict size $::new_cells] == 0} {
 # -----------------------------------------------------------------------------
 # Legalisation and routing of the swapped cells
 # -----------------------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $::swapped [$inst getName]] || [dict exists $::new_cells [$inst getName]] \
-        || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+if {$::swap_kind eq "vt"} {
+  # Same outlines and pins: every cell and wire stays where it was.
+  set vt_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_$::swap_tag [[$inst getMaster] getName]]} {
+      incr vt_cells
+    }
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set changed [dict create]
-foreach name [concat [dict keys $::swapped] [dict keys $::new_cells]] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  puts "STAGE $level endpoints cells of the swapped Vt $vt_cells, nets routed again 0"
+  write_stage $output_stage
+} else {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $::swapped [$inst getName]] || [dict exists $::new_cells [$inst getName]] \
+          || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    dict set changed [$net getName] 1
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-}
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "STAGE mgt_top endpoints nets routed again [dict size $changed]"
-global_route -end_incremental -congestion_report_file $build/reports/${::tag_prefix}_congestion.rpt
+  check_placement -verbose
 
-filler_placement [list \
-  DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
-  DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
-  FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
-check_placement -verbose
-global_connect
-check_supplies
+  set changed [dict create]
+  foreach name [concat [dict keys $::swapped] [dict keys $::new_cells]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set changed [$net getName] 1
+    }
+  }
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "STAGE mgt_top endpoints nets routed again [dict size $changed]"
+  global_route -end_incremental -congestion_report_file $build/reports/${::tag_prefix}_congestion.rpt
 
-detailed_route \
-  -output_drc $build/reports/${output_stage}_drc.rpt \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $build/reports/${::tag_prefix}_antennas.txt]
-puts [format "STAGE %s endpoints utilization %.1f%%" $level [utilization_without_fill]]
-puts "STAGE $level endpoints DRC violations $violations"
-puts "STAGE $level endpoints antenna nets $antennas"
-if {$violations > 0} {
-  write_db $build/$output_stage-failed.odb
-  error "$level: the endpoint ECO left $violations routing violations, see $build/reports/${output_stage}_drc.rpt"
+  filler_placement [list \
+    DECAPx10_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag \
+    DECAPx2_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
+    FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag]
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  detailed_route \
+    -output_drc $build/reports/${output_stage}_drc.rpt \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $build/reports/${::tag_prefix}_antennas.txt]
+  puts [format "STAGE %s endpoints utilization %.1f%%" $level [utilization_without_fill]]
+  puts "STAGE $level endpoints DRC violations $violations"
+  puts "STAGE $level endpoints antenna nets $antennas"
+  if {$violations > 0} {
+    write_db $build/$output_stage-failed.odb
+    error "$level: the endpoint ECO left $violations routing violations, see $build/reports/${output_stage}_drc.rpt"
+  }
+  write_stage $output_stage
 }
-write_stage $output_stage
 
 # -----------------------------------------------------------------------------
 # Sign-off figures of the result
