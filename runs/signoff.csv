@@ -31,7 +31,7 @@ mgt_top,hold_slack_ns,0.002004
 mgt_top,max_delays_ns,19
 mgt_top,period_ns,1
 mgt_top,power_mw,222.615
-mgt_top,setup_slack_ns,-0.000382
+mgt_top,setup_slack_ns,0
 mgt_top,synth_cells,25180
 mgt_top,timed_endpoints,41596
 mgt_top,wire_length_um,652668

@@ -10,18 +10,20 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Routed top level](runs/mgt_top_routed.png)
 
-The design is **not signed off**. The slice is signed off: its whole
-sign-off run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run --release`
-on it. The top is routed to GDS through `make top-final` (run top-route-11)
-with no routing violation, and its whole sign-off run passes every check but
-one, timing, which stays open: setup -0.4 ps at SS in func and bist on one
-update-input path (`update_data[70]` into `u_update_skid.out_data[70]`);
-hold passes in every mode at every corner. See Open items and
-`signoff/pending`.
+The design is **not signed off**: both levels pass their whole sign-off
+runs, but one of the project's own checks, flat timing across both levels,
+still fails, and release 1.0 has not been made. The slice's whole sign-off
+run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run
+--release` on it. The top is routed to GDS through `make top-final` (run
+top-route-13) with no routing violation, and its whole sign-off run ends in
+SIGNOFF PASS, every check passed in every mode at every corner. Flat timing
+misses setup by 18.4 ps at SS in func and bist on update-input paths that
+sign-off passes with +5.7 ps, since it counts the port budgets from a
+reference arrival 24.1 ps later. See Open items and `signoff/pending`.
 
-The figures below come from the databases of runs top-route-11 and
+The figures below come from the databases of runs top-route-13 and
 slice-final-2, which `make` made and finds up to date at the commit that
-adds `runs/top-route-11.rst`, where they were recorded. The RTL
+adds `runs/top-route-13.rst`, where they were recorded. The RTL
 is frozen at commit 3b89925; later commits change only the bench, the
 flow, the constraints and the documents.
 
@@ -56,21 +58,21 @@ The run names refer to the records in `runs/`.
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
 | Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11 |
-| Top sign-off timing, func and bist | no negative slack | setup -0.4 ps at SS (1 endpoint); hold passes | whole sign-off run of top-route-11 |
-| Top sign-off timing, shift | no negative slack | passes (hold +2.0 ps at FF) | whole sign-off run of top-route-11 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-11 |
-| Top slew | at most 320 ps | passes | whole sign-off run of top-route-11 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-11 |
+| Top sign-off timing, func and bist | no negative slack | passes (setup +5.7 ps at SS outside the lockup latches, which read 0.0 where they borrow; hold +8.6 ps at FF) | whole sign-off run of top-route-13 |
+| Top sign-off timing, shift | no negative slack | passes (hold +2.0 ps at FF) | whole sign-off run of top-route-13 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-13 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-13 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-13 |
 | Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-11 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-11 |
-| Top whole sign-off run | SIGNOFF PASS | OPEN: 28 passed; slack open (61 of 63 items) | top-route-11 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-13 |
+| Top whole sign-off run | SIGNOFF PASS | PASS, 29 checks | top-route-13 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-11 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-11 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-11 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-11 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -24.5 ps at SS, hold passes; shift passes | project flat timing, top-route-11 and slice-final-2 |
-| SLVT share | at most 32% of cells | 0% (all LVT) at both levels | project layout figures, top-route-11 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-13 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-13 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-13 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-13 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -18.4 ps at SS, hold passes; shift passes | project flat timing, top-route-13 and slice-final-2 |
+| SLVT share | at most 32% of cells | top 0.03% (14 of 43,024), slice 0% | project layout figures, top-route-13 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
@@ -83,29 +85,21 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 
 ## Open items
 
-- **Top timing** (whole sign-off run of top-route-11). Func and bist miss
-  setup by 0.4 ps at SS on one endpoint, `update_data[70]` into
-  `u_update_skid.out_data[70]`; hold passes in every mode at every corner
-  (+2.0 ps at FF in shift). The endpoint stage `5_7_endpoints` reads every
-  endpoint in each sign-off mode at each corner, as sign-off does, and
-  mends the misses by swapping cells on their paths for other sizes,
-  judged on the routed extraction: it took top-route-10's 5 setup misses
-  (-11.3 ps) and 10 hold misses (-2.3 ps at FF) to a pass on its
-  predictions (see `runs/top-route-11.rst`). Routing the swapped cells'
-  nets again then cost up to 5.3 ps of setup where a net was long, and
-  `out_data[70]`, which no swap touched, went from +4.5 to -0.4 ps behind a
-  rerouted input net. A second round that swapped cells on short nets only
-  (top-route-12) mended it but put two other endpoints at -1.6 and -1.2 ps,
-  since the router reroutes nets beside the changed ones too; it was not
-  kept. A next round needs margins above that disturbance (about 2 ps) on
-  the endpoints near 0 ps that it leaves alone. Behind all of it, the 5%
-  derates act on about 640 ps of `core_clk` insertion at SS and 610 ps of
-  `tck` at FF, with no reconvergence credit between a port's reference
-  register and its flop, and each picosecond of hold that a delay cell
-  buys at FF costs about 2.75 ps of setup at SS. top-route-10 missed func
-  setup by 11.3 ps (5 endpoints) and shift hold by 2.3 ps at FF (10),
-  top-route-9 by 15.4 ps (2) and 9.8 ps (31), top-route-8 by 27.2 ps (15)
-  and 19.1 ps (68).
+- **Top timing closed on thin margins** (whole sign-off run of
+  top-route-13). The endpoint stage `5_7_endpoints` (top-route-11) mended
+  top-route-10's 5 setup and 10 hold misses by size swaps, but routing the
+  swapped cells' nets again moved nearby endpoints by 1 to 5 ps and left
+  -0.4 ps on `out_data[70]`; a second size round (top-route-12) moved two
+  others under 0 ps the same way. Stage `5_8_vt` swaps cells of the worst
+  setup paths for their SLVT twins instead, which have the same outline
+  and pins: nothing is placed or routed again, its predictions equal the
+  result, and 14 swaps took every endpoint to at least +5.7 ps (the
+  lockup latches aside). The least hold is +2.0 ps at FF in shift on the
+  update inputs, whose delay cells serve that hold. Behind the thin
+  margins, the 5% derates act on about 640 ps of `core_clk` insertion at
+  SS and 610 ps of `tck` at FF, with no reconvergence credit between a
+  port's reference register and its flop, and each picosecond of hold that
+  a delay cell buys at FF costs about 2.75 ps of setup at SS.
 - **The top's clock.** The causes found in top-route-5 are fixed (the
   slices' far-sink buffers, the late gated leaves, the unrepaired shift
   paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
@@ -144,28 +138,27 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **Flat timing** on the final netlists of top-route-11 and slice-final-2
-  misses setup by 24.5 ps at SS in func and bist, on the update and
-  copy-ready input paths that sign-off reads at -0.4 to +5 ps
-  (`out_data[70]` the worst), since flat timing counts the port budgets
-  from a mean that takes in the slices' registers, 706.4 ps against the
-  top's 682.3 ps for the late reference arrival at SS; its setup total is
-  -1,020.2 ps (top-route-10: -1,038.3 ps). Hold passes in every mode
-  (+3.6 ps at FF in shift). Taking the 24 ps out of these paths at SS would
-  take about 9 ps of hold from them at FF, which sign-off's shift hold,
-  counted from the top's own mean, does not have (2.0 ps at the least), so
-  the endpoint stage times the sign-off modes only. Whether the slice's own
-  paths keep their margins inside the flat run was not read: the check
-  lists only its worst paths, all of them in the top. top-route-10 read
-  -37.4 ps, top-route-9 -40.1 ps, top-route-8 -51.8 ps, top-route-7
-  -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
-- **SLVT** is not used (0% at both levels, 32% allowed). The flow loads the
-  LVT libraries only (`ASAP7_USE_VT`, a signed setting of every stage), so
-  a swap in the ECO stage needs both levels rebuilt with SLVT loaded.
+- **Flat timing** on the final netlists of top-route-13 and slice-final-2
+  misses setup by 18.4 ps at SS in func and bist (total -851.3 ps), on the
+  update-input paths of `u_update_skid` that sign-off passes with +5.7 ps
+  and more, since flat timing counts the port budgets from a mean that
+  takes in the slices' registers: its late reference arrival at SS is
+  24.1 ps after the top's own. Hold passes in every mode (+3.6 ps at FF in
+  shift). Size swaps or shorter delay cells would take hold at FF from
+  these paths, which sign-off's shift hold (2.0 ps at the least) does not
+  have. The SLVT swaps of top-route-13 gave 2.5 to 5.6 ps of setup at SS
+  for each picosecond of hold at FF that they took, against about 2.75 for
+  a delay cell, and the Vt stage is to give the port paths that margin in
+  the next run. Whether the
+  slice's own paths keep their margins inside the flat run was not read:
+  the check lists only its worst paths, all of them in the top.
+  top-route-11 read -24.5 ps, top-route-10 -37.4 ps, top-route-9 -40.1 ps,
+  top-route-8 -51.8 ps, top-route-7 -58.8 ps, top-route-6 -66.2 ps,
+  top-route-5 -118.7 ps.
 - **Release 1.0 is not made.** `make signoff` from a clean checkout
   rebuilds both levels to GDS and takes about nine hours with the two
-  port stages, more than one working session holds; the slice passes `signoff run --release`, and the
-  top cannot until its open timing check closes. The timing views in the
+  port stages, more than one working session holds. The slice passes
+  `signoff run --release`; the top's has not been run. The timing views in the
   hand-off rest on the typical-only SRAM model and are estimates.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
@@ -241,11 +234,15 @@ shift mode's port checks, mended by delay cells on the extraction, and
 routing of the changed nets), `5_5_port_clock` (clock buffers of the port
 registers moved to their leaves, with a repeater on the input wire) and
 `5_6_port_paths` (delay cells shortened where hold allows, hold and setup
-mended on the new clock arrivals) and `5_7_endpoints` (every endpoint read
+mended on the new clock arrivals), `5_7_endpoints` (every endpoint read
 in each sign-off mode at each corner, a session apiece, the last misses
 mended by swapping cells for other sizes, with a delay cell where no swap
-serves, and the swapped cells' nets routed again), `final` (database, DEF,
-netlist, SPEF and timing) and the GDS merge. The slice then writes its timing views, one
+serves, and the swapped cells' nets routed again) and `5_8_vt` (the same
+reading, and the cells of the worst setup paths swapped for their SLVT
+twins, which have the same outline and pins, so that nothing is placed or
+routed again), `final` (database, DEF, netlist, SPEF and timing) and the
+GDS merge. The top's stages from `5_8_vt` on load the SLVT libraries
+besides the LVT ones; every other stage loads LVT alone. The slice then writes its timing views, one
 corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
