@@ -40,11 +40,18 @@ CELL_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS  = $(foreach tag,$(VT_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-# The Vt of the top's last setup swaps (stage 5_8_vt) and the margin that
-# they give every setup endpoint, in ps. The stages from 5_8_vt on, and the
-# hand-off sessions of the top, load its libraries besides ASAP7_USE_VT's.
-TOP_ECO_VT          = SLVT
-TOP_VT_SETUP_MARGIN = 5.0
+# The Vt of the top's last setup swaps (stage 5_8_vt) and the margins that
+# they give the setup endpoints, in ps: every endpoint, and those whose
+# worst path starts at an input port. The project's flat timing counts the
+# port budgets from a late reference arrival 24.1 ps after the top's own at
+# SS (top-route-11), since its mean takes in the slices' registers, so a
+# port path needs that much more than sign-off asks, and 3 ps besides. The
+# stages from 5_8_vt on, and the hand-off sessions of the top, load the
+# Vt's libraries besides ASAP7_USE_VT's.
+TOP_ECO_VT               = SLVT
+TOP_VT_SETUP_MARGIN      = 5.0
+TOP_VT_PORT_SETUP_MARGIN = 27.0
+TOP_VT_MAX_STEPS         = 8
 TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))
 TOP_ECO_ENV  = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT)"
 TOP_ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_ECO_TAG)_1x_220121a.lef
@@ -377,11 +384,13 @@ build/mgt_top/5_7_endpoints.odb: build/mgt_top/5_7_endpoints.signature
 # This stage and those after it load that Vt's libraries besides the flow's.
 $(call stage_signature,build/mgt_top/5_8_vt.signature,build/mgt_top/5_8_vt.odb, \
   build/mgt_top/5_7_endpoints.odb flow/mgt_top/endpoint_eco.tcl flow/mgt_top/endpoint_table.tcl \
-  flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT TOP_VT_SETUP_MARGIN)
+  flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS), \
+  TOP_ECO_VT TOP_VT_SETUP_MARGIN TOP_VT_PORT_SETUP_MARGIN TOP_VT_MAX_STEPS)
 build/mgt_top/5_8_vt.odb: build/mgt_top/5_8_vt.signature
 	$(call run_stage,mgt_top,5_8_vt,flow/mgt_top/endpoint_eco.tcl,$(TOP_ECO_ENV) ENDPOINT_SWAP=vt \
 	  ENDPOINT_INPUT=5_7_endpoints ENDPOINT_OUTPUT=5_8_vt ENDPOINT_TAG=5_8_vt \
-	  ENDPOINT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN))
+	  ENDPOINT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ENDPOINT_PORT_SETUP_MARGIN=$(TOP_VT_PORT_SETUP_MARGIN) \
+	  ENDPOINT_MAX_STEPS=$(TOP_VT_MAX_STEPS))
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \

@@ -45,6 +45,10 @@
 #                                    the perimeter of its pins' box, in um) is
 #                                    not swapped; 0, the default, sets no bound;
 #   ENDPOINT_SETUP_MARGIN            the setup margin in ps (3.0);
+#   ENDPOINT_PORT_SETUP_MARGIN       a larger setup margin in ps for the
+#                                    endpoints whose worst setup path starts
+#                                    at an input port (0, the default: none);
+#   ENDPOINT_MAX_STEPS               swaps tried in turn on one endpoint (6);
 #   ENDPOINT_SWAP                    sizes (the default, as above) or vt: each
 #                                    cell on an endpoint's worst setup path may
 #                                    take the same cell of the last Vt that
@@ -93,7 +97,17 @@ set input_spef $build/reports/$input_stage.spef
 # legalised and routed again.
 set setup_margin [setting ENDPOINT_SETUP_MARGIN 3.0]
 set hold_margin  2.0
-set max_steps    6
+set max_steps    [setting ENDPOINT_MAX_STEPS 6]
+set ::port_margin [setting ENDPOINT_PORT_SETUP_MARGIN 0]
+# Endpoints that take the port margin, found once the timing session is
+# read (below).
+set ::port_ends [dict create]
+proc setup_target {name} {
+  if {[dict exists $::port_ends $name]} {
+    return $::port_margin
+  }
+  return $::setup_margin
+}
 
 # -----------------------------------------------------------------------------
 # Sign-off figures per endpoint
@@ -179,7 +193,7 @@ proc table_misses {table} {
   set hold {}
   dict for {name row} $table {
     lassign $row s hs ht hf
-    if {$s < $setup_margin && ![string match scan_lockup_* $name]} {
+    if {$s < [setup_target $name] && ![string match scan_lockup_* $name]} {
       lappend setup [list $name $s]
     }
     set h [expr {min($hs, $ht, $hf)}]
@@ -254,6 +268,38 @@ foreach inst [$block getInsts] {
 }
 foreach port [get_ports -filter "direction==output"] {
   dict set ::endpoint_pins [get_full_name $port] $port
+}
+
+# The port margin's endpoints: those under it whose worst setup path in this
+# session starts at an input port other than a clock's (a path's pins run
+# from its endpoint to its startpoint). Names are taken before the next
+# query.
+if {$::port_margin > $setup_margin} {
+  set inputs [dict create]
+  foreach port [get_ports -filter "direction==input"] {
+    dict set inputs [get_full_name $port] 1
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict unset inputs [get_full_name $source]
+    }
+  }
+  dict for {name row} $base {
+    if {[lindex $row 0] >= $::port_margin || [string match scan_lockup_* $name] \
+          || ![dict exists $::endpoint_pins $name]} {
+      continue
+    }
+    # One path a clock group: the endpoint is a port's where any starts at
+    # a data input.
+    foreach end [find_timing_paths -path_delay max -to [dict get $::endpoint_pins $name] \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      if {[dict exists $inputs [get_full_name [lindex [[$end path] pins] end]]]} {
+        dict set ::port_ends $name 1
+      }
+    }
+  }
+  puts "STAGE mgt_top endpoints [dict size $::port_ends] endpoints from input ports under\
+    $::port_margin ps of setup"
 }
 
 proc slack_pair {object} {
@@ -523,7 +569,7 @@ proc keeps_margins {table predicted} {
   set least 1e9
   dict for {name row} $predicted {
     set old [dict get $table $name]
-    foreach value $row reference $old margin [list $setup_margin $hold_margin $hold_margin $hold_margin] {
+    foreach value $row reference $old margin [list [setup_target $name] $hold_margin $hold_margin $hold_margin] {
       if {$value >= 1e8} {
         continue
       }
@@ -553,7 +599,7 @@ set ::eco_start [clock seconds]
 # the predicted figures of the swaps kept.
 proc mend_endpoint {table name side} {
   global setup_margin hold_margin max_steps
-  set target [expr {$side eq "setup" ? $setup_margin : $hold_margin}]
+  set target [expr {$side eq "setup" ? [setup_target $name] : $hold_margin}]
   set delay [expr {$side eq "setup" ? "max" : "min"}]
   set pin [dict get $::endpoint_pins $name]
   for {set step 1} {$step <= $max_steps} {incr step} {
