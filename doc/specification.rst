@@ -547,7 +547,7 @@ SRAM macro is taken at 2.5 mW, 80 mW for the 32 macros.
 
 The drops of the two levels at the workload's power, and their sum at 1.25
 times that power, are given in the table below (whole sign-off runs of
-slice-final-2 and top-route-11, the top's drop as in top-route-6 to top-route-10).
+slice-final-2 and top-route-14, the top's drop as in top-route-6 to top-route-13).
 
 ========= ======== ======== ================ ==========================
 Rail      Slice    Top      Both at 1.25 x   Limit at 1.25 x
@@ -616,7 +616,13 @@ Every mode is closed for setup and hold at the slow corner (SS, 0.63 V,
 uncertainty of 30 ps for setup and 8 ps for hold. The slice's timing views are
 written from constraints with no case analysis and no driving cell, one corner
 per session, and the project's flat timing runs every mode at both corners.
-The main Vt is LVT, and SLVT may be used for at most 32% of the cells.
+The main Vt is LVT, and SLVT may be used for at most 32% of the cells. At
+the top, the last stage swaps cells of the worst setup paths for their SLVT
+twins, which have the same outline and pins, so that nothing is placed or
+routed again: every endpoint gets 5 ps of setup, and an endpoint whose worst
+path starts at a data input 27 ps where hold allows, since flat timing
+counts the port budgets from a late reference 24.1 ps after the top's own
+at SS (run top-route-14: 122 SLVT cells, 0.3% of the top's).
 
 Protocol models
 ===============

@@ -294,3 +294,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 43,024
      - 64.6%
+   * - top-route-14
+     - top
+     - GDS, SLVT swaps with a 27 ps margin on port paths (no routing), final stage
+     - 0.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 43,024
+     - 64.6%

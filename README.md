@@ -15,15 +15,16 @@ runs, but one of the project's own checks, flat timing across both levels,
 still fails, and release 1.0 has not been made. The slice's whole sign-off
 run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run
 --release` on it. The top is routed to GDS through `make top-final` (run
-top-route-13) with no routing violation, and its whole sign-off run ends in
+top-route-14) with no routing violation, and its whole sign-off run ends in
 SIGNOFF PASS, every check passed in every mode at every corner. Flat timing
-misses setup by 18.4 ps at SS in func and bist on update-input paths that
-sign-off passes with +5.7 ps, since it counts the port budgets from a
-reference arrival 24.1 ps later. See Open items and `signoff/pending`.
+misses setup by 15.5 ps at SS in func and bist on update-input paths that
+sign-off passes with +8.6 ps, since it counts the port budgets from a
+reference arrival 24.1 ps later, and those paths have no hold left at FF
+to give. See Open items and `signoff/pending`.
 
-The figures below come from the databases of runs top-route-13 and
+The figures below come from the databases of runs top-route-14 and
 slice-final-2, which `make` made and finds up to date at the commit that
-adds `runs/top-route-13.rst`, where they were recorded. The RTL
+adds `runs/top-route-14.rst`, where they were recorded. The RTL
 is frozen at commit 3b89925; later commits change only the bench, the
 flow, the constraints and the documents.
 
@@ -31,7 +32,7 @@ The whole block places 241,968 cells, the top's 43,024 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
 buffers (28,842) and repair repeaters (39,405) make up the excess; 383 of
 the top's hold buffers and delay cells drive nothing, left so by its ECO,
-port and endpoint stages (`make cell-census`, runs top-route-11 and
+port and endpoint stages (`make cell-census`, runs top-route-14 and
 slice-final-2).
 
 ## Targets and results
@@ -47,7 +48,7 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-11 and slice-final-2 |
+| Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-14 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
@@ -57,22 +58,22 @@ The run names refer to the records in `runs/`.
 | Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11 |
-| Top sign-off timing, func and bist | no negative slack | passes (setup +5.7 ps at SS outside the lockup latches, which read 0.0 where they borrow; hold +8.6 ps at FF) | whole sign-off run of top-route-13 |
-| Top sign-off timing, shift | no negative slack | passes (hold +2.0 ps at FF) | whole sign-off run of top-route-13 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-13 |
-| Top slew | at most 320 ps | passes | whole sign-off run of top-route-13 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-13 |
-| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-11 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-13 |
-| Top whole sign-off run | SIGNOFF PASS | PASS, 29 checks | top-route-13 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11; the Vt stage of top-route-14 routes nothing |
+| Top sign-off timing, func and bist | no negative slack | passes (setup +8.6 ps at SS outside the lockup latches, which read 0.0 where they borrow; hold +8.6 ps at FF) | whole sign-off run of top-route-14 |
+| Top sign-off timing, shift | no negative slack | passes (hold +1.97 ps at FF) | whole sign-off run of top-route-14 |
+| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-14 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-14 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-14 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-14 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-14 |
+| Top whole sign-off run | SIGNOFF PASS | PASS, 29 checks (also top-route-13) | top-route-14 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-13 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-13 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-13 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-13 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -18.4 ps at SS, hold passes; shift passes | project flat timing, top-route-13 and slice-final-2 |
-| SLVT share | at most 32% of cells | top 0.03% (14 of 43,024), slice 0% | project layout figures, top-route-13 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-14 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-14 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-14 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-14 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -15.5 ps at SS, hold passes; shift passes | project flat timing, top-route-14 and slice-final-2 |
+| SLVT share | at most 32% of cells | top 0.3% (122 of 43,024), slice 0% | project layout figures, top-route-14 and slice-final-2 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
@@ -85,19 +86,21 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 
 ## Open items
 
-- **Top timing closed on thin margins** (whole sign-off run of
-  top-route-13). The endpoint stage `5_7_endpoints` (top-route-11) mended
-  top-route-10's 5 setup and 10 hold misses by size swaps, but routing the
-  swapped cells' nets again moved nearby endpoints by 1 to 5 ps and left
-  -0.4 ps on `out_data[70]`; a second size round (top-route-12) moved two
-  others under 0 ps the same way. Stage `5_8_vt` swaps cells of the worst
-  setup paths for their SLVT twins instead, which have the same outline
-  and pins: nothing is placed or routed again, its predictions equal the
-  result, and 14 swaps took every endpoint to at least +5.7 ps (the
-  lockup latches aside). The least hold is +2.0 ps at FF in shift on the
-  update inputs, whose delay cells serve that hold. Behind the thin
-  margins, the 5% derates act on about 640 ps of `core_clk` insertion at
-  SS and 610 ps of `tck` at FF, with no reconvergence credit between a
+- **Top timing closed on thin margins** (whole sign-off runs of
+  top-route-13 and top-route-14). The endpoint stage `5_7_endpoints`
+  (top-route-11) mended top-route-10's 5 setup and 10 hold misses by size
+  swaps, but routing the swapped cells' nets again moved nearby endpoints
+  by 1 to 5 ps and left -0.4 ps on `out_data[70]`; a second size round
+  (top-route-12) moved two others under 0 ps the same way. Stage `5_8_vt`
+  swaps cells of the worst setup paths for their SLVT twins instead, which
+  have the same outline and pins: nothing is placed or routed again, and
+  its predictions equal the result. With 5 ps asked of every endpoint it
+  swapped 14 cells (top-route-13, +5.7 ps at least); with 27 ps asked of
+  the port paths as well, for flat timing, 122 (top-route-14, +8.6 ps at
+  least, the lockup latches aside). The least hold is +1.97 ps at FF in
+  shift on the update inputs, whose delay cells serve that hold. Behind the
+  thin margins, the 5% derates act on about 640 ps of `core_clk` insertion
+  at SS and 610 ps of `tck` at FF, with no reconvergence credit between a
   port's reference register and its flop, and each picosecond of hold that
   a delay cell buys at FF costs about 2.75 ps of setup at SS.
 - **The top's clock.** The causes found in top-route-5 are fixed (the
@@ -138,23 +141,22 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **Flat timing** on the final netlists of top-route-13 and slice-final-2
-  misses setup by 18.4 ps at SS in func and bist (total -851.3 ps), on the
-  update-input paths of `u_update_skid` that sign-off passes with +5.7 ps
+- **Flat timing** on the final netlists of top-route-14 and slice-final-2
+  misses setup by 15.5 ps at SS in func and bist (total -235.2 ps), on the
+  update-input paths of `u_update_skid` that sign-off passes with +8.6 ps
   and more, since flat timing counts the port budgets from a mean that
   takes in the slices' registers: its late reference arrival at SS is
   24.1 ps after the top's own. Hold passes in every mode (+3.6 ps at FF in
-  shift). Size swaps or shorter delay cells would take hold at FF from
-  these paths, which sign-off's shift hold (2.0 ps at the least) does not
-  have. The SLVT swaps of top-route-13 gave 2.5 to 5.6 ps of setup at SS
-  for each picosecond of hold at FF that they took, against about 2.75 for
-  a delay cell, and the Vt stage is to give the port paths that margin in
-  the next run. Whether the
-  slice's own paths keep their margins inside the flat run was not read:
-  the check lists only its worst paths, all of them in the top.
-  top-route-11 read -24.5 ps, top-route-10 -37.4 ps, top-route-9 -40.1 ps,
-  top-route-8 -51.8 ps, top-route-7 -58.8 ps, top-route-6 -66.2 ps,
-  top-route-5 -118.7 ps.
+  shift). The Vt stage asks 27 ps of setup of every port path, and left 42
+  of them short where no further SLVT swap kept 2 ps of hold at FF in
+  shift (their least hold there is 2.7 ps at the median). The cause is the
+  clock: the slices' registers arrive about 20 ps after the top's (see
+  the top's clock below), and closing this check needs them on one mean.
+  Whether the slice's own paths keep their margins inside the flat run was
+  not read: the check lists only its worst paths, all of them in the top.
+  top-route-13 read -18.4 ps, top-route-11 -24.5 ps, top-route-10
+  -37.4 ps, top-route-9 -40.1 ps, top-route-8 -51.8 ps, top-route-7
+  -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
 - **Release 1.0 is not made.** `make signoff` from a clean checkout
   rebuilds both levels to GDS and takes about nine hours with the two
   port stages, more than one working session holds. The slice passes
