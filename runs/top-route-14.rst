@@ -116,6 +116,19 @@ margin for hold: ``out_data[34]`` (-15.5 ps), ``out_data[49]``,
 the clock's: 24.1 ps between the top's registers and the mean that takes
 in the slices', against paths whose hold at FF in shift has 2 to 3 ps left.
 
+Release bars
+============
+
+``signoff run --release`` on the same build, in a folder of its own, after
+the whole run::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mgt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is not release 1.0: the build was made stage by stage over the
+closure runs, not remade from an empty ``build/`` by ``make signoff``, and
+the project's flat timing fails.
+
 Outcome
 =======
 

@@ -19,8 +19,8 @@ top-route-14) with no routing violation, and its whole sign-off run ends in
 SIGNOFF PASS, every check passed in every mode at every corner. Flat timing
 misses setup by 15.5 ps at SS in func and bist on update-input paths that
 sign-off passes with +8.6 ps, since it counts the port budgets from a
-reference arrival 24.1 ps later, and those paths have no hold left at FF
-to give. See Open items and `signoff/pending`.
+reference arrival 24.1 ps later, and those paths have only 2 to 3 ps of hold
+left at FF to give. See Open items and `signoff/pending`.
 
 The figures below come from the databases of runs top-route-14 and
 slice-final-2, which `make` made and finds up to date at the commit that
@@ -159,8 +159,11 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
 - **Release 1.0 is not made.** `make signoff` from a clean checkout
   rebuilds both levels to GDS and takes about nine hours with the two
-  port stages, more than one working session holds. The slice passes
-  `signoff run --release`; the top's has not been run. The timing views in the
+  port stages, more than one working session holds. `signoff run
+  --release` passes on the builds of both levels as they stand: the
+  slice's (slice-final-2) and the top's (top-route-14, 30 checks, its
+  record compared with `runs/signoff.csv`), but neither build was remade
+  from an empty `build/` for it, and flat timing fails. The timing views in the
   hand-off rest on the typical-only SRAM model and are estimates.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
