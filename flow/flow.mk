@@ -52,6 +52,17 @@ TOP_ECO_VT               = SLVT
 TOP_VT_SETUP_MARGIN      = 5.0
 TOP_VT_PORT_SETUP_MARGIN = 27.0
 TOP_VT_MAX_STEPS         = 8
+# The slices' clock trunk (stage 5_9_clock_vt) takes the same Vt where that
+# sets the slices' registers on the top's mean. A slice's registers arrive on
+# average this long after its clock pin, in ps at SS and FF: flat timing of
+# top-route-14 (func), the mean over each slice's 3,564 registers less its
+# pin's arrival at the top, the same for all eight within 0.1 ps. The swaps
+# leave at least the hold and setup margins below on every path from or to a
+# slice.
+TOP_SLICE_CLOCK_LATENCY_SLOW = 245.0
+TOP_SLICE_CLOCK_LATENCY_FAST = 150.4
+TOP_CLOCK_VT_HOLD_MARGIN     = 10.0
+TOP_CLOCK_VT_SETUP_MARGIN    = 50.0
 TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))
 TOP_ECO_ENV  = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT)"
 TOP_ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_ECO_TAG)_1x_220121a.lef
@@ -272,7 +283,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_8_vt.odb
+top-route: build/mgt_top/5_9_clock_vt.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -393,8 +404,20 @@ build/mgt_top/5_8_vt.odb: build/mgt_top/5_8_vt.signature
 	  ENDPOINT_MAX_STEPS=$(TOP_VT_MAX_STEPS))
 	$(record_inputs)
 
+# The slices' clock trunk on the top's mean, by Vt swaps of its buffers.
+$(call stage_signature,build/mgt_top/5_9_clock_vt.signature,build/mgt_top/5_9_clock_vt.odb, \
+  build/mgt_top/5_8_vt.odb flow/mgt_top/slice_clock_vt.tcl flow/mgt_top/endpoint_table.tcl \
+  flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS), \
+  TOP_ECO_VT TOP_SLICE_CLOCK_LATENCY_SLOW TOP_SLICE_CLOCK_LATENCY_FAST TOP_CLOCK_VT_HOLD_MARGIN \
+  TOP_CLOCK_VT_SETUP_MARGIN)
+build/mgt_top/5_9_clock_vt.odb: build/mgt_top/5_9_clock_vt.signature
+	$(call run_stage,mgt_top,5_9_clock_vt,flow/mgt_top/slice_clock_vt.tcl,$(TOP_ECO_ENV) \
+	  SLICE_CLOCK_LATENCY_SLOW=$(TOP_SLICE_CLOCK_LATENCY_SLOW) SLICE_CLOCK_LATENCY_FAST=$(TOP_SLICE_CLOCK_LATENCY_FAST) \
+	  CLOCK_VT_HOLD_MARGIN=$(TOP_CLOCK_VT_HOLD_MARGIN) CLOCK_VT_SETUP_MARGIN=$(TOP_CLOCK_VT_SETUP_MARGIN))
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_8_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
+  build/mgt_top/5_9_clock_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl,$(TOP_ECO_ENV))
 	$(record_inputs)

@@ -4,14 +4,16 @@
 # =============================================================================
 
 # The shared final stage (flow/scripts/final.tcl), read from the top's last
-# repair stage, the Vt swaps of the endpoint ECO (flow/mgt_top/endpoint_eco.tcl,
-# stage 5_8_vt). The slice keeps the shared script. The top's cells are LVT
-# with a few SLVT from that stage, whose libraries the flow loads here too.
+# repair stage, the Vt swaps of the slices' clock trunk
+# (flow/mgt_top/slice_clock_vt.tcl, stage 5_9_clock_vt, after the endpoint
+# ECO's in 5_8_vt). The slice keeps the shared script. The top's cells are
+# LVT with a few SLVT from those stages, whose libraries the flow loads here
+# too.
 
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_8_vt.odb
+read_db $build/5_9_clock_vt.odb
 
 set block [ord::get_db_block]
 
