@@ -133,7 +133,7 @@ reading of the plan.
        misses with cell swaps and one delay cell: shift hold passes at
        every corner (+2.0 ps at FF, whole sign-off run of top-route-11;
        +1.97 ps in top-route-14, whose Vt stage swaps setup paths to SLVT
-       only where 2 ps of hold stays;
+       only where 2 ps of hold stays; +1.92 ps in top-route-15;
        -2.3 ps at FF on 10 endpoints in top-route-10, -9.8 ps on 31 in
        top-route-9, -19.1 ps on 68 in top-route-8, -32.2 ps at FF on the
        update and copy-ready inputs in top-route-7, -57.7 ps at SS on the
@@ -154,7 +154,10 @@ reading of the plan.
        on the update inputs, against -43.7 ps in the sign-off run (-118.7 ps
        in top-route-5); top-route-14: -15.5 ps at SS on the update inputs,
        whose sign-off setup is +8.6 ps, since flat timing's reference is
-       24.1 ps later; still open
+       24.1 ps later. top-route-15 sets the slices' registers on the top's
+       mean at SS by SLVT buffers in their clock trunk: flat timing passes
+       in every mode at both corners (+6.2 ps of setup at SS outside the
+       lockup latches, hold +5.9 ps at FF)
    * - R14
      - The first copy is accepted at edge 12, so one stage is spare against
        the limit of 13, not two.
@@ -181,7 +184,8 @@ reading of the plan.
        scan flop and lockup latch must have a ``tck`` clock.
      - early signoff run in shift mode at both levels (every register
        clocked); shift hold at FF passes in the slice's whole run
-       (slice-final-2) and in the top's (top-route-14, +1.97 ps at FF;
+       (slice-final-2) and in the top's (top-route-15, +1.92 ps at FF;
+       top-route-14, +1.97 ps;
        top-route-11, +2.0 ps;
        top-route-10 failed by 2.3 ps on the update inputs)
    * - S2

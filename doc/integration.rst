@@ -7,7 +7,7 @@ Boulia-MGT Integration Notes
 ``mgt_top`` is delivered to the chip as one hard block: a 5:1 strip of eight
 ``mgt_slice`` partitions in a row, with a north band for the request ports,
 a south band for the copy buses, and the ring, TAP and test ports on the west
-edge. The figures below are those of the current databases (run top-route-14
+edge. The figures below are those of the current databases (run top-route-15
 for the top and slice-final-2 for the slice). Each table names its run, and
 the generated tables are rewritten from the final run by
 ``make integration-tables`` and ``make cell-census``.
@@ -91,12 +91,17 @@ below. The chip's tree balances the block's clock pin to arrive earlier than
 the chip's own registers by the mean insertion of the corner. The slice pins
 column gives the arrival at the slices' ``clk`` pins, behind which each slice
 adds its own tree (a mean of 238.5 ps at SS and 147.6 ps at FF in its timing
-view, run slice-final-2).
+view, run slice-final-2; 245.0 ps and 150.4 ps in flat timing, where the
+slice's clock pin sees the slew of the top's trunk). The slices' registers
+lie -2.5 to +6.9 ps from the mean of the top's own registers at SS and
++4.1 to +20.0 ps at FF (run top-route-15), so the block's registers have
+one mean at SS within a few picoseconds, and at FF the slices' come about
+13 ps later on average.
 
 .. include:: integration_clocks.inc
 
 The port registers of ``core_clk`` lie within 50 ps of their mean at SS,
-as sign-off requires (whole sign-off run of top-route-14). The insertion
+as sign-off requires (42.0 ps at most, whole sign-off run of top-route-15). The insertion
 figures are estimates, because every timing view of the slice rests on the
 typical-only SRAM model.
 
@@ -104,11 +109,13 @@ Port timing
 ===========
 
 Every port budget counts from the mean arrival of its clock at the block's
-own registers in the corner, not from the clock pin. At SS in run
-top-route-14 that mean is 640.5 ps for ``core_clk`` and 151.8 ps for
+own registers in the corner, not from the clock pin. At SS in the whole
+sign-off run of top-route-15 that mean is 640.8 ps for ``core_clk`` and 152.1 ps for
 ``ring_clk``, and the 5% derate makes the late arrival of the reference
-register 682.3 ps for ``core_clk`` (the sign-off run's func setup report at
-SS). The budgets, as a share of the period that the chip may use
+register 681.9 ps for ``core_clk`` (func setup at SS from ``update_data[34]``,
+read on the final database). Counted over every register of the block, the
+slices' included, as the project's flat timing counts it, the mean is
+1.9 ps later at SS and 10.4 ps later at FF. The budgets, as a share of the period that the chip may use
 outside the block, are given in the table below. Minimum delays are 0, every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and every output is loaded with
 10 fF.
@@ -154,7 +161,7 @@ Test
 low or drives it from its own test controller. Scan is entered with
 ``test_mode`` and ``scan_enable`` at 1, which switches both functional trees
 to ``tck``. ``tck`` runs at up to 50 MHz, the 36 chains are 954 to 959
-flops long (run top-route-14), and the shift procedure and port timing are
+flops long (run top-route-15), and the shift procedure and port timing are
 given in the Boulia-MGT Test Description, section Scan. BIST is started
 through the TAP or the ring, and needs ``core_clk`` running.
 
@@ -185,7 +192,7 @@ clock nets that drive registers only. The pictures are written by
 .. figure:: ../runs/mgt_top_routed.png
    :width: 100%
 
-   ``mgt_top``, run top-route-14. The north band holds the request entry,
+   ``mgt_top``, run top-route-15. The north band holds the request entry,
    the register file, the BIST control and the TAP. The south band holds the
    copy buffers and outputs, and the ring node sits at the west edge.
 
@@ -193,7 +200,7 @@ clock nets that drive registers only. The pictures are written by
    :width: 100%
 
    Centre of the south band of ``mgt_top`` (x = 300 to 600 um), run
-   top-route-14, where the copy arbiter and outputs sit among the copy
+   top-route-15, where the copy arbiter and outputs sit among the copy
    buffers.
 
 .. figure:: ../runs/mgt_slice_routed.png

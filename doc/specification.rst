@@ -349,6 +349,23 @@ chain by whole buffers, from the delay of one ``BUFx12`` measured on the
 routed chains. A group still two buffers late with no balancing buffer left
 moves up one level of the tree.
 
+The routed slice trunk is set on the top's mean last, after the Vt swaps of
+the data paths. A slice's registers are taken to arrive at its pin's
+arrival plus 245.0 ps at SS and 150.4 ps at FF, their mean latency behind
+the pin in flat timing (the view's figures above are 6.5 and 2.8 ps less;
+the view is timed with an ideal edge at its clock pin). The trunk's buffers take
+their SLVT twins one at a time, each time the one that most reduces the
+largest offset of any slice from the top's mean at SS, while no path from
+or to a slice keeps under 10 ps of hold or 50 ps of setup. At the top
+(run top-route-15) five of its 17 buffers were swapped: the slices'
+registers then lie -2.5 to +6.9 ps from the top's mean at SS and +4.1 to
++20.0 ps at FF, and their clock pins 9.4 ps apart at SS and 16.0 ps at FF.
+SLVT gains about three times as much at SS as at FF, so no choice of swaps
+puts the slices on the top's mean at both corners. SS is chosen, since the
+port budgets bind setup there; at FF flat timing's reference then lies
+10.4 ps after the top's own, which gives the input ports that much more
+hold and the output ports that much less, and flat timing passes both.
+
 The slice figures of the routed slice (run slice-final-2) are given in the
 table below. The first three rows are timed with the port's driving cell, and
 the last is the mean of the timing view, which is written without it.
@@ -547,7 +564,7 @@ SRAM macro is taken at 2.5 mW, 80 mW for the 32 macros.
 
 The drops of the two levels at the workload's power, and their sum at 1.25
 times that power, are given in the table below (whole sign-off runs of
-slice-final-2 and top-route-14, the top's drop as in top-route-6 to top-route-13).
+slice-final-2 and top-route-15, the top's drop as in top-route-6 to top-route-14).
 
 ========= ======== ======== ================ ==========================
 Rail      Slice    Top      Both at 1.25 x   Limit at 1.25 x
@@ -621,8 +638,11 @@ the top, the last stage swaps cells of the worst setup paths for their SLVT
 twins, which have the same outline and pins, so that nothing is placed or
 routed again: every endpoint gets 5 ps of setup, and an endpoint whose worst
 path starts at a data input 27 ps where hold allows, since flat timing
-counts the port budgets from a late reference 24.1 ps after the top's own
-at SS (run top-route-14: 122 SLVT cells, 0.3% of the top's).
+counted the port budgets from a late reference 24.1 ps after the top's own
+at SS (run top-route-14: 122 SLVT cells). The slices' clock trunk then
+takes SLVT buffers to set the slices' registers on the top's mean (Clock
+trees), after which that reference is 1.9 ps after the top's own at SS
+(run top-route-15: 127 SLVT cells, 0.3% of the top's).
 
 Protocol models
 ===============

@@ -304,3 +304,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 43,024
      - 64.6%
+   * - top-route-15
+     - top
+     - GDS, SLVT swaps on the slices' clock trunk (no routing), final stage
+     - 0.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 43,024
+     - 64.6%

@@ -27,10 +27,10 @@ mgt_top,core_area_um2,145431
 mgt_top,die_area_um2,147652
 mgt_top,excepted_endpoints,956
 mgt_top,exceptions,12
-mgt_top,hold_slack_ns,0.001968
+mgt_top,hold_slack_ns,0.001919
 mgt_top,max_delays_ns,19
 mgt_top,period_ns,1
-mgt_top,power_mw,222.618
+mgt_top,power_mw,222.632
 mgt_top,setup_slack_ns,0
 mgt_top,synth_cells,25180
 mgt_top,timed_endpoints,41596

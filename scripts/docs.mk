@@ -10,7 +10,7 @@
 DOCS_BUILD        ?= build/docs
 DOCS_TOP_DIR      ?= build/mgt_top
 DOCS_SLICE_DIR    ?= build/mgt_slice
-DOCS_TOP_RUN      ?= top-route-14
+DOCS_TOP_RUN      ?= top-route-15
 DOCS_SLICE_RUN    ?= slice-final-2
 DOCS_TOP_ODB      ?= $(DOCS_TOP_DIR)/final.odb
 DOCS_TOP_DEF      ?= $(DOCS_TOP_DIR)/final.def

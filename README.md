@@ -10,21 +10,21 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Routed top level](runs/mgt_top_routed.png)
 
-The design is **not signed off**: both levels pass their whole sign-off
-runs, but one of the project's own checks, flat timing across both levels,
-still fails, and release 1.0 has not been made. The slice's whole sign-off
-run ends in SIGNOFF PASS (run slice-final-2), and so does `signoff run
---release` on it. The top is routed to GDS through `make top-final` (run
-top-route-14) with no routing violation, and its whole sign-off run ends in
-SIGNOFF PASS, every check passed in every mode at every corner. Flat timing
-misses setup by 15.5 ps at SS in func and bist on update-input paths that
-sign-off passes with +8.6 ps, since it counts the port budgets from a
-reference arrival 24.1 ps later, and those paths have only 2 to 3 ps of hold
-left at FF to give. See Open items and `signoff/pending`.
+Both levels pass their whole sign-off runs, SIGNOFF PASS in every mode at
+every corner, and every one of the project's own checks passes on the final
+netlists and layouts, flat timing across both levels included;
+`signoff/pending` is empty. The slice's whole run and `signoff run
+--release` on it pass (run slice-final-2). The top is routed to GDS through
+`make top-final` (run top-route-15) with no routing violation; its whole
+run passes with 29 checks, and flat timing passes since the slices' clock
+trunk was set on the top's mean. Release 1.0 has **not** been made: both
+builds were made stage by stage over the closure runs, and `make signoff`
+has not been run from an empty `build/`, which takes about ten hours. Until
+it is, the design is not released. See Open items.
 
-The figures below come from the databases of runs top-route-14 and
+The figures below come from the databases of runs top-route-15 and
 slice-final-2, which `make` made and finds up to date at the commit that
-adds `runs/top-route-14.rst`, where they were recorded. The RTL
+adds `runs/top-route-15.rst`, where they were recorded. The RTL
 is frozen at commit 3b89925; later commits change only the bench, the
 flow, the constraints and the documents.
 
@@ -32,7 +32,7 @@ The whole block places 241,968 cells, the top's 43,024 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
 buffers (28,842) and repair repeaters (39,405) make up the excess; 383 of
 the top's hold buffers and delay cells drive nothing, left so by its ECO,
-port and endpoint stages (`make cell-census`, runs top-route-14 and
+port and endpoint stages (`make cell-census`, runs top-route-15 and
 slice-final-2).
 
 ## Targets and results
@@ -48,7 +48,7 @@ The run names refer to the records in `runs/`.
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
 | Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
-| Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-14 and slice-final-2 |
+| Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-15 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
 | Slice utilization | 53% | 53.1% | slice-place-2 |
 | Slice setup and hold, routed | no negative slack, every mode, SS and FF | +8.9 ps setup, +5.9 ps hold | slice-final-2 |
@@ -58,22 +58,24 @@ The run names refer to the records in `runs/`.
 | Top outline | at most 147,700 um2 | 147,652 um2 | top-route-6 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -41.6 ps | top-route-6 |
 | Top global routing | no overflow | 0 overflow; setup -65.3 ps at SS | top-route-6 |
-| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11; the Vt stage of top-route-14 routes nothing |
-| Top sign-off timing, func and bist | no negative slack | passes (setup +8.6 ps at SS outside the lockup latches, which read 0.0 where they borrow; hold +8.6 ps at FF) | whole sign-off run of top-route-14 |
-| Top sign-off timing, shift | no negative slack | passes (hold +1.97 ps at FF) | whole sign-off run of top-route-14 |
-| Top port skew, core_clk | within 50 ps of the mean | passes | whole sign-off run of top-route-14 |
-| Top slew | at most 320 ps | passes | whole sign-off run of top-route-14 |
-| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-14 |
-| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-14 and slice-final-2 |
-| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-14 |
-| Top whole sign-off run | SIGNOFF PASS | PASS, 29 checks (also top-route-13) | top-route-14 |
+| Top detailed routing | no violation | 0 violations, 0 antenna nets | top-route-6, the ECO rounds of top-route-7, the port-check stage of top-route-8, the port stages of top-route-9 and top-route-10 and the endpoint stage of top-route-11; the Vt stages of top-route-14 and top-route-15 route nothing |
+| Top sign-off timing, func and bist | no negative slack | passes (setup +9.3 ps at SS outside the lockup latches, which read 0.0 where they borrow; hold +8.6 ps at FF) | whole sign-off run of top-route-15 |
+| Top sign-off timing, shift | no negative slack | passes (hold +1.92 ps at FF) | whole sign-off run of top-route-15 |
+| Top port skew, core_clk | within 50 ps of the mean | passes (42.0 ps at SS) | whole sign-off run of top-route-15 |
+| Top slew | at most 320 ps | passes | whole sign-off run of top-route-15 |
+| Top IR drop | at most 2.0% | 1.88% VDD, 1.76% VSS | whole sign-off run of top-route-15 |
+| Block IR drop at 1.25 times the workload power | at most 3% per rail | 2.60% VDD, 2.51% VSS (top and slice added) | top-route-15 and slice-final-2 |
+| Top DRC and LVS | clean | clean (the deck on 310 of 1,548 windows, as sign-off draws them) | whole sign-off run of top-route-15 |
+| Top whole sign-off run | SIGNOFF PASS | PASS, 29 checks (also top-route-13 and top-route-14) | top-route-15 |
 | Scan chains per slice | 4, longest at most 105% of mean | 4 x 889 flops, 1.000 | slice-place-2 |
-| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-14 |
-| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-14 and slice-final-2 |
-| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-14 |
-| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-14 and slice-final-2 |
-| Flat timing across both levels | no negative slack, every mode, SS and FF | func and bist: setup -15.5 ps at SS, hold passes; shift passes | project flat timing, top-route-14 and slice-final-2 |
-| SLVT share | at most 32% of cells | top 0.3% (122 of 43,024), slice 0% | project layout figures, top-route-14 and slice-final-2 |
+| Scan chains at the top | 36, longest at most 105% of mean | 36, 954 to 959 flops, longest 100.0% of the mean | top-route-15 |
+| Scan shift through every chain | passes | passes at both levels, final netlists (4 and 36 chains) | project scan shift, top-route-15 and slice-final-2 |
+| BIST on the netlist, through the TAP and the ring | good passes, failures by macro and address | passes, final netlists (4 runs; two failing macros in one slice; started and read through the TAP and the ring) | project BIST simulation, top-route-15 |
+| No control output unknown after reset | Icarus, four-state | passes, RTL and final netlists, both levels | project reset simulation, top-route-15 and slice-final-2 |
+| Flat timing across both levels | no negative slack, every mode, SS and FF | passes in every mode (setup +6.2 ps at SS outside the lockup latches; hold +5.9 ps at FF; top-route-14: -15.5 ps at SS) | project flat timing, top-route-15 and slice-final-2 |
+| SLVT share | at most 32% of cells | top 0.3% (127 of 43,024), slice 0% | project layout figures, top-route-15 and slice-final-2 |
+| Slices' clock pins | within 10 ps of each other | 9.4 ps at SS, 16.0 ps at FF | stage 5_9_clock_vt, top-route-15 |
+| Slices' registers and the top's | on one mean | -2.5 to +6.9 ps of the top's mean at SS, +4.1 to +20.0 ps at FF | stage 5_9_clock_vt, top-route-15 |
 | Early sign-off of constraints and taps | passes | passes at both levels | CI |
 
 The hand-off views of both levels are built by `make handoff` with a
@@ -87,7 +89,7 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
 ## Open items
 
 - **Top timing closed on thin margins** (whole sign-off runs of
-  top-route-13 and top-route-14). The endpoint stage `5_7_endpoints`
+  top-route-13 to top-route-15). The endpoint stage `5_7_endpoints`
   (top-route-11) mended top-route-10's 5 setup and 10 hold misses by size
   swaps, but routing the swapped cells' nets again moved nearby endpoints
   by 1 to 5 ps and left -0.4 ps on `out_data[70]`; a second size round
@@ -97,29 +99,40 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   its predictions equal the result. With 5 ps asked of every endpoint it
   swapped 14 cells (top-route-13, +5.7 ps at least); with 27 ps asked of
   the port paths as well, for flat timing, 122 (top-route-14, +8.6 ps at
-  least, the lockup latches aside). The least hold is +1.97 ps at FF in
-  shift on the update inputs, whose delay cells serve that hold. Behind the
-  thin margins, the 5% derates act on about 640 ps of `core_clk` insertion
-  at SS and 610 ps of `tck` at FF, with no reconvergence credit between a
-  port's reference register and its flop, and each picosecond of hold that
-  a delay cell buys at FF costs about 2.75 ps of setup at SS.
+  least, the lockup latches aside; +9.3 ps in top-route-15). The least hold
+  is +1.92 ps at FF in shift on the update inputs, whose delay cells serve
+  that hold. Behind the thin margins, the 5% derates act on about 640 ps of
+  `core_clk` insertion at SS and 610 ps of `tck` at FF, with no
+  reconvergence credit between a port's reference register and its flop,
+  and each picosecond of hold that a delay cell buys at FF costs about
+  2.75 ps of setup at SS. The 27 ps port margin was set for top-route-14's
+  flat offset of 24.1 ps; with the slices on the top's mean 1.9 ps is
+  left, and the margin was not lowered, since that redoes `5_8_vt` and
+  gives back only SLVT cells.
 - **The top's clock.** The causes found in top-route-5 are fixed (the
   slices' far-sink buffers, the late gated leaves, the unrepaired shift
   paths; see `runs/top-route-6.rst`), and the ECO stage aligns the clock
-  groups, the slices and `tck` again on the routed parasitics. What is left:
-  the tree stages estimate the clock on M5 wires, and global routing then
-  reads the long clock wires of the 858 um strip up to three times slower,
-  so the tree is balanced on figures that routing does not keep (the core
-  tree spreads over 335 ps at the tree stage and 397 ps on a global route).
-  The slices' clock pins arrive 31 ps apart once routed (the western four
-  later), against 10 ps asked, and the slices' registers about 20 ps after
-  the top's. 21 of the 43 groups that the ECO stage found late had no clock
-  net near them that arrives early enough. The global-routing stage repairs
-  hold ahead of routing on the platform's clock wire resistance rather than
-  the tree's M5 figure, which read -296 ps and placed 21 buffers. The
-  structure that the next run needs is a trunk along the strip with its own
-  routing rule and a tap per slice column, balanced on the routed
-  parasitics.
+  groups, the slices and `tck` again on the routed parasitics. Stage
+  `5_9_clock_vt` (top-route-15) then swaps five buffers of the slices'
+  clock trunk for their SLVT twins on the routed database, which sets the
+  slices' registers -2.5 to +6.9 ps from the top's mean at SS (+10.8 to
+  +44.0 ps before) and their clock pins 9.4 ps apart (33.3 ps). The western
+  half of the trunk was late because the router put its nets on M6, where
+  they carry 25 to 40% more capacitance per micron than the eastern half's
+  on M4; the trunk has no routing rule of its own. What is left: at FF
+  each swap gains about a third of what it gains at SS, so the slices stay
+  +4.1 to +20.0 ps after the top's mean there and their pins 16.0 ps
+  apart, against 10 ps asked. The tree stages estimate the clock on M5
+  wires, and global routing then reads the long clock wires of the 858 um
+  strip up to three times slower, so the tree is balanced on figures that
+  routing does not keep (the core tree spreads over 335 ps at the tree
+  stage and 397 ps on a global route). 21 of the 43 groups that the ECO
+  stage found late had no clock net near them that arrives early enough.
+  The global-routing stage repairs hold ahead of routing on the platform's
+  clock wire resistance rather than the tree's M5 figure, which read
+  -296 ps and placed 21 buffers. The structure that the next tree needs is
+  a trunk along the strip with its own routing rule and a tap per slice
+  column, balanced on the routed parasitics.
 - **Repair in the sign-off modes.** The ECO and port-check stages time
   shift's port delays on `tck` beside the flow's own mode at SS and FF; the
   typical corner, where sign-off reads one shift miss, is not loaded in the
@@ -141,30 +154,23 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **Flat timing** on the final netlists of top-route-14 and slice-final-2
-  misses setup by 15.5 ps at SS in func and bist (total -235.2 ps), on the
-  update-input paths of `u_update_skid` that sign-off passes with +8.6 ps
-  and more, since flat timing counts the port budgets from a mean that
-  takes in the slices' registers: its late reference arrival at SS is
-  24.1 ps after the top's own. Hold passes in every mode (+3.6 ps at FF in
-  shift). The Vt stage asks 27 ps of setup of every port path, and left 42
-  of them short where no further SLVT swap kept 2 ps of hold at FF in
-  shift (their least hold there is 2.7 ps at the median). The cause is the
-  clock: the slices' registers arrive about 20 ps after the top's (see
-  the top's clock below), and closing this check needs them on one mean.
-  Whether the slice's own paths keep their margins inside the flat run was
-  not read: the check lists only its worst paths, all of them in the top.
-  top-route-13 read -18.4 ps, top-route-11 -24.5 ps, top-route-10
-  -37.4 ps, top-route-9 -40.1 ps, top-route-8 -51.8 ps, top-route-7
-  -58.8 ps, top-route-6 -66.2 ps, top-route-5 -118.7 ps.
 - **Release 1.0 is not made.** `make signoff` from a clean checkout
-  rebuilds both levels to GDS and takes about nine hours with the two
-  port stages, more than one working session holds. `signoff run
-  --release` passes on the builds of both levels as they stand: the
-  slice's (slice-final-2) and the top's (top-route-14, 30 checks, its
-  record compared with `runs/signoff.csv`), but neither build was remade
-  from an empty `build/` for it, and flat timing fails. The timing views in the
-  hand-off rest on the typical-only SRAM model and are estimates.
+  rebuilds both levels to GDS and takes about ten hours with the top's
+  ECO, port and endpoint stages (about five of them), more than one
+  working session holds. `signoff run --release` passes on the builds of
+  both levels as they stand: the slice's (slice-final-2) and the top's
+  (top-route-15, 30 checks, its record compared with `runs/signoff.csv`),
+  but neither build was remade from an empty `build/` for it. The timing
+  views in the hand-off rest on the typical-only SRAM model and are
+  estimates.
+- Flat timing passes (top-route-15), but lists only its worst paths per
+  clock, all of them the top's lockup latches, which borrow: the worst
+  setup outside the latches, +6.2 ps at SS on `out_data[34]`, was read in
+  a separate session of the same netlists, not by the check itself.
+  Earlier runs missed it: top-route-14 -15.5 ps, top-route-13 -18.4 ps,
+  top-route-11 -24.5 ps, top-route-10 -37.4 ps, top-route-9 -40.1 ps,
+  top-route-8 -51.8 ps, top-route-7 -58.8 ps, top-route-6 -66.2 ps,
+  top-route-5 -118.7 ps.
 - Seven mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
@@ -182,7 +188,8 @@ notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, wi
   register write and no port selects it, so their sign-off figures are the
   same.
 
-The sign-off misses also stand in `signoff/pending`.
+`signoff/pending` is empty: every sign-off check and every project check passes on the
+builds named above.
 
 ## Layout
 
@@ -245,7 +252,10 @@ mended by swapping cells for other sizes, with a delay cell where no swap
 serves, and the swapped cells' nets routed again) and `5_8_vt` (the same
 reading, and the cells of the worst setup paths swapped for their SLVT
 twins, which have the same outline and pins, so that nothing is placed or
-routed again), `final` (database, DEF, netlist, SPEF and timing) and the
+routed again), `5_9_clock_vt` (the buffers of the slices' clock trunk
+swapped for their SLVT twins, one at a time while the largest offset of a
+slice's registers from the top's mean at SS falls, and every endpoint read
+again in each sign-off mode at each corner), `final` (database, DEF, netlist, SPEF and timing) and the
 GDS merge. The top's stages from `5_8_vt` on load the SLVT libraries
 besides the LVT ones; every other stage loads LVT alone. The slice then writes its timing views, one
 corner a session.
