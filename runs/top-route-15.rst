@@ -166,6 +166,23 @@ means now read::
 so flat timing's reference is 1.9 ps after the top's own at SS (22.8 ps
 before) and 10.4 ps at FF (17.4 ps).
 
+Release bars and hand-off
+=========================
+
+``signoff run --release`` on the same build, in a folder of its own, after
+the whole run (8 cores, beside other work)::
+
+    PASS  drc          3 of 3 items passed, 2959 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mgt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` at commit 0215572 (clean) built the views of slice-final-2
+and this run: 26 files, 22 read back and passed, 4 not read (the two
+supply-pin netlists and the two chain files), as before.
+
+This is not release 1.0: the build was made stage by stage over the closure
+runs, not remade from an empty ``build/``.
+
 Outcome
 =======
 

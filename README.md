@@ -80,11 +80,13 @@ The run names refer to the records in `runs/`.
 
 The hand-off views of both levels are built by `make handoff` with a
 manifest of every file and its read-back: from slice-final-2 and
-top-route-14, 22 of its 26 files were read back and passed, and the two
-supply-pin netlists and two chain files were not read. The chip team's
+top-route-15 (commit 0215572), 22 of its 26 files were read back and
+passed, and the two supply-pin netlists and two chain files were not read. The chip team's
 notes are in `doc/integration.rst`, and test engineering's in `doc/test.rst`, with the full chain order in
 `doc/scan_chain_order.rst` and the test simulations of the signed-off netlists in `runs/test-sim-2.rst` (the first, of top-route-5, in
-`runs/test-sim-1.rst`).
+`runs/test-sim-1.rst`). Those of top-route-14 are recorded there; top-route-15
+changes only the masters of five clock buffers, and its project checks ran
+both simulations again on its final netlists and passed (`runs/top-route-15.rst`).
 
 ## Open items
 
