@@ -441,6 +441,20 @@ build/mgt_top/mgt_top_final.png: build/mgt_top/image_final.signature
 	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,$(TOP_ECO_ENV) IMAGE_STAGE=final)
 	$(record_inputs)
 
+# Probe of the slices' clock trunk layers (run top-grt-1). No stage reads
+# its results: it prints the trunk nets' routed layers and extracted load,
+# and their layers and the slices' clock pin arrivals after a global route
+# of the tree stage's database with the clock on the flow's M4-M7 and on
+# M4-M5.
+.PHONY: top-probe-trunk-layers
+top-probe-trunk-layers: build/mgt_top/5_cts.odb build/mgt_top/5_9_clock_vt.odb
+	$(call run_stage,mgt_top,probe_trunk_routed,flow/mgt_top/trunk_layers_probe.tcl, \
+	  $(TOP_ECO_ENV) PROBE=routed PROBE_OUT=build/mgt_top/probes)
+	$(call run_stage,mgt_top,probe_trunk_M4-M7,flow/mgt_top/trunk_layers_probe.tcl, \
+	  PROBE=global CLOCK_LAYERS=M4-M7 PROBE_OUT=build/mgt_top/probes/M4-M7)
+	$(call run_stage,mgt_top,probe_trunk_M4-M5,flow/mgt_top/trunk_layers_probe.tcl, \
+	  PROBE=global CLOCK_LAYERS=M4-M5 PROBE_OUT=build/mgt_top/probes/M4-M5)
+
 # -----------------------------------------------------------------------------
 # CI and cleaning
 # -----------------------------------------------------------------------------

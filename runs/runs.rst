@@ -314,3 +314,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 43,024
      - 64.6%
+   * - top-grt-1
+     - top
+     - probe: global routes of the tree stage's database with the clock on M4-M7 and M4-M5, no database written
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -

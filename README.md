@@ -134,7 +134,13 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   clock wire resistance rather than the tree's M5 figure, which read
   -296 ps and placed 21 buffers. The structure that the next tree needs is
   a trunk along the strip with its own routing rule and a tap per slice
-  column, balanced on the routed parasitics.
+  column, balanced on the routed parasitics. A probe (top-grt-1, global
+  routes of the tree stage's database) held the clock nets to M4-M5: the
+  root, mid and quarter nets of both halves then go on M4 with no
+  overflow, but the western pair net still takes 38 um of M6, and the
+  global-route estimate ranks M4 and M6 the other way round from the
+  extraction, so only a detailed route can judge the change. It was not
+  adopted.
 - **Repair in the sign-off modes.** The ECO and port-check stages time
   shift's port delays on `tck` beside the flow's own mode at SS and FF; the
   typical corner, where sign-off reads one shift miss, is not loaded in the
