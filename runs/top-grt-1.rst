@@ -1,8 +1,8 @@
 =====================================================================
-top-grt-1: the layers of the slices' clock trunk, a probe
+top-grt-1: the layers of the slices' clock trunk, probes
 =====================================================================
 
-top-grt-1 is a probe, not a flow run: ``make top-probe-trunk-layers``
+top-grt-1 is a set of probes, not a flow run. ``make top-probe-trunk-layers``
 (``flow/mgt_top/trunk_layers_probe.tcl``, 4 threads, on the databases of
 top-route-15) reads the trunk's routed layers and extracted load, then
 routes the tree stage's database (``5_cts``) globally twice, with the clock
@@ -23,7 +23,7 @@ stage (about ten hours through ``make``). This probe asks what such a rule
 would do before a run is spent on it.
 
 The routed trunk (top-route-15, ``5_9_clock_vt``)
-================================================
+=================================================
 
 Routed length by layer (the database) and wire capacitance at SS (the
 stage's extraction), pins not counted::
@@ -84,8 +84,8 @@ west-east split at all (the western four 480.5 to 491.5 ps, the eastern four
 late before the swaps. Under the estimate, moving the west to M4 only makes
 it slower.
 
-Result
-======
+What the global routes show
+===========================
 
 - A clock range of M4-M5 puts the trunk's root, mid and quarter nets on M4
   at both halves with no overflow and 550 um more wire; the western pair net
@@ -93,8 +93,39 @@ Result
   (a layer rule of its own or a fixed route).
 - Whether one layer balances the trunk at both corners can only be read on
   a detailed route and its extraction; the global-route estimate ranks the
-  layers the other way round. A detailed-route probe was not run: the
-  release run was routing on 8 threads beside it, with 23 GB resident, and
-  a second whole-die detailed route needs about 20 GB of the machine's 47.
-- Not adopted. The flow and release 1.0 keep the clock on M4-M7; the FF
-  figures of top-route-15 stand as the listed misses.
+  layers the other way round. That probe follows.
+
+Global and detailed route with the clock on M4-M5
+=================================================
+
+The flow's own global-route and routing stages (``grt.tcl``,
+``droute.tcl``) ran on a copy of the checkout whose ``grt.tcl`` reads
+``set_routing_layers -signal M2-M7 -clock M4-M5`` in place of ``-clock
+M4-M7``, from the release run's ``5_cts`` database (equal to top-route-15's),
+on 6 and 5 threads beside the release run, under a memory cap so that the
+release run could not be starved. The reference is the release run's own
+``5_2_route`` database, extracted as the ECO stage extracts.
+
+The global-route stage, on its estimates (SS; FF; ps)::
+
+                     setup WNS   hold WNS        tck at u_slice7's pin, SS
+    clock M4-M7      -65.3       -61.2; -32.1    836.5
+    clock M4-M5      -81.4       -23.5; -79.2    893.4
+
+The reference's routed trunk, on its extraction (func)::
+
+    SS  top mean 632.7, pins 433.4 434.1 437.4 432.9 406.5 411.2 413.8 409.0, 30.9 apart
+    FF  top mean 399.7, pins 281.1 281.8 285.3 280.9 260.9 265.8 268.5 264.7, 24.3 apart
+    SS  buffer outputs: west_mid 238.3, east_mid 232.1; west_quarter 311.0,
+        east_quarter 299.1; west_a, west_b 382.8, 382.8; east_a, east_b 354.6, 364.4
+
+The first detailed route was stopped by its 18 GB cap after 22 minutes
+(the release run's own routing stage peaks at 20.3 GB). The second, with a
+22 GB cap, had not ended when this record was written; its extraction and
+pin arrivals are to be added.
+
+Result
+======
+
+Not adopted. The flow and release 1.0 keep the clock on M4-M7; the FF
+figures of top-route-15 stand as the listed misses.

@@ -1,0 +1,100 @@
+=====================================================================
+release-1.0: make signoff from a clean checkout (in progress)
+=====================================================================
+
+This record is of the release run while it was still going: its sign-off
+steps had not ended when the record was written, so release 1.0 is **not**
+made and the design is not released by it. The verdicts that it has given
+are below; the rest are to be added when the run ends.
+
+The run
+=======
+
+- A fresh clone of commit 0215572 (the commit that records top-route-15),
+  with ``build/`` linked to an empty folder and an empty environment but
+  for ``PATH``, ``FLOW_HOME`` and ``HOME``::
+
+      make THREADS=8 signoff
+
+  The RTL, bench, constraints and flow scripts at 0215572 are those of
+  every later commit up to the one that adds this record; the later commits
+  change documents and add a probe that no stage reads
+  (``make top-probe-trunk-layers``).
+- Started 20:55 UTC on 2026-12-27. The working session ended during
+  ``5_4_modes`` and stopped it; the same command in the same folder was
+  started again at 02:10 UTC on 2026-12-28. The stages' input signatures
+  found every finished stage up to date, so the run carried on with
+  ``5_4_modes`` from its start. ``make signoff`` empties its summary when it
+  starts, so its summary and ``build.log`` cover the second part only; the
+  first part's output was kept beside the build.
+- ``signoff run signoff/mgt_slice.toml --release`` ran on the clean slice
+  build during the first part, and ``signoff run signoff/mgt_top.toml
+  --release -j 3`` was started beside the whole runs at 06:29 UTC, once the
+  top's GDS was merged, each with its own output folder.
+
+Stage times
+===========
+
+Seconds, as the stages print them, on 8 threads::
+
+    mgt_slice  synthesis and link about 66, floorplan 9, pdn 24, place 188,
+               tree 36, cts 166, grt 170, route 1,647, eco 62, final 59,
+               GDS merge about 7, views 27 + 29 + 28
+    mgt_top    synthesis about 34, link about 8, floorplan 9, pdn 209,
+               place 441, tree 419, cts 448, grt 1,640, route 4,166,
+               eco 7,075, modes 3,336 (second part), port clock 3,343,
+               port paths 3,544, endpoints 3,307, vt 1,338,
+               clock vt 452, final 149, GDS merge about 14
+
+The first part finished every stage through the top's ``5_3_eco`` by
+01:38 UTC (4 h 43 min); the second ran ``5_4_modes`` to the top's GDS merge
+and ended the build step at 06:28 UTC (4 h 18 min): about 9 h of building,
+besides the part of ``5_4_modes`` that the stop threw away. Times come from
+the stages' own lines and, for synthesis, link and the GDS merges, from the
+files' dates.
+
+Repeatability
+=============
+
+Every database that the run made equals the builds recorded in
+top-route-15 and slice-final-2 byte for byte, as far as they were compared
+(SHA-256 or MD5 of the files):
+
+- the slice's final netlist and fast timing view;
+- the top's ``5_cts``, ``5_2_route``, ``5_3_eco``, ``5_4_modes``,
+  ``5_5_port_clock``, ``5_6_port_paths``, ``5_7_endpoints`` and ``5_8_vt``
+  databases, the final database and the final netlist;
+- the top's SPEF, but for its ``*DATE`` line;
+- the top's GDS, read record by record with the date fields of its library
+  and cell headers blanked (a one-off comparison, not a check of the
+  project).
+
+The stage figures printed on the way equal those of top-route-15 line for
+line (final stage: setup 0.0 ps at both corners on the flow's constraints,
+hold +9.9 ps at SS and +8.5 ps at FF, 43,024 cells, 64.6%).
+
+Verdicts so far
+===============
+
+Steps of ``make signoff`` (its summary)::
+
+    build            PASS
+    mgt_slice        PASS    SIGNOFF PASS mgt_slice: 29 passed (06:28 to 06:39 UTC)
+    mgt_top          running when this record was written
+    project-checks   not yet run
+
+``signoff run --release``::
+
+    mgt_slice        SIGNOFF PASS, 29 checks (first part, clean slice build)
+    mgt_top          running when this record was written
+
+``make handoff`` has not been run on the release build.
+
+What is left
+============
+
+The top's whole run, the project checks, the top's ``--release`` run and
+``make handoff`` (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
+``release-1.0``), then this record's verdicts. If the session that runs
+them ends first, ``make THREADS=8 signoff`` in the same folder finds the
+build up to date and runs the sign-off steps again from their start.

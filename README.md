@@ -17,10 +17,14 @@ netlists and layouts, flat timing across both levels included;
 --release` on it pass (run slice-final-2). The top is routed to GDS through
 `make top-final` (run top-route-15) with no routing violation; its whole
 run passes with 29 checks, and flat timing passes since the slices' clock
-trunk was set on the top's mean. Release 1.0 has **not** been made: both
-builds were made stage by stage over the closure runs, and `make signoff`
-has not been run from an empty `build/`, which takes about ten hours. Until
-it is, the design is not released. See Open items.
+trunk was set on the top's mean. Release 1.0 has **not** been made yet.
+Its run, `make signoff` from an empty `build/` on a clean checkout of
+commit 0215572, has rebuilt both levels to GDS, every file compared equal
+to the builds recorded here (the GDS and SPEF but for their dates), and
+the slice's whole run passes in it; the top's whole run, the project
+checks, the top's `signoff run --release` and `make handoff` had not ended
+when this was written (`runs/release-1.0.rst`). Until they pass, the
+design is not released. See Open items.
 
 The figures below come from the databases of runs top-route-15 and
 slice-final-2, which `make` made and finds up to date at the commit that
@@ -162,15 +166,19 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **Release 1.0 is not made.** `make signoff` from a clean checkout
-  rebuilds both levels to GDS and takes about ten hours with the top's
-  ECO, port and endpoint stages (about five of them), more than one
-  working session holds. `signoff run --release` passes on the builds of
-  both levels as they stand: the slice's (slice-final-2) and the top's
-  (top-route-15, 30 checks, its record compared with `runs/signoff.csv`),
-  but neither build was remade from an empty `build/` for it. The timing
-  views in the hand-off rest on the typical-only SRAM model and are
-  estimates.
+- **Release 1.0 is not made.** `make signoff` from a clean checkout takes
+  about nine hours of building, about five of them in the top's ECO, port
+  and endpoint stages, and about two more for its sign-off steps: more
+  than one working session holds. Its run (`runs/release-1.0.rst`) was
+  stopped once by a session's end and carried on from the stages'
+  signatures. Its build step and the slice's whole run pass, and
+  `signoff run --release` passes on its clean slice build (29 checks); the
+  top's whole run, the project checks, the top's `--release` run and
+  `make handoff` had not ended when this was written. `signoff run
+  --release` passes on top-route-15's build of the top (30 checks, its
+  record compared with `runs/signoff.csv`), which the release build repeats
+  (the GDS and SPEF but for their dates). The timing views in the
+  hand-off rest on the typical-only SRAM model and are estimates.
 - Flat timing passes (top-route-15), but lists only its worst paths per
   clock, all of them the top's lockup latches, which borrow: the worst
   setup outside the latches, +6.2 ps at SS on `out_data[34]`, was read in
