@@ -316,7 +316,7 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 64.6%
    * - top-grt-1
      - top
-     - probe: global routes of the tree stage's database with the clock on M4-M7 and M4-M5; global and detailed route stages with M4-M5 beside the release run (detailed route not ended when recorded)
+     - probe: global routes of the tree stage's database with the clock on M4-M7 and M4-M5; global and detailed route stages with M4-M5 beside the release run (detailed route stopped twice by its memory cap)
      -
      -
      -

@@ -120,9 +120,13 @@ The reference's routed trunk, on its extraction (func)::
         east_quarter 299.1; west_a, west_b 382.8, 382.8; east_a, east_b 354.6, 364.4
 
 The first detailed route was stopped by its 18 GB cap after 22 minutes
-(the release run's own routing stage peaks at 20.3 GB). The second, with a
-22 GB cap, had not ended when this record was written; its extraction and
-pin arrivals are to be added.
+(the release run's own routing stage peaks at 20.3 GB resident). The
+second, with a 22 GB cap, was stopped by it as well, in its second
+optimization pass about two hours in (the cap counts the file cache too);
+its first passes had left 10,098 and 1,829 violations, against 9,835 and
+1,893 in the reference. So the probe gives no routed figure: the detailed
+route needs the machine's memory to itself, and was not run again beside
+the release run.
 
 Result
 ======

@@ -143,8 +143,9 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   root, mid and quarter nets of both halves then go on M4 with no
   overflow, but the western pair net still takes 38 um of M6, and the
   global-route estimate ranks M4 and M6 the other way round from the
-  extraction, so only a detailed route can judge the change. It was not
-  adopted.
+  extraction, so only a detailed route can judge the change. That route,
+  run beside the release run under a memory cap, was stopped twice by the
+  cap and gave no figure. The change was not adopted.
 - **Repair in the sign-off modes.** The ECO and port-check stages time
   shift's port delays on `tck` beside the flow's own mode at SS and FF; the
   typical corner, where sign-off reads one shift miss, is not loaded in the
