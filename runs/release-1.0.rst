@@ -80,8 +80,15 @@ Steps of ``make signoff`` (its summary)::
 
     build            PASS
     mgt_slice        PASS    SIGNOFF PASS mgt_slice: 29 passed (06:28 to 06:39 UTC)
-    mgt_top          running when this record was written
-    project-checks   not yet run
+    mgt_top          PASS    SIGNOFF PASS mgt_top: 30 passed (06:39 to 07:26 UTC)
+    project-checks   running when this record was written (from 07:26 UTC)
+
+The top's whole run gave top-route-15's figures: setup 0.0 ps where the
+lockup latches borrow, hold +1.919 ps (FF, shift), IR drop 1.88%, no DRC
+violation (drc 2,803 s), 43,024 placed cells, and its ``record`` check
+compared 20 of 20 figures with ``runs/signoff.csv``. Of the project checks,
+the BIST netlist simulation had passed (4 runs, 301 s) and flat timing was
+running.
 
 ``signoff run --release``::
 
@@ -93,8 +100,7 @@ Steps of ``make signoff`` (its summary)::
 What is left
 ============
 
-The top's whole run, the project checks, the top's ``--release`` run and
-``make handoff`` (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
+The project checks, the top's ``--release`` run and ``make handoff`` (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
 ``release-1.0``), then this record's verdicts. If the session that runs
 them ends first, ``make THREADS=8 signoff`` in the same folder finds the
 build up to date and runs the sign-off steps again from their start.
