@@ -100,7 +100,8 @@ running.
 What is left
 ============
 
-The project checks, the top's ``--release`` run and ``make handoff`` (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
+The project checks, the top's ``--release`` run and ``make handoff``
+(with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
 ``release-1.0``), then this record's verdicts. If the session that runs
 them ends first, ``make THREADS=8 signoff`` in the same folder finds the
 build up to date and runs the sign-off steps again from their start.
