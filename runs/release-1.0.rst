@@ -1,11 +1,11 @@
 =====================================================================
-release-1.0: make signoff from a clean checkout (in progress)
+release-1.0: make signoff from a clean checkout
 =====================================================================
 
-This record is of the release run while it was still going: its sign-off
-steps had not ended when the record was written, so release 1.0 is **not**
-made and the design is not released by it. The verdicts that it has given
-are below; the rest are to be added when the run ends.
+``make signoff`` from the clean checkout passed at both levels with every
+project check passing (ended 07:51 UTC on 2026-12-28, exit 0). The top's
+``signoff run --release`` and ``make handoff`` on this build had not ended
+when the record was written, so release 1.0 is **not** yet made.
 
 The run
 =======
@@ -81,14 +81,16 @@ Steps of ``make signoff`` (its summary)::
     build            PASS
     mgt_slice        PASS    SIGNOFF PASS mgt_slice: 29 passed (06:28 to 06:39 UTC)
     mgt_top          PASS    SIGNOFF PASS mgt_top: 30 passed (06:39 to 07:26 UTC)
-    project-checks   running when this record was written (from 07:26 UTC)
+    project-checks   PASS    project checks: 5 passed, 0 failed (07:26 to 07:51 UTC)
 
 The top's whole run gave top-route-15's figures: setup 0.0 ps where the
 lockup latches borrow, hold +1.919 ps (FF, shift), IR drop 1.88%, no DRC
 violation (drc 2,803 s), 43,024 placed cells, and its ``record`` check
-compared 20 of 20 figures with ``runs/signoff.csv``. Of the project checks,
-the BIST netlist simulation had passed (4 runs, 301 s) and flat timing was
-running.
+compared 20 of 20 figures with ``runs/signoff.csv``. The project checks:
+scan shift through 4 and 36 chains, the four-state reset simulation on RTL
+and netlists of both levels, BIST on the netlist (4 runs), flat timing in
+every mode at both corners (setup 0.0 ps at SS where the lockup latches
+borrow, hold +5.9 ps at FF), layout figures; the same as top-route-15's.
 
 ``signoff run --release``::
 
@@ -100,8 +102,7 @@ running.
 What is left
 ============
 
-The project checks, the top's ``--release`` run and ``make handoff``
+The top's ``--release`` run and ``make handoff``
 (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
-``release-1.0``), then this record's verdicts. If the session that runs
-them ends first, ``make THREADS=8 signoff`` in the same folder finds the
-build up to date and runs the sign-off steps again from their start.
+``release-1.0``), then this record's verdicts. The ``--release`` run was still going beside it
+when this record was written.
