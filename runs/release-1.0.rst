@@ -106,4 +106,3 @@ The top's ``--release`` run and ``make handoff``
 (with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
 ``release-1.0``), then this record's verdicts; the ``--release`` run was
 still going when this record was written.
-when this record was written.
