@@ -3,9 +3,9 @@ release-1.0: make signoff from a clean checkout
 =====================================================================
 
 ``make signoff`` from the clean checkout passed at both levels with every
-project check passing (ended 07:51 UTC on 2026-12-28, exit 0). The top's
-``signoff run --release`` and ``make handoff`` on this build had not ended
-when the record was written, so release 1.0 is **not** yet made.
+project check passing (ended 07:51 UTC on 2026-12-28, exit 0), and
+``signoff run --release`` passed at both levels on this build. ``make
+handoff`` has not been run on it, so release 1.0 is **not** yet made.
 
 The run
 =======
@@ -95,14 +95,13 @@ borrow, hold +5.9 ps at FF), layout figures; the same as top-route-15's.
 ``signoff run --release``::
 
     mgt_slice        SIGNOFF PASS, 29 checks (first part, clean slice build)
-    mgt_top          running when this record was written
+    mgt_top          SIGNOFF PASS mgt_top: 30 passed, record 20 of 20 (-j 3, 06:29 to 08:28 UTC)
 
 ``make handoff`` has not been run on the release build.
 
 What is left
 ============
 
-The top's ``--release`` run and ``make handoff``
-(with ``HANDOFF_RUN_SLICE`` and ``HANDOFF_RUN_TOP`` set to
-``release-1.0``), then this record's verdicts; the ``--release`` run was
-still going when this record was written.
+``make handoff`` on this build (with ``HANDOFF_RUN_SLICE`` and
+``HANDOFF_RUN_TOP`` set to ``release-1.0``), its result here, and the run
+table's row.

@@ -22,8 +22,8 @@ Its run, `make signoff` from an empty `build/` on a clean checkout of
 commit 0215572, has rebuilt both levels to GDS, every file compared equal
 to the builds recorded here (the GDS and SPEF but for their dates), and
 both levels' whole runs pass in it (SIGNOFF PASS, 29 and 30 checks) with
-all five project checks; the top's `signoff run --release` on that build
-and `make handoff` had not ended when this was written
+all five project checks, and `signoff run --release` passes at both
+levels on that build; `make handoff` has not been run on it
 (`runs/release-1.0.rst`). Until they pass, the
 design is not released. See Open items.
 
@@ -174,9 +174,8 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   than one working session holds. Its run (`runs/release-1.0.rst`) was
   stopped once by a session's end and carried on from the stages'
   signatures. It passed: build, both levels' whole runs and the project
-  checks; `signoff run --release` passes on its clean slice build (29
-  checks). The top's `--release` run and `make handoff` on that build had
-  not ended when this was written. `signoff run
+  checks, and `signoff run --release` passes on it at both levels (29 and
+  30 checks). `make handoff` has not been run on that build. `signoff run
   --release` passes on top-route-15's build of the top (30 checks, its
   record compared with `runs/signoff.csv`), which the release build repeats
   (the GDS and SPEF but for their dates). The timing views in the
