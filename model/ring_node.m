@@ -6,8 +6,13 @@
 -- Model decisions
 --
 -- The master keeps one copy of its request on the ring. After a retry it
--- repeats the request or abandons it for a different one. A request lost in
--- a ring reset is sent again.
+-- repeats the request, abandons it for a different one, or abandons it and
+-- sends nothing. A request lost in a ring reset is sent again.
+--
+-- Time is reduced to the node's repeat window. The window lapses only while
+-- the master is not repeating a request equal to the held one, and the master
+-- sends a new request equal to the held one only once the window has lapsed.
+-- Each copy that starts or repeats the held access opens the window again.
 --
 -- The node owns one register with a one-bit value, so requests differ by type
 -- and data. Reads carry arbitrary data, which the node must ignore.
@@ -60,6 +65,7 @@ var
 
   -- Ring node
   ring_reset : boolean;
+  window     : boolean;
   node_state : state_t;
   held       : request_t;
   result     : boolean;
@@ -81,6 +87,8 @@ var
   last_value     : boolean;
   result_fresh   : boolean;
   last_loaded    : request_t;
+  held_current   : boolean;
+  served_current : boolean;
 
 -- -----------------------------------------------------------------------------
 -- Helpers
@@ -94,6 +102,19 @@ end;
 function node_request () : boolean;
 begin
   return node_state = REQUEST & !ring_reset;
+end;
+
+function may_open (request : request_t) : boolean;
+begin
+  return !window | !same_request(request, held);
+end;
+
+procedure start_request (request : request_t);
+begin
+  master_request := request;
+  performs       := 0;
+  held_current   := false;
+  served_current := false;
 end;
 
 procedure send (request : request_t);
@@ -112,9 +133,11 @@ end;
 procedure load_held (request : request_t);
 begin
   assert !request_sync & !request_seen "held request changed while the register file can sample it";
-  held        := request;
-  last_loaded := request;
-  node_state  := REQUEST;
+  held         := request;
+  last_loaded  := request;
+  node_state   := REQUEST;
+  window       := true;
+  held_current := true;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -129,10 +152,11 @@ ruleset kind : kind_t; data : boolean do
   begin
     request.kind := kind;
     request.data := data;
-    master_open    := true;
-    master_request := request;
-    performs       := 0;
-    send(request);
+    if may_open(request) then
+      master_open := true;
+      start_request(request);
+      send(request);
+    endif;
   end;
 endruleset;
 
@@ -155,16 +179,26 @@ ruleset kind : kind_t; data : boolean do
   begin
     request.kind := kind;
     request.data := data;
-    if !same_request(request, master_request) then
+    if !same_request(request, master_request) & may_open(request) then
       to_master_valid := false;
       undefine to_master_type;
       undefine to_master_data;
-      master_request := request;
-      performs       := 0;
+      start_request(request);
       send(request);
     endif;
   end;
 endruleset;
+
+rule "master abandons after retry and sends nothing"
+  to_master_valid & to_master_type = RETRY
+==>
+begin
+  to_master_valid := false;
+  undefine to_master_type;
+  undefine to_master_data;
+  master_open := false;
+  undefine master_request;
+end;
 
 rule "master takes done"
   to_master_valid & to_master_type = DONE
@@ -172,6 +206,7 @@ rule "master takes done"
 begin
   assert master_open "done without an open request";
   assert result_fresh "done without an access of its own";
+  assert served_current "done answers an access started before its request was sent";
   assert same_request(last_access, master_request) "done answers another access";
   if master_request.kind = WRITE then
     assert to_master_data = master_request.data "done carries wrong write data";
@@ -214,13 +249,14 @@ begin
   case REQUEST, RELEASE:
     answer(RETRY, request.data);
   case HELD:
-    if same_request(request, held) then
+    if window & same_request(request, held) then
       if held.kind = READ then
         answer(DONE, result);
       else
         answer(DONE, held.data);
       endif;
       node_state := IDLE;
+      window     := false;
       undefine result;
     else
       undefine result;
@@ -228,6 +264,13 @@ begin
       answer(RETRY, request.data);
     endif;
   endswitch;
+end;
+
+rule "repeat window lapses"
+  window & !(master_open & same_request(master_request, held))
+==>
+begin
+  window := false;
 end;
 
 rule "acknowledge synchronizer, first stage"
@@ -280,9 +323,10 @@ rule "register file performs the access"
 ==>
 begin
   assert held = last_loaded "access that the master never sent";
-  if master_open & same_request(held, master_request) then
+  if master_open & held_current then
     assert performs = 0 "access performed twice for one request";
-    performs := performs + 1;
+    performs       := performs + 1;
+    served_current := true;
   endif;
   last_access  := held;
   last_value   := register;
@@ -311,6 +355,7 @@ rule "ring reset asserted"
 begin
   ring_reset := true;
   node_state := IDLE;
+  window     := false;
   ack_sync   := false;
   ack_seen   := false;
   undefine result;
@@ -390,6 +435,7 @@ begin
 
   ring_reset := false;
   node_state := IDLE;
+  window     := false;
   undefine held;
   undefine result;
   ack_sync   := false;
@@ -408,6 +454,8 @@ begin
   undefine last_value;
   result_fresh   := false;
   undefine last_loaded;
+  held_current   := false;
+  served_current := false;
 end;
 
 -- -----------------------------------------------------------------------------

@@ -13,11 +13,13 @@ module mgt_dispatcher
   input  logic                         lookup_valid,
   input  logic [LOOKUP_BITS-1:0]       lookup_data,
   input  logic [1:0]                   lookup_older,
+  input  logic [LOOKUP_BITS-1:0]       lookup_second_data,
   output logic                         lookup_pop,
   output logic                         lookup_early_pop,
   input  logic                         update_valid,
   input  logic [UPDATE_BITS-1:0]       update_data,
   input  logic [1:0]                   update_older,
+  input  logic [UPDATE_BITS-1:0]       update_second_data,
   output logic                         update_pop,
 
   // Slice broadcast, west half slices 0 to 3, east half slices 4 to 7
@@ -49,6 +51,8 @@ module mgt_dispatcher
   logic [2:0]                   update_slice;
   logic                         update_bank;
   logic                         same_bank;
+  logic                         lookup_meets_second;
+  logic                         update_meets_second;
   logic                         lookup_credit;
   logic                         update_credit;
   logic                         update_credit_two;
@@ -76,16 +80,21 @@ module mgt_dispatcher
   assign update_bank   = update_data[67];
   assign same_bank     = (lookup_slice == update_slice) && (lookup_bank == update_bank);
 
+  // Second entries of the other port, older than the head when its age is 2
+  assign lookup_meets_second = lookup_older == 2'd2 && update_second_data[67:64] == lookup_data[3:0];
+  assign update_meets_second = update_older == 2'd2 && lookup_second_data[3:0] == update_data[67:64];
+
   assign lookup_credit     = has_credit[{lookup_slice, lookup_bank}];
   assign update_credit     = has_credit[{update_slice, update_bank}];
   assign update_credit_two = has_two[{update_slice, update_bank}];
 
   // Age order
   // A head with no older request on the other port is the oldest. A request
-  // may pass an older one of the other port only when that older one is the
-  // other head and bound for a different bank, or is leaving in the same cycle.
-  // Every update head takes part as if it were good, so its checks stay off
-  // the pops and the skid buffer enables.
+  // may pass the older ones of the other port, the other head and, at age 2,
+  // the entry behind it, only when none is bound for its bank, or when the
+  // other head bound for its bank leaves in the same cycle. Every update head
+  // takes part as if it were good, so its checks stay off the pops and the
+  // skid buffer enables.
   assign lookup_first = lookup_valid && lookup_older == 2'd0;
 
   always_comb begin
@@ -93,7 +102,7 @@ module mgt_dispatcher
     update_go = 1'b0;
     if (lookup_first) begin
       lookup_go = lookup_credit;
-      if (update_valid && update_older == 2'd1) begin
+      if (update_valid && !update_meets_second) begin
         if (same_bank) begin
           update_go = lookup_credit & update_credit_two;
         end else begin
@@ -102,7 +111,7 @@ module mgt_dispatcher
       end
     end else if (update_valid) begin
       update_go = update_credit;
-      if (lookup_valid && lookup_older == 2'd1) begin
+      if (lookup_valid && !lookup_meets_second) begin
         lookup_go = lookup_credit & ~same_bank;
       end
     end

@@ -243,6 +243,29 @@ module mgt_regfile
     end
   end
 
+  // Held request checks
+  // The ring node and the TAP must load their fields before they raise the
+  // request and keep them until the acknowledge falls, so no edge here can
+  // sample them changing. The last values exist only for these assertions,
+  // which synthesis removes with them.
+  logic        check_armed = 1'b0;
+  logic [40:0] ring_fields_last;
+  logic [40:0] tap_fields_last;
+
+  always_ff @(posedge clk) begin
+    check_armed      <= 1'b1;
+    ring_fields_last <= {ring_write, ring_address, ring_write_data};
+    tap_fields_last  <= {tap_write, tap_address, tap_write_data};
+    if (check_armed && (ring_request || ring_acknowledge)) begin
+      assert ({ring_write, ring_address, ring_write_data} == ring_fields_last)
+        else $error("ring request fields changed while its request or acknowledge was high");
+    end
+    if (check_armed && (tap_request || tap_acknowledge)) begin
+      assert ({tap_write, tap_address, tap_write_data} == tap_fields_last)
+        else $error("TAP request fields changed while its request or acknowledge was high");
+    end
+  end
+
   // Control register
   always_ff @(posedge clk) begin
     if (!reset_n) begin

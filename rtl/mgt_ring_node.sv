@@ -24,6 +24,10 @@ module mgt_ring_node
   input  logic [31:0]          acknowledge_data
 );
 
+  // A copy equal to the access in flight or held is a repeat only within this
+  // many ring cycles of the copy before it. A later one is a new request.
+  localparam logic [6:0] REPEAT_WINDOW = 7'd96;
+
   typedef enum logic [1:0] {
     IDLE,
     BUSY,
@@ -41,6 +45,11 @@ module mgt_ring_node
   logic        message_write;
   logic        for_this_node;
   logic        matches_held;
+  logic [6:0]  copy_age;
+  logic        lapsed;
+  logic        repeat_copy;
+  logic        answer_done;
+  logic        start_access;
 
   mgt_sync u_acknowledge_sync (
     .clk      (clk),
@@ -62,18 +71,41 @@ module mgt_ring_node
   assign matches_held = message_write == request_write &&
                         message_address == request_address &&
                         (!message_write || message_data == request_data);
+  assign lapsed       = copy_age == REPEAT_WINDOW;
+  assign repeat_copy  = matches_held && !lapsed;
+  assign answer_done  = for_this_node && state == HELD && repeat_copy;
+  assign start_access = for_this_node && state != BUSY && !answer_done;
+
+  // Held request
+  // No reset, because the register file can still sample it for two core
+  // cycles after a ring reset asserts.
+  always_ff @(posedge clk) begin
+    if (rst_n && start_access) begin
+      request_write   <= message_write;
+      request_address <= message_address;
+      request_data    <= message_data;
+    end
+  end
+
+  // Repeat window
+  // Restarted by every copy that starts an access or repeats one, so it needs
+  // no reset. A lapsed access is never answered done.
+  always_ff @(posedge clk) begin
+    if (start_access || (for_this_node && repeat_copy)) begin
+      copy_age <= 7'd0;
+    end else if (!lapsed) begin
+      copy_age <= copy_age + 7'd1;
+    end
+  end
 
   // Access state and answers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 8'd0;
-      request_data    <= 32'd0;
-      result          <= 32'd0;
-      out_valid       <= 1'b0;
-      out_data        <= '0;
+      state     <= IDLE;
+      request   <= 1'b0;
+      result    <= 32'd0;
+      out_valid <= 1'b0;
+      out_data  <= '0;
     end else begin
       out_valid <= in_valid;
       out_data  <= in_data;
@@ -88,19 +120,14 @@ module mgt_ring_node
         state   <= HELD;
       end
 
-      if (for_this_node) begin
-        if (state == HELD && matches_held) begin
-          out_data <= {RING_DONE, message_node, message_address, result};
-          state    <= IDLE;
-        end else begin
-          out_data <= {RING_RETRY, in_data[45:0]};
-          if (state != BUSY) begin
-            state           <= BUSY;
-            request_write   <= message_write;
-            request_address <= message_address;
-            request_data    <= message_data;
-          end
-        end
+      if (answer_done) begin
+        out_data <= {RING_DONE, message_node, message_address, result};
+        state    <= IDLE;
+      end else if (for_this_node) begin
+        out_data <= {RING_RETRY, in_data[45:0]};
+      end
+      if (start_access) begin
+        state <= BUSY;
       end
     end
   end

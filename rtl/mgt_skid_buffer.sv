@@ -20,6 +20,7 @@ module mgt_skid_buffer #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   output logic [1:0]       out_older,
+  output logic [WIDTH-1:0] second_data,
   input  logic             out_pop,
   input  logic             early_pop,
   input  logic             older_done,
@@ -46,11 +47,12 @@ module mgt_skid_buffer #(
     reset_n <= rst_n;
   end
 
-  assign push      = in_valid & in_ready;
-  assign out_valid = head_valid;
-  assign out_data  = head_data;
-  assign out_older = head_older;
-  assign count     = {1'b0, head_valid} + {1'b0, tail_valid};
+  assign push        = in_valid & in_ready;
+  assign out_valid   = head_valid;
+  assign out_data    = head_data;
+  assign out_older   = head_older;
+  assign second_data = tail_data;
+  assign count       = {1'b0, head_valid} + {1'b0, tail_valid};
 
   // Age against the other port
   assign head_older_next = (older_done && head_older != 2'd0) ? head_older - 2'd1 : head_older;

@@ -46,6 +46,9 @@ module mgt_tap
   logic [ACCESS_BITS-1:0] data_shift;
   logic [ACCESS_BITS-1:0] data_shifted;
   logic                   acknowledge_sync;
+  logic                   load;
+  logic                   loaded;
+  logic                   started;
   logic                   complete;
   logic [31:0]            result;
   logic                   select_idcode;
@@ -127,7 +130,7 @@ module mgt_tap
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (select_access) begin
-        data_shift <= {complete, request_address, result};
+        data_shift <= {complete, started ? request_address : 8'd0, result};
       end else if (select_idcode) begin
         data_shift <= {9'd0, IDCODE};
       end else begin
@@ -138,24 +141,36 @@ module mgt_tap
     end
   end
 
+  // Held request
+  // Loaded on the way into Update-DR, a tck cycle before the request rises,
+  // and only once the last access has fully closed, including the fall of
+  // its acknowledge. No reset, because the register file can still sample it
+  // for two core cycles after trst_n asserts.
+  assign load = (state == EXIT1_DR || state == EXIT2_DR) && tms && select_access && !request &&
+                !acknowledge_sync;
+
+  always_ff @(posedge tck) begin
+    if (load) begin
+      request_write   <= data_shift[40];
+      request_address <= data_shift[39:32];
+      request_data    <= data_shift[31:0];
+    end
+  end
+
   // Register access handshake
-  // A new access starts only when the last one has fully closed, including
-  // the fall of its acknowledge.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 8'd0;
-      request_data    <= 32'd0;
-      complete        <= 1'b0;
-      result          <= 32'd0;
+      loaded   <= 1'b0;
+      started  <= 1'b0;
+      request  <= 1'b0;
+      complete <= 1'b0;
+      result   <= 32'd0;
     end else begin
-      if (state == UPDATE_DR && select_access && !request && !acknowledge_sync) begin
-        request         <= 1'b1;
-        request_write   <= data_shift[40];
-        request_address <= data_shift[39:32];
-        request_data    <= data_shift[31:0];
-        complete        <= 1'b0;
+      loaded <= load;
+      if (loaded) begin
+        request  <= 1'b1;
+        started  <= 1'b1;
+        complete <= 1'b0;
       end else if (request && acknowledge_sync) begin
         request  <= 1'b0;
         complete <= 1'b1;

@@ -103,6 +103,7 @@ module mgt_top
   logic                   lookup_head_valid;
   logic [LOOKUP_BITS-1:0] lookup_head_data;
   logic [1:0]             lookup_head_older;
+  logic [LOOKUP_BITS-1:0] lookup_second_data;
   logic                   lookup_pop;
   logic                   lookup_early_pop;
   logic [1:0]             lookup_count;
@@ -110,6 +111,7 @@ module mgt_top
   logic                   update_head_valid;
   logic [UPDATE_BITS-1:0] update_head_data;
   logic [1:0]             update_head_older;
+  logic [UPDATE_BITS-1:0] update_second_data;
   logic                   update_pop;
   logic [1:0]             update_count;
   logic [1:0]             lookup_arrival_older;
@@ -132,40 +134,42 @@ module mgt_top
   mgt_skid_buffer #(
     .WIDTH (LOOKUP_BITS)
   ) u_lookup_skid (
-    .clk        (core_clock),
-    .rst_n      (distribution_reset_n),
-    .open       (ports_open),
-    .in_valid   (lookup_valid),
-    .in_ready   (lookup_ready_raw),
-    .in_data    (lookup_data),
-    .in_older   (lookup_arrival_older),
-    .out_valid  (lookup_head_valid),
-    .out_data   (lookup_head_data),
-    .out_older  (lookup_head_older),
-    .out_pop    (lookup_pop),
-    .early_pop  (lookup_early_pop),
-    .older_done (update_pop),
-    .count      (lookup_count)
+    .clk         (core_clock),
+    .rst_n       (distribution_reset_n),
+    .open        (ports_open),
+    .in_valid    (lookup_valid),
+    .in_ready    (lookup_ready_raw),
+    .in_data     (lookup_data),
+    .in_older    (lookup_arrival_older),
+    .out_valid   (lookup_head_valid),
+    .out_data    (lookup_head_data),
+    .out_older   (lookup_head_older),
+    .second_data (lookup_second_data),
+    .out_pop     (lookup_pop),
+    .early_pop   (lookup_early_pop),
+    .older_done  (update_pop),
+    .count       (lookup_count)
   );
 
   // The update path to its own ready meets timing, so it counts its exact pop
   mgt_skid_buffer #(
     .WIDTH (UPDATE_BITS)
   ) u_update_skid (
-    .clk        (core_clock),
-    .rst_n      (distribution_reset_n),
-    .open       (ports_open),
-    .in_valid   (update_valid),
-    .in_ready   (update_ready_raw),
-    .in_data    (update_data),
-    .in_older   (update_arrival_older),
-    .out_valid  (update_head_valid),
-    .out_data   (update_head_data),
-    .out_older  (update_head_older),
-    .out_pop    (update_pop),
-    .early_pop  (update_pop),
-    .older_done (lookup_pop),
-    .count      (update_count)
+    .clk         (core_clock),
+    .rst_n       (distribution_reset_n),
+    .open        (ports_open),
+    .in_valid    (update_valid),
+    .in_ready    (update_ready_raw),
+    .in_data     (update_data),
+    .in_older    (update_arrival_older),
+    .out_valid   (update_head_valid),
+    .out_data    (update_head_data),
+    .out_older   (update_head_older),
+    .second_data (update_second_data),
+    .out_pop     (update_pop),
+    .early_pop   (update_pop),
+    .older_done  (lookup_pop),
+    .count       (update_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -189,11 +193,13 @@ module mgt_top
     .lookup_valid       (lookup_head_valid),
     .lookup_data        (lookup_head_data),
     .lookup_older       (lookup_head_older),
+    .lookup_second_data (lookup_second_data),
     .lookup_pop         (lookup_pop),
     .lookup_early_pop   (lookup_early_pop),
     .update_valid       (update_head_valid),
     .update_data        (update_head_data),
     .update_older       (update_head_older),
+    .update_second_data (update_second_data),
     .update_pop         (update_pop),
     .slice_lookup_valid (slice_lookup_valid),
     .west_lookup_data   (west_lookup_data),

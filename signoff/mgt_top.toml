@@ -86,10 +86,11 @@ reason = "the state register only ever holds its six coded states, so no input s
 # -----------------------------------------------------------------------------
 # The ring node and the TAP reach the core register file through a four-phase
 # handshake: each request and acknowledge crosses through a two-stage
-# mgt_sync, and the request's address, data and write flag, like the read
-# data coming back, are held until two cycles of the receiving clock after
-# the request or acknowledge that qualifies them (Boulia-MGT Specification,
-# section Clock domain crossings).
+# mgt_sync. The request's address, data and write flag are loaded a cycle of
+# the sender's clock before the request rises and held, with no reset, until
+# the acknowledge falls. The read data coming back is held in the same way
+# around the acknowledge (Boulia-MGT Specification, section Clock domain
+# crossings).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regfile.ring_acknowledge", "u_regfile.tap_acknowledge", "u_ring_node.request", "u_tap.request"]
@@ -103,7 +104,7 @@ reason = "each reset is asserted asynchronously and released through the reset s
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_data", "u_tap.request_address", "u_tap.request_write", "u_tap.request_data"]
-reason = "request fields held by the ring node and the TAP from before the request until the acknowledge, taken by the register file only on the synchronized request"
+reason = "request fields loaded by the ring node and the TAP a cycle of their own clock before the request, with no reset, and held until the acknowledge falls; taken by the register file only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
