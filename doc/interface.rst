@@ -111,7 +111,9 @@ invalid     11       unchanged, update dropped
 
 An update with a parity error is dropped and counted in ``PARITY_DROPS``. An
 update with good parity and op 11 is dropped and counted in ``OP_DROPS``. A
-dropped update is still accepted at the port, so it never stalls the port.
+dropped update is not refused at the port for being bad. It is dispatched like
+a good update, including the wait for a free entry in its bank's queue, and is
+then discarded.
 
 Copy descriptor and beat
 ------------------------
@@ -166,20 +168,32 @@ Lookups to one group leave in their arrival order, as do lookups to one bank
 of one slice (group IDs equal in bits 3 to 0). Copies of lookups to different
 banks or slices may interleave in any order, on either bus.
 
+A copy bus that is not ready still takes up to two beats, of any slices, into
+its output stage. A slice with a beat waiting there sends its next beats on
+that bus only. A bus held not ready can therefore stop the copies of two
+slices, and in time every lookup, so the receiver must not make the ready of
+one bus wait for beats on the other.
+
 Throughput and latency
 ======================
 
-Each slice expands up to four copies a cycle, and the block emits up to eight
-copies a cycle, one beat on each bus. A full entry of 128 members takes 32
-cycles in one slice. With both buses always ready and lookups spread over all
-slices, at least 7.6 copies a cycle leave the block in steady state.
+The figures in this section are those of ``LANES`` 4. Each slice expands up
+to four copies a cycle, and the block emits up to eight copies a cycle, one
+beat on each bus. A full entry of 128 members takes 32 cycles in one slice.
+With both buses always ready and lookups spread over all slices, at least 7.6
+copies a cycle leave the block in steady state.
 
 From the edge that accepts a lookup to the edge that accepts its first copy,
-at most 13 cycles pass when the lookup meets no other request in its slice and
-both buses are ready. The design gives 12.
+at most 13 cycles pass when no other request or copy is in the block and both
+buses are ready. The design gives 12.
 
 Updates to one bank are applied at up to one every two cycles. An update does
 not delay lookups to other banks.
+
+At ``LANES`` 2 or 3 a slice expands ``LANES`` copies a cycle, a full entry
+takes ceil(128 / ``LANES``) cycles, and the first copy comes within 13 cycles.
+The design gives 12 cycles for a lookup of up to ``LANES`` descriptors and 13
+for a larger one, whose first beat waits a cycle for more descriptors.
 
 Registers
 =========
@@ -192,7 +206,8 @@ The map is given in the table below.
 Address  Name              Access Reset        Fields
 ======== ================= ====== ============ =====================================================
 0x00     ``ID``            RO     0x4D470100   block identifier
-0x01     ``CONTROL``       RW     0x00000001   bit 0 ``COUNT_ENABLE``: counters count
+0x01     ``CONTROL``       RW     0x00000001   bit 0 ``COUNT_ENABLE``: counters count, bits 31:1
+                                               read 0 and ignore writes
 0x02     ``STATUS``        RO     0x00000002   bit 0 ``READY``, bit 1 ``CLEARING``, bit 2 ``BIST_BUSY``,
                                                bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``
 0x03     ``BIST_START``    WO     0            writing 1 to bit 0 starts BIST; reads 0
@@ -251,21 +266,37 @@ or retry message with the same node and address, as follows.
   request's data, and becomes busy.
 - While busy, every request for this node is answered retry with its own data,
   and starts nothing.
-- When the access completes, the node holds its result. The next request for
-  this node that equals the held one (type, address and data, the data of a
-  read being ignored) is answered done, with the read value for a read and the
-  written data for a write, and the node becomes idle.
+- When the access completes, the node holds its result. A repeat of the held
+  request is answered done, with the read value for a read and the written
+  data for a write, and the node becomes idle.
 - A request that differs from the held result discards that result, is
   answered retry, and starts its own access.
 
+A copy is a repeat when it equals the request of the access in flight or held
+(type, address and data, the data of a read being ignored) and reaches the
+node within 96 ``ring_clk`` cycles of the copy that started or last repeated
+that access, counted between the edges at which the node samples the two.
+Once 96 cycles pass without such a copy, the access lapses and is never
+answered done. An equal copy that arrives after that is a new request. It
+discards a held result, is answered retry and starts its own access. If the
+lapsed access is still in flight, the copy is answered retry and the next copy
+after the access completes starts the new one.
+
 A ring master therefore repeats a request until it sees done, and keeps at
-most one request for this node on the ring: it sends a repeat only after the
-answer to the previous copy has come back. A repeat sent while an earlier copy
-is still on the ring can find the node idle after its done, and starts the
-access again. An access is
-performed exactly once for each done, and at most once more if the master
-abandons a request before its done. A write repeated after a retry is not
-performed twice.
+most one request for this node on the ring. It sends a repeat only after the
+answer to the previous copy has come back, and each copy must reach the node
+within 96 ``ring_clk`` cycles of the one before. A repeat sent while an
+earlier copy is still on the ring can find the node idle after its done, and
+starts the access again. A master that abandons a request must let more than
+96 cycles pass after its last copy before it sends an equal request as a new
+one, because an equal copy within the window is taken as a repeat. A done then
+answers an access that was served after the master sent the request that it
+answers. An access is performed exactly once for each done, and at most once
+more if the master abandons a request before its done. A write repeated after
+a retry is not performed twice.
+
+With ``core_clk`` running and ``core_rst_n`` high, an access completes within
+8 ``ring_clk`` cycles of the request that starts it.
 
 TAP
 ===
@@ -283,7 +314,8 @@ Instruction     Code     Data register
 =============== ======== ================================================================
 
 Capture-IR loads 0101. ``tdo`` changes on the falling edge of ``tck`` and is 0
-outside Shift-IR and Shift-DR.
+outside Shift-IR and Shift-DR. ``trst_n`` sets ``tdo`` to 0 at once, without a
+``tck`` edge.
 
 The ``REG_ACCESS`` register is shifted in and out least significant bit first.
 Update-DR starts the access written in it, and Capture-DR loads the result of
@@ -297,10 +329,13 @@ Bits     At Update-DR                 At Capture-DR
 31:0     write data                   read data, or written data
 ======== ============================ ===========================================
 
+Until an access has been started after ``trst_n`` is asserted, Capture-DR
+loads 0. While bit 40 is 0, bits 31:0 are undefined.
+
 An access started while the previous one is still in flight is ignored. An
-access completes within 4 ``tck`` cycles, so a Capture-DR made at least 4
-cycles after its Update-DR (for example after four cycles in Run-Test/Idle)
-returns it.
+access completes within 4 ``tck`` cycles, so a Capture-DR state that begins at
+least 4 ``tck`` cycles after the start of the Update-DR state (as after two
+cycles in Run-Test/Idle) returns it.
 
 Register accesses from the ring and from the TAP are served one per
 ``core_clk`` cycle. When both arrive at the same edge, the ring's access is
@@ -318,9 +353,30 @@ once. March C- is the sequence up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), up(r0), with all-zero and all-one words. Each slice keeps a sticky
 fail bit per macro and the macro and address of its first failing read. If two
 macros fail on the same read, the lower macro number is recorded as the first
-and both fail bits are set. After the test every slice clears its table, and
-the ports reopen. A start written while BIST is busy is ignored. BIST takes
-about 2,600 cycles of ``core_clk`` after the block has drained.
+and both fail bits are set. After the test every slice clears its table
+again, and the ports reopen when every slice is idle. A start written while
+BIST is busy is ignored.
+
+On a drained block, ``lookup_ready`` and ``update_ready`` rise 2,864 cycles of
+``core_clk`` after the edge at which the write to ``BIST_START`` takes effect.
+If requests or copies are still in the block, the count starts when the last
+of them has left. The steps and the value of ``STATUS`` during each are given
+in the table below.
+
+=============================================== ========= ===================
+Step                                            Cycles    ``STATUS``
+=============================================== ========= ===================
+check that the block has drained                17        0x4
+start the slice engines                         4         0x4
+March C-, 10 operations on each of 256 words    2,560     0x4
+gather the results                              5         0x4
+return the macros to the slices                 2         0x6
+clear the table                                 256       0x6
+check that every slice is idle                  19        0x6
+raise ``lookup_ready`` and ``update_ready``     1         0x9, or 0x19 on a
+                                                          failure
+total                                           2,864
+=============================================== ========= ===================
 
 The table's contents are lost. Software must write the groups again after
 BIST.
@@ -344,9 +400,9 @@ Reset           Minimum length                   Effect when asserted alone
 ``ring_rst_n``  4 ``ring_clk`` rising edges      ``ring_out_valid`` low at once; a request in flight is
                                                  abandoned, and a write in it may or may not take effect;
                                                  messages arriving during reset are lost
-``trst_n``      none; acts without ``tck``       TAP to Test-Logic-Reset with ``IDCODE``, at once and
-                                                 without a clock; an access in flight is abandoned, and a
-                                                 write in it may or may not take effect
+``trst_n``      none; acts without ``tck``       TAP to Test-Logic-Reset with ``IDCODE`` and ``tdo`` to 0,
+                                                 at once and without a clock; an access in flight is
+                                                 abandoned, and a write in it may or may not take effect
 =============== ================================ ============================================================
 
 No port accepts or offers a transfer while the logic behind it is in reset.

@@ -80,7 +80,7 @@ Port                       Dir   Width   Use
 ``idle``                   out   1       no request, copy or table clear is in the slice
 ``bist_active``            in    1       BIST owns the macro pins
 ``bist_start``             in    1       start pulse for the slice's BIST engine
-``bist_done``              out   1       the engine has finished and the table is clear
+``bist_done``              out   1       the engine has finished its March C-
 ``bist_fail``              out   4       sticky fail bit per macro
 ``bist_first_macro``       out   2       macro of the first failing read
 ``bist_first_address``     out   8       address of the first failing read
@@ -91,8 +91,9 @@ Port                       Dir   Width   Use
 ========================== ===== ======= ==================================================================
 
 ``idle`` is registered. The top opens the lookup and update ports only when
-all eight slices are idle after the table clear that follows a reset, and it
-starts BIST only when every accepted request has left the block (see BIST).
+all eight slices are idle after the table clear that follows a reset or BIST,
+and it starts BIST only when every accepted request has left the block (see
+BIST).
 
 Bank pipeline
 -------------
@@ -276,7 +277,10 @@ Clock domain crossings
 
 The ring node and the TAP reach the register file through four-phase
 handshakes. The sender loads its held request (type, address and data) and
-then raises the request. The register file sees the request through a
+then raises the request. The ring node loads it at the edge that samples the
+starting message and raises the request at a later ``ring_clk`` edge. The TAP
+loads it at the ``tck`` edge into Update-DR and raises the request at the next
+one. The register file sees the request through a
 two-stage ``mgt_sync``, performs the access, loads its held result and raises
 the acknowledge. The sender sees the acknowledge through its own two-stage
 synchronizer, takes the result and drops the request, and the register file
@@ -440,11 +444,15 @@ cycles for 256 words.
 
 The engine keeps a sticky fail bit per macro and records the first failing
 read as macro and address. When several macros fail on the same read, the
-lowest macro number is recorded. The last write element of the March leaves
-every word at zero, which is the cleared table, so the engine raises
-``bist_done`` when the March ends. The controller gathers the eight records,
-drops ``bist_active`` and reopens the ports. The results are read through the
-``BIST_FAIL`` and ``BIST_FIRST`` registers from the ring or the TAP.
+lowest macro number is recorded. The engine raises ``bist_done`` when the
+March ends. The controller then gathers the eight records and drops
+``bist_active``, after which every slice clears its table as after a reset, in
+256 cycles. The controller reopens the ports when all eight slices are idle
+again. From the fall of ``bist_active`` until the ports reopen, ``STATUS``
+reads 0x6 (``CLEARING`` and ``BIST_BUSY``). The cycles of each step are given
+in the Boulia-MGT Interface Specification, section BIST. The results are read
+through the ``BIST_FAIL`` and ``BIST_FIRST`` registers from the ring or the
+TAP.
 
 Scan
 ====
@@ -683,14 +691,16 @@ error in 1,368,336 states.
 Ring node model
 ---------------
 
-The ring node model covers the node's request, retry and done rules and its
-four-phase handshake with the register file, with two-stage synchronizers
-whose stages may each lag their source. The master repeats after every retry,
-may abandon a request for a different one, and opens new requests after done.
+The ring node model covers the node's request, retry and done rules, its
+repeat window and its four-phase handshake with the register file, with
+two-stage synchronizers whose stages may each lag their source. The master
+repeats after every retry, may abandon a request for a different one or for
+none, and opens new requests after done, equal to an abandoned one or not.
 Either side may be reset alone at any time. A message or handshake edge that a
 state does not expect is an error. The model checks that an access is
 performed at most once per request and once for every done, that done carries
-the written data or the value read, that the register file never performs an
+the written data or the value read, that done answers an access started after
+its request was sent, that the register file never performs an
 access that the master did not send, and that once resets stop every open
 request reaches done.
 
@@ -706,6 +716,9 @@ Its writer decided the following:
 - A ring reset is released only after the register file has seen the request
   low and dropped its acknowledge, which the minimum length of ``ring_rst_n``
   ensures.
+- Time is reduced to the repeat window. The window lapses only while the
+  master is not repeating a request equal to the held one, and the master
+  sends a new request equal to the held one only after the window has lapsed.
 
 With the register file's end of the handshake reset by the core reset, the
 model fails. A core reset that falls between the acknowledge and the node's
@@ -713,8 +726,15 @@ sampling of it lets the register file see the still-high request as a new
 one and perform the access again after the node has taken the result. That
 second acknowledge can then answer the node's next request. The design
 therefore resets that end of the handshake with the sender's reset, as
-described in Clock domain crossings, and the model then finds no error in
-26,816 states.
+described in Clock domain crossings.
+
+Without the repeat window, so that any later request equal to the held one is
+answered done, the model also fails. A master that abandons a request and
+sends an equal one after the node has completed the first access gets done
+at once, from an access that was served before the new request was sent. The
+node therefore takes an equal request as a repeat only within the window (see
+the Boulia-MGT Interface Specification, section Register ring), and the model
+then finds no error in 49,748 states.
 
 The model leaves out the TAP, whose handshake follows the same rules, other
 nodes and pass-through traffic, and the side effects of particular registers.
