@@ -15,8 +15,9 @@ module mgt_ring_agent
   input  logic [RING_BITS-1:0] ring_out_data
 );
 
-  localparam real DRIVE_DELAY = 0.9;
-  localparam int  TRY_LIMIT   = 200;
+  localparam real DRIVE_DELAY   = 0.9;
+  localparam int  TRY_LIMIT     = 200;
+  localparam int  REPEAT_WINDOW = 96;
 
   // ---------------------------------------------------------------------------
   // Message source
@@ -79,6 +80,12 @@ module mgt_ring_agent
   int                   passed         = 0;
   int                   release_edges  = 0;
 
+  // Sampling edges, counted on every ring_clk edge
+  int                   ring_edge      = 0;
+  int                   sampled_edge   = 0;
+  int                   sample_edges [int];
+  int                   copy_edges   [logic [RING_BITS-1:0]];
+
   function automatic logic [RING_BITS-1:0] request_key(logic [RING_BITS-1:0] message);
     if (message[47:46] == RING_READ)
       return {message[47:32], 32'd0};
@@ -93,10 +100,14 @@ module mgt_ring_agent
     list.push_back(key);
   endfunction
 
-  function automatic void check_answer(logic [RING_BITS-1:0] request, logic [RING_BITS-1:0] answer);
+  // A copy that reaches the node more than REPEAT_WINDOW edges after the
+  // previous equal one is a new request and may not be answered done.
+  function automatic void check_answer(logic [RING_BITS-1:0] request, logic [RING_BITS-1:0] answer,
+                                       int request_edge);
     logic [RING_BITS-1:0] key = request_key(request);
     logic [RING_BITS-1:0] next_held [$];
     bit                   was_held  = 1'b0;
+    int                   gap       = copy_edges.exists(key) ? request_edge - copy_edges[key] : 0;
 
     answered++;
     if (answer[45:40] != request[45:40] || answer[39:32] != request[39:32])
@@ -123,17 +134,24 @@ module mgt_ring_agent
       RING_DONE: begin
         if (!was_held)
           fail($sformatf("ring done %h for request %h that no access was started for", answer, request));
+        else if (gap > REPEAT_WINDOW)
+          fail($sformatf("ring done %h for request %h whose previous equal copy reached the node %0d ring cycles earlier; past %0d cycles an equal request is new and is answered retry",
+                         answer, request, gap, REPEAT_WINDOW));
         if (request[47:46] == RING_WRITE && answer[31:0] != request[31:0])
           fail($sformatf("ring done %h does not return the written data of %h", answer, request));
         idle_possible = 1'b1;
         held_possible.delete();
+        copy_edges.delete();
       end
       default:
         fail($sformatf("ring request %h answered with type %b", request, answer[47:46]));
     endcase
+    if (answer[47:46] != RING_DONE)
+      copy_edges[key] = request_edge;
   endfunction
 
   always @(posedge ring_clk) begin
+    ring_edge++;
     if (!ring_rst_n) begin
       if (live && ring_out_valid)
         fail("ring_out_valid high at a ring_clk edge in ring reset");
@@ -146,6 +164,7 @@ module mgt_ring_agent
       release_edges = 0;
       idle_possible = 1'b1;
       held_possible.delete();
+      copy_edges.delete();
     end else if (live) begin
       if (release_edges < 4)
         release_edges++;
@@ -168,7 +187,7 @@ module mgt_ring_agent
           lost[sampled_id] = 1'b1;
       end else if (sampled_data[45:40] == RING_NODE &&
                    (sampled_data[47:46] == RING_READ || sampled_data[47:46] == RING_WRITE)) begin
-        check_answer(sampled_data, ring_out_data);
+        check_answer(sampled_data, ring_out_data, sampled_edge);
         if (sampled_id != 0)
           responses[sampled_id] = ring_out_data;
       end else begin
@@ -181,6 +200,9 @@ module mgt_ring_agent
       sampled_valid = ring_in_valid;
       sampled_data  = ring_in_data;
       sampled_id    = driven_id;
+      sampled_edge  = ring_edge;
+      if (ring_in_valid && driven_id != 0)
+        sample_edges[driven_id] = ring_edge;
     end
   end
 
@@ -192,6 +214,9 @@ module mgt_ring_agent
   // generated model small.
   class ring_master;
 
+    // Node sampling edge of the last message sent, -1 when it was lost
+    int last_edge = -1;
+
     // Send one message and return its answer, or lost when a ring reset took it.
     task send(input logic [RING_BITS-1:0] message, output logic [RING_BITS-1:0] answer,
                         output bit was_lost);
@@ -200,10 +225,21 @@ module mgt_ring_agent
       send_ids.push_back(id);
       while (!responses.exists(id) && !lost.exists(id))
         @(posedge ring_clk);
-      was_lost = lost.exists(id);
-      answer   = was_lost ? '0 : responses[id];
+      was_lost  = lost.exists(id);
+      answer    = was_lost ? '0 : responses[id];
+      last_edge = !was_lost && sample_edges.exists(id) ? sample_edges[id] : -1;
       responses.delete(id);
       lost.delete(id);
+      sample_edges.delete(id);
+    endtask
+
+    // Returns just after ring_clk edge 'target', before the driver acts on
+    // it, so that a message sent at once is sampled at the next edge.
+    task wait_edge(input int target);
+      do begin
+        @(posedge ring_clk);
+        #(0.1);
+      end while (ring_edge < target);
     endtask
 
     // Repeat a request until it is answered done.
@@ -211,7 +247,8 @@ module mgt_ring_agent
                           output logic [31:0] result);
       logic [RING_BITS-1:0] answer;
       bit                   was_lost;
-      int                   tries = 0;
+      int                   tries         = 0;
+      int                   previous_edge = -1;
 
       if (master_busy)
         fail("two ring accesses started at once by the testbench");
@@ -219,6 +256,10 @@ module mgt_ring_agent
       result      = '0;
       forever begin
         send({kind, RING_NODE, address, data}, answer, was_lost);
+        if (previous_edge >= 0 && last_edge - previous_edge > REPEAT_WINDOW)
+          fail($sformatf("ring master repeat of type %b to address %h reached the node %0d ring cycles after the copy before, past the %0d-cycle repeat window",
+                         kind, address, last_edge - previous_edge, REPEAT_WINDOW));
+        previous_edge = last_edge;
         if (!was_lost && answer[47:46] == RING_DONE) begin
           result = answer[31:0];
           break;

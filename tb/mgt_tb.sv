@@ -1183,6 +1183,260 @@ module mgt_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Age order between the ports
+    // -------------------------------------------------------------------------
+    localparam int REFUSED_EDGES = 24;
+
+    function string bank_name(logic [11:0] group);
+      return $sformatf("slice %0d bank %0d", group[2:0], group[3]);
+    endfunction
+
+    // Lookups to one group at every edge until none has been taken for a
+    // while, then the waiting one is withdrawn. Returns the count taken.
+    task fill_lookup_port(input logic [11:0] group, output int taken);
+      longint start   = model.lookups_taken;
+      int     refused = 0;
+      for (int i = 0; i < 1000 && refused < REFUSED_EDGES; i++) begin
+        if (lookup_queue.size() < 2)
+          lookup_queue.push_back(make_lookup(group));
+        // Read after the monitor has marked this edge's transfers and before
+        // the drivers move on.
+        @(posedge core_clk);
+        #(0.05);
+        refused = lookup_valid && !lookup_taken ? refused + 1 : 0;
+      end
+      lookup_queue.delete();
+      taken = int'(model.lookups_taken - start);
+      if (refused < REFUSED_EDGES)
+        fail($sformatf("testbench: lookup_ready never stayed low with lookups to %h offered and both buses stalled",
+                       group));
+    endtask
+
+    // Returns the edges that the update waited, or -1 when it was still
+    // waiting after 'limit'. A refused update stays offered.
+    task offer_update(input logic [UPDATE_BITS-1:0] update, input int limit, output int waited);
+      update_queue.push_back(update);
+      waited = 0;
+      while (update_queue.size() > 0 && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (update_queue.size() > 0)
+        waited = -1;
+    endtask
+
+    task expect_updates_applied(input string where);
+      logic [31:0] value;
+      ring.master.read(REG_UPDATES, value);
+      if (value != model.updates_count)
+        fail($sformatf("UPDATES read %0d, expected %0d, %s: an update waits only for older requests to its own bank",
+                       value, model.updates_count, where));
+    endtask
+
+    // Two lookups to a full bank wait in the lookup skid buffer, and updates
+    // to other banks must still be taken and applied.
+    task update_beside_full_bank(input logic [11:0] full, output int fill_count);
+      logic [11:0] others [$];
+      int          waited;
+
+      others.push_back(group_of(full[2:0] + 3'd2, full[3], 60));
+      others.push_back(group_of(full[2:0], !full[3], 61));
+      for (int k = 1; k < SLICES; k++)
+        if (k != 2)
+          others.push_back(group_of(full[2:0] + 3'(k), k % 2, 61 + k));
+      set_ready(0, 0);
+      cycles(4);
+      fill_lookup_port(full, fill_count);
+      $display("NOTE %0d lookups to %s taken before lookup_ready stayed low", fill_count, bank_name(full));
+
+      offer_update(make_update(OP_JOIN, BITMAP_LOCAL, others[0], random_mask(20)), 8, waited);
+      if (waited < 0)
+        fail($sformatf("an update to %s was refused with the update port empty", bank_name(others[0])));
+      cycles(8);
+      expect_updates_applied($sformatf("with an update to %s taken behind two lookups waiting for full %s",
+                                       bank_name(others[0]), bank_name(full)));
+
+      for (int i = 1; i < others.size(); i++) begin
+        offer_update(make_update(OP_JOIN, i % 2, others[i], random_mask(20)), 16, waited);
+        if (waited < 0) begin
+          fail($sformatf("update %0d to %s not taken in 16 cycles while only %s is full: the update port must keep taking updates for banks with room",
+                         i + 1, bank_name(others[i]), bank_name(full)));
+          break;
+        end
+      end
+      if (waited >= 0) begin
+        cycles(8);
+        expect_updates_applied($sformatf("after %0d updates to banks with room, beside full %s",
+                                         others.size(), bank_name(full)));
+      end
+
+      drain();
+      foreach (others[i])
+        lookup_queue.push_back(make_lookup(others[i]));
+      lookup_queue.push_back(make_lookup(full));
+      drain();
+    endtask
+
+    // Bank of 'full' filled to its last credit by lookups 40 cycles apart,
+    // then lookups to the other slices. With 'held', two updates to 'full'
+    // wait in the update skid buffer first, and the lookups must pass them.
+    // Without, the bank must take exactly two more lookups, which shows
+    // that 'fill' left it just full.
+    task lookups_beside_updates(input logic [11:0] full, input logic [11:0] spread [$], input int fill,
+                                input bit held);
+      longint start;
+      int     waited;
+      int     taken;
+
+      set_ready(0, 0);
+      for (int i = 0; i < fill; i++) begin
+        lookup_queue.push_back(make_lookup(full));
+        cycles(40);
+      end
+      if (held) begin
+        offer_update(make_update(OP_LEAVE, BITMAP_FABRIC, full, random_mask(30)), 8, waited);
+        if (waited >= 0)
+          offer_update(make_update(OP_LEAVE, BITMAP_LOCAL, full, random_mask(30)), 8, waited);
+        if (waited < 0)
+          fail($sformatf("two updates to full %s not taken with the update port empty", bank_name(full)));
+        cycles(4);
+      end
+
+      start = model.lookups_taken;
+      foreach (spread[i])
+        lookup_queue.push_back(make_lookup(spread[i]));
+      cycles(300);
+      taken = int'(model.lookups_taken - start);
+      if (taken < spread.size())
+        fail($sformatf("%0d of %0d lookups to the other slices taken in 300 cycles beside full %s%s",
+                       taken, spread.size(), bank_name(full),
+                       held ? " with two older updates to it waiting: a lookup waits only for older updates to its own bank"
+                            : ": a full bank queue holds only lookups to its own bank"));
+
+      if (held) begin
+        lookup_queue.push_back(make_lookup(full));
+      end else if (taken == spread.size()) begin
+        fill_lookup_port(full, taken);
+        if (taken != 2)
+          fail($sformatf("testbench: %0d lookups to %s filled its queue, but %0d more were then taken",
+                         fill, bank_name(full), taken));
+      end
+      drain();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring repeat window
+    // -------------------------------------------------------------------------
+    localparam int REPEAT_WINDOW = 96;
+
+    // One copy of a request, which must be answered retry on an idle node.
+    // Returns the edge at which the node sampled it.
+    task ring_first_copy(input logic [1:0] kind, input logic [7:0] address, input logic [31:0] data,
+                         output int first);
+      logic [RING_BITS-1:0] answer;
+      bit                   was_lost;
+      ring.master.expect_read(REG_ID, BLOCK_ID, "ID before a request is abandoned");
+      ring.master.send({kind, RING_NODE, address, data}, answer, was_lost);
+      first = ring.master.last_edge;
+      if (was_lost || answer[47:46] != RING_RETRY)
+        fail($sformatf("first copy of a ring request to %h on an idle node answered %h, expected retry",
+                       address, answer));
+    endtask
+
+    // A read abandoned after its retry, then a new equal read long after
+    task ring_late_read();
+      logic [11:0] empty [$];
+      logic [31:0] value;
+      int          first;
+      int          gap;
+
+      ring_first_copy(RING_READ, REG_LOOKUPS, $urandom(), first);
+      quiet_groups(empty);
+      for (int i = 0; i < 500; i++)
+        lookup_queue.push_back(make_lookup(empty[i % empty.size()]));
+      wait_sent();
+      cycles(20);
+      gap = ring.ring_edge - first;
+      ring.master.read(REG_LOOKUPS, value);
+      if (value != model.lookups_count)
+        fail($sformatf("LOOKUPS read %0d, expected %0d, by a read sent %0d ring cycles after an equal read was abandoned, with 500 lookups between: past %0d cycles an equal request is new, and its done answers an access performed after it was sent",
+                       value, model.lookups_count, gap, REPEAT_WINDOW));
+    endtask
+
+    // The same with a clearing write of COPIES and copies between
+    task ring_late_write();
+      logic [31:0] data = $urandom();
+      logic [31:0] value;
+      int          first;
+      int          gap;
+
+      ring_first_copy(RING_WRITE, REG_COPIES, data, first);
+      for (int i = 0; i < 200; i++)
+        lookup_queue.push_back(make_lookup(groups[i % groups.size()]));
+      drain();
+      cycles(20);
+      gap = ring.ring_edge - first;
+      ring_write(REG_COPIES, data);
+      ring.master.read(REG_COPIES, value);
+      if (value != model.copies_count) begin
+        fail($sformatf("COPIES read %0d, expected %0d, after a clearing write sent %0d ring cycles after an equal write was abandoned: past %0d cycles an equal write is new and must be performed",
+                       value, model.copies_count, gap, REPEAT_WINDOW));
+        model.copies_count = value;
+      end
+    endtask
+
+    // A read of LOOKUPS abandoned, then an equal copy placed 'gap' ring
+    // cycles later at the node, with a lookup taken at every edge. A value
+    // counted before the late copy was sent shows an answer from the old
+    // access.
+    task ring_window_case(input int gap);
+      logic [RING_BITS-1:0] message = {RING_READ, RING_NODE, REG_LOOKUPS, 32'd0};
+      logic [RING_BITS-1:0] answer;
+      logic [31:0]          value;
+      bit                   was_lost;
+      int                   first;
+      int                   measured;
+      longint               sent_count;
+
+      ring_first_copy(RING_READ, REG_LOOKUPS, '0, first);
+      ring.master.wait_edge(first + gap - 1);
+      sent_count = model.lookups_count;
+      ring.master.send(message, answer, was_lost);
+      measured = ring.master.last_edge - first;
+      if (was_lost || measured != gap) begin
+        fail($sformatf("testbench: late ring copy reached the node %0d ring cycles after the first, not %0d",
+                       measured, gap));
+        return;
+      end
+
+      // The counter trails the port by an edge or two, hence the margin of 4
+      if (measured <= REPEAT_WINDOW) begin
+        if (answer[47:46] != RING_DONE)
+          fail($sformatf("read of LOOKUPS %0d ring cycles after an equal copy answered %h: within %0d cycles it is a repeat and is answered done from the held access",
+                         measured, answer, REPEAT_WINDOW));
+        else if (longint'(answer[31:0]) >= sent_count - 4)
+          fail($sformatf("read of LOOKUPS %0d ring cycles after an equal copy answered done with %0d, counted after it was sent (%0d then): within %0d cycles it is a repeat and is answered from the held access",
+                         measured, answer[31:0], sent_count, REPEAT_WINDOW));
+      end else if (answer[47:46] == RING_DONE) begin
+        fail($sformatf("read of LOOKUPS %0d ring cycles after an equal copy answered done with %0d, counted before it was sent (%0d then): past %0d cycles an equal request is new and is answered retry",
+                       measured, answer[31:0], sent_count, REPEAT_WINDOW));
+      end else begin
+        ring.master.read(REG_LOOKUPS, value);
+        if (longint'(value) < sent_count - 4)
+          fail($sformatf("read of LOOKUPS started %0d ring cycles after an equal copy done with %0d, counted before it was sent (%0d then): a done answers an access performed after its request was sent",
+                         measured, value, sent_count));
+      end
+    endtask
+
+    task ring_repeat_window();
+      int gaps [4] = '{80, 90, 100, 110};
+      count_every_edge();
+      foreach (gaps[i])
+        ring_window_case(gaps[i]);
+      drain();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run bodies
     // -------------------------------------------------------------------------
     logic [11:0] groups [$];
@@ -1315,6 +1569,9 @@ module mgt_tb;
       logic [11:0] other  = group_of(4, 1, 81);
       logic [11:0] beside = group_of(4, 0, 81);
       logic [11:0] pool [$];
+      logic [11:0] spread [$];
+      logic [11:0] full_group;
+      int          fill_count;
       int          levels [8] = '{5, 10, 20, 35, 50, 70, 90, 100};
 
       purpose("queue_order", "full bank queue with lookups and updates to one group in every relative order");
@@ -1368,6 +1625,24 @@ module mgt_tb;
                order_same_edge, order_lookup_next, order_update_next);
       if (order_same_edge < 5 || order_lookup_next < 5 || order_update_next < 5)
         fail("the run did not accept lookups and updates to one group in every relative order");
+
+      // Requests of one port passing older ones of the other bound elsewhere
+      full_group = group_of(6, 1, 50);
+      for (int k = 0; k < 30; k++)
+        spread.push_back(group_of(full_group[2:0] + 3'(1 + k % 7), (k / 7) % 2, 70 + k));
+      groups = spread;
+      groups.push_back(full_group);
+      populate(groups, 20);
+      script(1'b0, '0, 1'b1, make_update(OP_REPLACE, BITMAP_FABRIC, full_group, '1));
+      script(1'b0, '0, 1'b1, make_update(OP_REPLACE, BITMAP_LOCAL, full_group, '1));
+      drain();
+      update_beside_full_bank(full_group, fill_count);
+      lookups_beside_updates(full_group, spread, fill_count - 2, 1'b0);
+      lookups_beside_updates(full_group, spread, fill_count - 2, 1'b1);
+      foreach (groups[i])
+        lookup_queue.push_back(make_lookup(groups[i]));
+      drain();
+
       check_counters("after queue order");
       isolated_lookup(other);
     endtask
@@ -1871,6 +2146,13 @@ module mgt_tb;
       ring.master.expect_read(REG_STATUS, 32'h1, "STATUS read twice");
       ring.foreign_percent = 0;
       ring.master.expect_read(REG_ID, BLOCK_ID, "ID without other traffic");
+      ring.foreign_percent = 40;
+
+      // Requests equal to abandoned ones, inside and past the repeat window
+      ring_late_read();
+      ring_late_write();
+      ring_repeat_window();
+      feed_groups          = groups;
       ring.foreign_percent = 40;
 
       // Instructions
