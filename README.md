@@ -10,28 +10,44 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Routed top level](runs/mgt_top_routed.png)
 
-Both levels pass their whole sign-off runs, SIGNOFF PASS in every mode at
-every corner, and every one of the project's own checks passes on the final
-netlists and layouts, flat timing across both levels included;
-`signoff/pending` is empty. The slice's whole run and `signoff run
---release` on it pass (run slice-final-2). The top is routed to GDS through
-`make top-final` (run top-route-15) with no routing violation; its whole
-run passes with 29 checks, and flat timing passes since the slices' clock
-trunk was set on the top's mean. Release 1.0 has **not** been made yet.
-Its run, `make signoff` from an empty `build/` on a clean checkout of
-commit 0215572, has rebuilt both levels to GDS, every file compared equal
-to the builds recorded here (the GDS and SPEF but for their dates), and
-both levels' whole runs pass in it (SIGNOFF PASS, 29 and 30 checks) with
-all five project checks, and `signoff run --release` passes at both
-levels on that build; `make handoff` has not been run on it
-(`runs/release-1.0.rst`). Until they pass, the
-design is not released. See Open items.
+The top's RTL changed at commit c9afea5, which mends three faults at the
+top: the dispatcher held a request behind two older requests of the other
+port whatever their banks; the ring node answered a new request from the
+held result of an abandoned equal one; and the TAP loaded its held request at
+the edge that raised the request, and reset it from `trst_n`. The dispatcher
+now compares a head with both older requests of the other port, the ring
+node takes an equal copy as a repeat only within 96 `ring_clk` cycles, and the
+TAP loads its held request a `tck` cycle before the request and keeps it
+without reset, as the ring node now also does. The testbench shows each fault
+on the RTL before the mends and passes on the mended RTL (12 of 12 runs);
+coverage and mutants pass at both levels. The slice's RTL is unchanged.
 
-The figures below come from the databases of runs top-route-15 and
-slice-final-2, which `make` made and finds up to date at the commit that
-adds `runs/top-route-15.rst`, where they were recorded. The RTL
-is frozen at commit 3b89925; later commits change only the bench, the
-flow, the constraints and the documents.
+**The top has not yet been laid out with the mends.** Its run, top-route-16
+(`runs/top-route-16.rst`), builds both levels from an empty `build/` on
+commit 7183d11. It had not finished when these documents were written, and
+takes longer than one working session. Until it has passed the top's whole
+sign-off run and the project's checks, the top's layout and sign-off figures
+below are those of top-route-15, built from the RTL before the mends, and say
+nothing of the current RTL. In top-route-16 the slice was rebuilt to its
+views, and its whole sign-off run passes with slice-final-2's figures
+(SIGNOFF PASS, 28 checks, its record 20 of 20).
+
+On the RTL before the mends both levels passed their whole sign-off runs,
+SIGNOFF PASS in every mode at every corner, and every one of the project's
+own checks passed on the final netlists and layouts, flat timing across both
+levels included. The slice's whole run and `signoff run --release` on it
+pass (run slice-final-2). The top was routed to GDS through `make top-final`
+(run top-route-15) with no routing violation; its whole run passed with 29
+checks. A release run of that RTL, `make signoff` from an empty `build/` on
+commit 0215572, repeated both levels byte for byte and passed both levels'
+whole runs, the project checks and `signoff run --release`
+(`runs/release-1.0.rst`); `make handoff` was not run on it, and no release
+has been made. The design is not released. See Open items.
+
+The layout figures below come from the databases of runs top-route-15 and
+slice-final-2, which `make` made and found up to date at the commit that
+adds `runs/top-route-15.rst`, where they were recorded. The function
+figures (testbench, coverage and mutants) are of the current RTL.
 
 The whole block places 241,968 cells, the top's 43,024 and eight slices of
 24,868, against the requirements' estimate of about 206,000 (117%). Hold
@@ -48,10 +64,10 @@ The run names refer to the records in `runs/`.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Copy rate, all slices expanding with updates | at least 7.6 copies/cycle | 7.953 | bench run workload |
-| Lookup to first copy, no contention | at most 13 cycles | 12 | every bench run |
+| Lookup to first copy, no other request or copy in the block (LANES 4) | at most 13 cycles | 12 | every bench run |
 | One slice alone | 4 copies/cycle | 4.000 | bench run single_slice |
 | Testbench | 12 runs pass | 12 of 12 | signoff bench, both levels |
-| Mutants | 26 of 30, 14 of 20 control | top 28 and 19, slice 27 and 19 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 19, slice 27 and 19 | signoff mutants, current RTL |
 | Line and branch coverage | 90% at each level | 100% and 100% at both levels | signoff coverage |
 | Placed cells, whole block | about 206,000 | 241,968 (top 43,024, slice 24,868) | cell census, top-route-15 and slice-final-2 |
 | Slice outline | at most 11,100 um2 | 11,093 um2 | slice-final-2 |
@@ -168,17 +184,16 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **Release 1.0 is not made.** `make signoff` from a clean checkout takes
-  about nine hours of building, about five of them in the top's ECO, port
-  and endpoint stages, and about two more for its sign-off steps: more
-  than one working session holds. Its run (`runs/release-1.0.rst`) was
-  stopped once by a session's end and carried on from the stages'
-  signatures. It passed: build, both levels' whole runs and the project
-  checks, and `signoff run --release` passes on it at both levels (29 and
-  30 checks). `make handoff` has not been run on that build. `signoff run
-  --release` passes on top-route-15's build of the top (30 checks, its
-  record compared with `runs/signoff.csv`), which the release build repeats
-  (the GDS and SPEF but for their dates). The timing views in the
+- **The top is not laid out with the mended RTL.** The RTL change at
+  commit c9afea5 means that the top's layout, its whole sign-off run, the
+  project checks and the hand-off must all be made again (run top-route-16,
+  not finished). Release 1.0, whose run on commit 0215572 passed its build,
+  both levels' whole runs, the project checks and `signoff run --release`,
+  but whose `make handoff` was never run, will not be cut from the RTL
+  before the mends. `make signoff` from a clean checkout takes about nine
+  hours of building on 8 threads (`runs/release-1.0.rst`), more than one
+  working session holds, so a run is carried from session to session on the
+  stages' signatures where its build is kept. The timing views in the
   hand-off rest on the typical-only SRAM model and are estimates.
 - Flat timing passes (top-route-15), but lists only its worst paths per
   clock, all of them the top's lockup latches, which borrow: the worst
@@ -188,13 +203,12 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   top-route-11 -24.5 ps, top-route-10 -37.4 ps, top-route-9 -40.1 ps,
   top-route-8 -51.8 ps, top-route-7 -58.8 ps, top-route-6 -66.2 ps,
   top-route-5 -118.7 ps.
-- Seven mutants survive at the two levels. None can be caught within the
+- Six mutants survive at the two levels. None can be caught within the
   interface specification: four change nothing at the ports (a different
   clear order, an empty queue slot, a first-failure record that is zero
   anyway, a BIST write enable that equals the functional one during BIST) and
-  three move only a cycle that the specification leaves free (when a slice
-  reports idle, by up to two cycles, and when an update behind a lookup is
-  dispatched).
+  two move only a cycle that the specification leaves free (when a slice
+  reports idle, by up to two cycles, one drawn at each level).
 - The specification's estimates of 24,000 cells a slice and 14,000 at the top
   are corrected by the runs to about 19,200 and 25,200 at synthesis. The
   `cells` settings in the specification's limits (48,000 and 28,000) are twice
@@ -205,8 +219,9 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   register write and no port selects it, so their sign-off figures are the
   same.
 
-`signoff/pending` is empty: every sign-off check and every project check passes on the
-builds named above.
+`signoff/pending` is empty. Every sign-off check and every project check
+passed on the builds named above, which are of the RTL before the mends; the
+whole runs have not been made on the current RTL.
 
 ## Layout
 
