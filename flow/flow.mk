@@ -26,10 +26,18 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 # Run one stage script of a level, with its log beside the databases.
 # $(1) level, $(2) stage name, $(3) script, $(4) extra environment
+# A stage that ends with status 3 stopped in an ECO's detailed routing on
+# DRT-1231 and runs again, up to four times in all (flow/scripts/eco_route.tcl).
 define run_stage
 	@mkdir -p build/$(1)/logs
-	LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(4) $(OPENROAD) $(3) > build/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
+	@rm -f build/$(1)/reports/$(2)_no_access.txt
+	: > build/$(1)/logs/$(2).log; run=1; \
+	until LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(4) $(OPENROAD) $(3) >> build/$(1)/logs/$(2).log 2>&1; do \
+	  status=$$?; \
+	  if [ $$status -ne 3 ] || [ $$run -ge 4 ]; then tail -n 30 build/$(1)/logs/$(2).log; exit 1; fi; \
+	  echo "STAGE $(1) $(2) run $$run stopped on DRT-1231, runs again" | tee -a build/$(1)/logs/$(2).log; \
+	  run=$$((run + 1)); \
+	done
 	@grep -h '^STAGE' build/$(1)/logs/$(2).log || true
 endef
 
@@ -245,7 +253,7 @@ build/mgt_slice/5_2_route.odb: build/mgt_slice/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_slice/5_3_eco.signature,build/mgt_slice/5_3_eco.odb, \
-  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_slice/5_3_eco.odb: build/mgt_slice/5_3_eco.signature
 	$(call run_stage,mgt_slice,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
@@ -350,7 +358,7 @@ build/mgt_top/5_2_route.odb: build/mgt_top/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_top/5_3_eco.signature,build/mgt_top/5_3_eco.odb, \
-  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/mgt_top/clock_eco.tcl \
+  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/mgt_top/clock_eco.tcl \
   flow/mgt_top/eco_util.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
@@ -359,7 +367,7 @@ build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
 
 # Repair of the sign-off modes' port checks, on the ECO's routed database
 $(call stage_signature,build/mgt_top/5_4_modes.signature,build/mgt_top/5_4_modes.odb, \
-  build/mgt_top/5_3_eco.odb flow/mgt_top/mode_eco.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  build/mgt_top/5_3_eco.odb flow/mgt_top/mode_eco.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_4_modes.odb: build/mgt_top/5_4_modes.signature
 	$(call run_stage,mgt_top,5_4_modes,flow/mgt_top/mode_eco.tcl)
@@ -367,7 +375,7 @@ build/mgt_top/5_4_modes.odb: build/mgt_top/5_4_modes.signature
 
 # Port registers' clock branches moved to their leaves, on the routed database
 $(call stage_signature,build/mgt_top/5_5_port_clock.signature,build/mgt_top/5_5_port_clock.odb, \
-  build/mgt_top/5_4_modes.odb flow/mgt_top/port_clock.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  build/mgt_top/5_4_modes.odb flow/mgt_top/port_clock.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_5_port_clock.odb: build/mgt_top/5_5_port_clock.signature
 	$(call run_stage,mgt_top,5_5_port_clock,flow/mgt_top/port_clock.tcl)
@@ -375,7 +383,7 @@ build/mgt_top/5_5_port_clock.odb: build/mgt_top/5_5_port_clock.signature
 
 # Port paths on the port registers' new clock arrivals
 $(call stage_signature,build/mgt_top/5_6_port_paths.signature,build/mgt_top/5_6_port_paths.odb, \
-  build/mgt_top/5_5_port_clock.odb flow/mgt_top/port_paths.tcl flow/mgt_top/eco_util.tcl flow/scripts/extract.tcl \
+  build/mgt_top/5_5_port_clock.odb flow/mgt_top/port_paths.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_6_port_paths.odb: build/mgt_top/5_6_port_paths.signature
 	$(call run_stage,mgt_top,5_6_port_paths,flow/mgt_top/port_paths.tcl)
@@ -384,7 +392,7 @@ build/mgt_top/5_6_port_paths.odb: build/mgt_top/5_6_port_paths.signature
 # Last setup and hold misses of the sign-off modes, by cell swaps on the
 # routed database
 $(call stage_signature,build/mgt_top/5_7_endpoints.signature,build/mgt_top/5_7_endpoints.odb, \
-  build/mgt_top/5_6_port_paths.odb flow/mgt_top/endpoint_eco.tcl flow/mgt_top/endpoint_table.tcl \
+  build/mgt_top/5_6_port_paths.odb flow/mgt_top/endpoint_eco.tcl flow/scripts/eco_route.tcl flow/mgt_top/endpoint_table.tcl \
   flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_7_endpoints.odb: build/mgt_top/5_7_endpoints.signature
 	$(call run_stage,mgt_top,5_7_endpoints,flow/mgt_top/endpoint_eco.tcl)
@@ -394,7 +402,7 @@ build/mgt_top/5_7_endpoints.odb: build/mgt_top/5_7_endpoints.signature
 # outline and pins in TOP_ECO_VT, so that nothing is placed or routed again.
 # This stage and those after it load that Vt's libraries besides the flow's.
 $(call stage_signature,build/mgt_top/5_8_vt.signature,build/mgt_top/5_8_vt.odb, \
-  build/mgt_top/5_7_endpoints.odb flow/mgt_top/endpoint_eco.tcl flow/mgt_top/endpoint_table.tcl \
+  build/mgt_top/5_7_endpoints.odb flow/mgt_top/endpoint_eco.tcl flow/scripts/eco_route.tcl flow/mgt_top/endpoint_table.tcl \
   flow/scripts/extract.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS), \
   TOP_ECO_VT TOP_VT_SETUP_MARGIN TOP_VT_PORT_SETUP_MARGIN TOP_VT_MAX_STEPS)
 build/mgt_top/5_8_vt.odb: build/mgt_top/5_8_vt.signature

@@ -67,6 +67,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
+source flow/scripts/eco_route.tcl
 
 file mkdir $build/reports
 file mkdir $build/logs
@@ -944,7 +945,7 @@ if {$::swap_kind eq "vt"} {
   global_connect
   check_supplies
 
-  detailed_route \
+  eco_detailed_route \
     -output_drc $build/reports/${output_stage}_drc.rpt \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]

@@ -56,6 +56,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
+source flow/scripts/eco_route.tcl
 source flow/mgt_top/eco_util.tcl
 
 file mkdir $build/reports
@@ -633,7 +634,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-detailed_route \
+eco_detailed_route \
   -output_drc $build/reports/5_5_port_clock_drc.rpt \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

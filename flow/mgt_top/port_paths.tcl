@@ -34,6 +34,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
+source flow/scripts/eco_route.tcl
 source flow/mgt_top/eco_util.tcl
 
 file mkdir $build/reports
@@ -653,7 +654,7 @@ if {$changed == 0} {
   exit 0
 }
 
-detailed_route \
+eco_detailed_route \
   -output_drc $build/reports/5_6_port_paths_drc.rpt \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]

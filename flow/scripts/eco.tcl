@@ -22,6 +22,7 @@
 source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
+source flow/scripts/eco_route.tcl
 
 file mkdir $build/reports
 set report $build/reports/5_3_eco_timing.txt
@@ -35,10 +36,24 @@ if {![info exists ::env(ECO_ROUND)]} {
   set database $build/5_2_route.odb
   set spef {}
   for {set round 1} {$round <= $rounds} {incr round} {
-    file delete $build/reports/5_3_eco_round$round.status
-    exec env ECO_ROUND=$round ECO_INPUT=$database ECO_INPUT_SPEF=$spef ECO_LAST=[expr {$round == $rounds}] \
-      openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/scripts/eco.tcl \
-      >@ stdout 2>@ stderr
+    file delete $build/reports/5_3_eco_round$round.status $build/reports/5_3_eco_no_access.txt
+    # A round that ends with status 3 stopped in detailed routing on DRT-1231
+    # and runs again (eco_route.tcl).
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {
+        exec env ECO_ROUND=$round ECO_INPUT=$database ECO_INPUT_SPEF=$spef ECO_LAST=[expr {$round == $rounds}] \
+          openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/scripts/eco.tcl \
+          >@ stdout 2>@ stderr
+      } message options]
+      if {!$failed} {
+        break
+      }
+      set code [dict get $options -errorcode]
+      if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= 4} {
+        error "$level: ECO round $round failed: $message"
+      }
+      puts "STAGE $level eco round $round run $attempt stopped on DRT-1231, runs again"
+    }
     set in [open $build/reports/5_3_eco_round$round.status]
     set status [string trim [read $in]]
     close $in
@@ -290,7 +305,7 @@ if {$changed == 0} {
   exit 0
 }
 
-detailed_route \
+eco_detailed_route \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -verbose 1
 set violations [drt::detailed_route_num_drvs]
