@@ -253,7 +253,7 @@ build/mgt_slice/5_2_route.odb: build/mgt_slice/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_slice/5_3_eco.signature,build/mgt_slice/5_3_eco.odb, \
-  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
+  build/mgt_slice/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/hold_cells.tcl flow/scripts/extract.tcl $(SLICE_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_slice/5_3_eco.odb: build/mgt_slice/5_3_eco.signature
 	$(call run_stage,mgt_slice,5_3_eco,flow/scripts/eco.tcl)
 	$(record_inputs)
@@ -358,7 +358,7 @@ build/mgt_top/5_2_route.odb: build/mgt_top/5_2_route.signature
 
 # Repair on extracted parasitics, and routing of the nets that it changed
 $(call stage_signature,build/mgt_top/5_3_eco.signature,build/mgt_top/5_3_eco.odb, \
-  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/mgt_top/clock_eco.tcl \
+  build/mgt_top/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/hold_cells.tcl flow/scripts/extract.tcl flow/mgt_top/clock_eco.tcl \
   flow/mgt_top/eco_util.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
@@ -367,7 +367,7 @@ build/mgt_top/5_3_eco.odb: build/mgt_top/5_3_eco.signature
 
 # Repair of the sign-off modes' port checks, on the ECO's routed database
 $(call stage_signature,build/mgt_top/5_4_modes.signature,build/mgt_top/5_4_modes.odb, \
-  build/mgt_top/5_3_eco.odb flow/mgt_top/mode_eco.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+  build/mgt_top/5_3_eco.odb flow/mgt_top/mode_eco.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/hold_cells.tcl flow/scripts/extract.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_4_modes.odb: build/mgt_top/5_4_modes.signature
 	$(call run_stage,mgt_top,5_4_modes,flow/mgt_top/mode_eco.tcl)
@@ -383,7 +383,7 @@ build/mgt_top/5_5_port_clock.odb: build/mgt_top/5_5_port_clock.signature
 
 # Port paths on the port registers' new clock arrivals
 $(call stage_signature,build/mgt_top/5_6_port_paths.signature,build/mgt_top/5_6_port_paths.odb, \
-  build/mgt_top/5_5_port_clock.odb flow/mgt_top/port_paths.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+  build/mgt_top/5_5_port_clock.odb flow/mgt_top/port_paths.tcl flow/mgt_top/eco_util.tcl flow/scripts/eco_route.tcl flow/scripts/hold_cells.tcl flow/scripts/extract.tcl \
   $(TOP_SCRIPTS) $(BACKEND_SCRIPTS))
 build/mgt_top/5_6_port_paths.odb: build/mgt_top/5_6_port_paths.signature
 	$(call run_stage,mgt_top,5_6_port_paths,flow/mgt_top/port_paths.tcl)

@@ -31,6 +31,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
 source flow/scripts/eco_route.tcl
+source flow/scripts/hold_cells.tcl
 source flow/mgt_top/eco_util.tcl
 
 file mkdir $build/reports
@@ -305,7 +306,7 @@ foreach inst [$block getInsts] {
 # hold margin of 6 ps stands for the typical corner, which the flow does not
 # load and sign-off times with a reference register of its own.
 set_max_fanout 8 [current_design]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+free_hold_cells
 if {$setup_slack < 25} {
   rehang_hold_buffers 25 10
   report_corner_slacks modes_rehung $report
@@ -314,14 +315,14 @@ repair_port_hold 6 10
 report_corner_slacks modes_hold $report
 lassign [worst_slacks] setup_slack hold_slack slew_misses
 if {$setup_slack < 0} {
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
-                -skip_buffer_removal} message]} {
+  if {[catch {without_hold_cells {repair_timing -setup -setup_margin 10 -repair_tns 100 \
+                -max_utilization 80 -skip_buffer_removal}} message]} {
     puts "modes setup repair stopped: $message"
   }
   repair_port_hold 6 10
 }
 if {[sta::max_slew_violation_count] > 0} {
-  if {[catch {repair_design -slew_margin 20 -max_utilization 80} message]} {
+  if {[catch {without_hold_cells {repair_design -slew_margin 20 -max_utilization 80}} message]} {
     puts "modes slew repair stopped: $message"
   }
 }

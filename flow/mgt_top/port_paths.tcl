@@ -35,6 +35,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
 source flow/scripts/eco_route.tcl
+source flow/scripts/hold_cells.tcl
 source flow/mgt_top/eco_util.tcl
 
 file mkdir $build/reports
@@ -565,7 +566,7 @@ proc split_long_wires {wire_limit hold_margin} {
 # hold margin of 6 ps stands for the typical corner, which the flow does not
 # load and sign-off times with a reference register of its own.
 set_max_fanout 8 [current_design]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+free_hold_cells
 puts [format "STAGE %s port paths start: register setup %.1f ps" $level [worst_register_setup]]
 set repeaters [split_long_wires 30 20]
 puts "STAGE $level port paths long-wire repeaters $repeaters"
@@ -584,8 +585,8 @@ repair_port_hold 6 20
 repair_port_hold 3 10
 report_corner_slacks port_paths_hold $report
 if {[worst_register_setup] < 0} {
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
-                -skip_buffer_removal} message]} {
+  if {[catch {without_hold_cells {repair_timing -setup -setup_margin 10 -repair_tns 100 \
+                -max_utilization 80 -skip_buffer_removal}} message]} {
     puts "port paths setup repair stopped: $message"
   }
   trim_delay_cells 25 6
@@ -593,7 +594,7 @@ if {[worst_register_setup] < 0} {
   repair_port_hold 3 10
 }
 if {[sta::max_slew_violation_count] > 0} {
-  if {[catch {repair_design -slew_margin 20 -max_utilization 80} message]} {
+  if {[catch {without_hold_cells {repair_design -slew_margin 20 -max_utilization 80}} message]} {
     puts "port paths slew repair stopped: $message"
   }
 }

@@ -23,6 +23,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/floorplan_util.tcl
 source flow/scripts/report_util.tcl
 source flow/scripts/eco_route.tcl
+source flow/scripts/hold_cells.tcl
 
 file mkdir $build/reports
 set report $build/reports/5_3_eco_timing.txt
@@ -202,7 +203,8 @@ if {$level eq "mgt_top" && $round == 1} {
 # -----------------------------------------------------------------------------
 # Slew first, where routing left pins over the slow corner's limit (18 at
 # the top in the whole sign-off run of top-route-4), then hold, with the HB
-# hold cells freed at the top as in the earlier stages. Setup follows with
+# hold cells freed at the top as in the earlier stages, for hold repair only
+# (hold_cells.tcl). Setup follows with
 # the same utilisation limit as before, and hold again, since upsizing for
 # setup took hold from -2.5 ps to -28.8 ps at SS in top-route-6's ECO.
 #
@@ -215,7 +217,7 @@ set_max_fanout 8 [current_design]
 set setup_margin 5
 set slew_margin  10
 if {$level eq "mgt_top"} {
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  free_hold_cells
   set setup_margin 25
   set slew_margin  20
   if {$setup_slack < $setup_margin} {
@@ -224,7 +226,7 @@ if {$level eq "mgt_top"} {
   }
 }
 if {$slew_misses > 0} {
-  if {[catch {repair_design -slew_margin $slew_margin -max_utilization 80} message]} {
+  if {[catch {without_hold_cells {repair_design -slew_margin $slew_margin -max_utilization 80}} message]} {
     puts "eco slew repair stopped: $message"
   }
   puts "STAGE $level eco slew misses after repair [sta::max_slew_violation_count]"
@@ -242,8 +244,8 @@ repair_hold
 # (signal 11 in estimateSlewsAfterBufferRemoval, run top-route-4), so it is
 # skipped here.
 if {[sta::worst_slack -scene slow -max] < $setup_margin} {
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 \
-                -skip_buffer_removal} message]} {
+  if {[catch {without_hold_cells {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+                -max_utilization 80 -skip_buffer_removal}} message]} {
     puts "eco setup repair stopped: $message"
   }
   if {$level eq "mgt_top"} {
