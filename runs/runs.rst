@@ -324,3 +324,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      -
      -
      -
+   * - top-route-16
+     - top
+     - in progress: the mended RTL, routed with 0 violations; the ECO stages running again from 5_3_eco after two flow mends (figures of the global and detailed route stages)
+     - -53.6
+     - -1,182
+     - -115.7
+     - 0
+     - 0
+     - 238,854 (every instance)
+     - 64.6%

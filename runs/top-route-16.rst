@@ -1,0 +1,173 @@
+=============================================================================
+top-route-16: both levels rebuilt on the mended top RTL
+=============================================================================
+
+top-route-16 lays the top out again on the RTL of commit c9afea5, which
+mends three faults at the top (the dispatcher's age order, the ring node's
+answer to a request after an abandoned equal one, and the TAP's held
+request). The flow, the constraints and the slice's RTL are those of
+top-route-15. The run is not finished: the top's build takes longer than one
+working session, and this record gives what it had reached when it was
+written.
+
+The run
+=======
+
+A fresh clone with ``build/`` linked to an empty folder and an empty
+environment but for ``PATH``, ``FLOW_HOME`` and ``HOME``. The slice was
+built first, on commit 4cc8f27 (the RTL before the mends)::
+
+    make THREADS=8 NUM_CORES=8 slice-final slice-views
+
+and the clone was then moved to commit 7183d11, which carries the mended RTL,
+for the rest::
+
+    make THREADS=10 NUM_CORES=10 slice-final slice-views top-final
+
+The slice's synthesis signature covers every RTL file, so the slice was
+synthesized again on the new RTL. Its netlist came out the same, and every
+later slice stage was found up to date. The slice's stages ran on 8 threads,
+as slice-final-2's did, and the top's on 10. The stages repeat exactly only
+at the same thread count, so a rebuild of this run must use 10 threads for
+the top.
+
+The slice
+=========
+
+The 13 stage lines that the records of slice-place-2 and slice-final-2
+quote appear unchanged in this run's log; only the stage times differ
+(place 124 s, route 1,412 s, against 316 s and 2,603 s). On this build::
+
+    signoff run signoff/mgt_slice.toml -j 4
+    SIGNOFF PASS mgt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mgt_slice.toml --release -j 4
+    SIGNOFF PASS mgt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first run had no locked limits beside the clone to compare, so its lock
+check was not applicable; the release run had them and its lock check
+passed. Setup +8.875 ps and hold +5.921 ps, and the record check compared
+20 of 20 figures with ``runs/signoff.csv``.
+
+The top, stage by stage
+=======================
+
+Stage figures as the stages print them (SS unless marked FF, ps)::
+
+    STAGE mgt_top place instances 42194
+    STAGE mgt_top place setup WNS -1.7 TNS -2.1 hold WNS 13.2 ps
+    STAGE mgt_top cts slow setup WNS -2.7 TNS -5.2 hold WNS -49.8 TNS -378.2 ps
+    STAGE mgt_top grt overflow 0
+    STAGE mgt_top grt slow setup WNS -53.6 TNS -1182.4 hold WNS -115.7 TNS -2763.0 ps
+    STAGE mgt_top grt fast setup WNS 0.0 TNS 0.0 hold WNS -112.8 TNS -2832.3 ps
+    STAGE mgt_top route DRC violations 0
+    STAGE mgt_top route antenna nets 0
+    STAGE mgt_top eco round 1: setup -51.6 ps, hold -121.6 ps, 19 slew misses
+    STAGE mgt_top eco_round1_repaired slow setup WNS 0.0 TNS 0.0 hold WNS 6.0 TNS 0.0 ps
+
+Stage times, in seconds on 10 threads: floorplan 6, pdn 159, place 394,
+tree 413, cts 482, grt 1,550, route 2,830.
+
+The ECO's first round stopped in routing
+========================================
+
+The first round of ``5_3_eco`` repaired slew, hold and setup (1,197 nets
+changed, 282 new cells), legalised the new and resized cells, and routed
+the changed nets. The router's first two iterations ran 14 and 15 minutes
+on 10 threads and left 5,468 and then 557 violations; 2.5 minutes into the
+third it stopped::
+
+    [ERROR DRT-1231] Pin g_copy_buffer\[3\].u_copy_buffer.g_entry\[1\].data\[7\]$_DFF_P_/SE does not have access point
+
+and with it the stage and the make (exit 2). What was read and tried,
+on databases written by a copy of the round's script at two points:
+after the repair, and after legalisation and fill, just ahead of the
+router:
+
+- The register, its neighbours and all its nets (the SE net, ``net21109``,
+  has 8 pins) are the same in the routed database and in the ECO's: the
+  ECO neither moved nor touched them.
+- The SE pin has one preferred access point in both databases, and no
+  SE pin of any ``SDFHx1`` in the ECO's database lacks one.
+- Routing the database written just ahead of the router, in a session of
+  its own on 7 threads, stopped the same way at the same pin (5,468 and
+  557 violations after the first two iterations). Running ``pin_access``
+  ahead of the router changed nothing.
+
+The cause inside the router was not found. The sign-off tool's notes on
+closing (``signoff help closing``, the ASAP7 notes at 20,000 cells and
+more) record the same stop on nets that an ECO had not touched, and a
+remedy:
+take those nets' wires off too and route again. The flow now does that
+(``flow/scripts/eco_route.tcl``, commit f083b47): every ECO stage that
+routes records a pin named by DRT-1231 and ends with status 3, and its
+driver runs it again from its input, up to four runs, each of which first
+takes off the wires of the recorded pins' nets so that the router routes
+them anew from their guides. The stage then resumed from ``5_3_eco`` on
+the same build (the slice's ``5_3_eco`` ran again on the new script, had
+nothing to repair and left its database unchanged, so no later slice stage
+ran).
+
+Function on the current RTL
+===========================
+
+``make test`` at commit aca159c: testbench 12 of 12 runs, line and branch
+coverage 100% and 100% at both levels, mutants at the top 29 of 30 and 19
+of 20 (two others proved equivalent), at the slice 27 of 30 and 19 of 20.
+Early sign-off of the top's constraints passes on the new synthesized
+netlist.
+
+The ECO stages with the remedy
+==============================
+
+``make THREADS=10 NUM_CORES=10 top-final`` from commit f083b47, resuming at
+``5_3_eco``. Round 1 stopped on DRT-1231 at the same pin after the same
+repair, and ran again with ``net21109`` routed anew; that run routed with
+0 violations::
+
+    STAGE mgt_top eco round 1 run 1 stopped on DRT-1231, runs again
+    STAGE mgt_top 5_3_eco routes net net21109 anew, for pin g_copy_buffer\[3\].u_copy_buffer.g_entry\[1\].data\[7\]$_DFF_P_/SE (DRT-1231 in an earlier run)
+    STAGE mgt_top eco DRC violations 0
+    STAGE mgt_top eco round 1 routed: setup -56.9 ps, hold -20.6 ps, 3 slew misses
+    STAGE mgt_top eco changed nets 363 new cells 100
+    STAGE mgt_top eco round 2 routed: setup -71.3 ps, hold 5.1 ps, 1 slew misses
+    STAGE mgt_top 5_3_eco 8253 s
+    STAGE mgt_top modes routed: setup -233.9 ps, hold -15.7 ps, 0 slew misses
+    STAGE mgt_top port_clock slow setup WNS -234.7 TNS -3962.5 hold WNS -21.6 TNS -26.6 ps
+    STAGE mgt_top port_clock fast setup WNS 0.0 TNS 0.0 hold WNS -44.7 TNS -765.5 ps
+
+Round 1's routing ran 14.4 minutes in each of its first two iterations
+whatever the number of changed nets (1,197 in round 1, 363 in round 2),
+so each ECO stage that routes costs at least half an hour here.
+
+HB delay cells as repeaters
+---------------------------
+
+Setup after ``5_4_modes`` (-233.9 ps at SS, routed) was far worse than
+the stage's 25 ps aim. Read in a timing session of the stage's database and
+extraction, the worst path runs from ``update_valid`` to
+``u_update_skid.tail_older[0]`` through two ``HB3xp67`` delay cells named
+as fanout buffers (``fanout33660``, ``fanout33659``), each driving 8 loads
+(9.1 and 5.6 fF) with 130 and 85 ps of slew, 115 and 95 ps of delay. The
+top's ECO stages free the HB delay cells, which the platform bars, for
+hold repair, and left them free for ``repair_design`` and the setup repair
+as well: the databases hold 24 HB cells named as fanout, wire or slew
+repeaters after ``5_3_eco`` and 32 after ``5_4_modes``. After ``5_3_eco``
+the worst path was of another kind, ``copy0_ready`` through a hold buffer
+(``hold33019``, HB4xp67) that drives 7.4 fF with 116 ps of slew, -71.5 ps.
+
+Commit 22a5f94 bars the HB cells again around ``repair_design`` and the
+setup repair in ``5_3_eco``, ``5_4_modes`` and ``5_6_port_paths``
+(``flow/scripts/hold_cells.tcl``). ``5_6_port_paths`` was stopped, and the
+top's stages run again from ``5_3_eco``; the figures above are of the
+superseded stages and stand only as the record of the fault.
+
+What is left
+============
+
+The top's stages from ``5_3_eco`` on (running again from commit 22a5f94
+when this record was written), its final stage and GDS merge, its
+whole sign-off run with ``--record``, the project checks on both final
+netlists, the layout pictures and figures, the chain tables of the test
+description and the hand-off. Nothing of the top's sign-off has been run on
+this build.

@@ -23,14 +23,20 @@ on the RTL before the mends and passes on the mended RTL (12 of 12 runs);
 coverage and mutants pass at both levels. The slice's RTL is unchanged.
 
 **The top has not yet been laid out with the mends.** Its run, top-route-16
-(`runs/top-route-16.rst`), builds both levels from an empty `build/` on
-commit 7183d11. It had not finished when these documents were written, and
-takes longer than one working session. Until it has passed the top's whole
-sign-off run and the project's checks, the top's layout and sign-off figures
-below are those of top-route-15, built from the RTL before the mends, and say
-nothing of the current RTL. In top-route-16 the slice was rebuilt to its
-views, and its whole sign-off run passes with slice-final-2's figures
-(SIGNOFF PASS, 28 checks, its record 20 of 20).
+(`runs/top-route-16.rst`), builds both levels from an empty `build/`. The
+top is placed, its clock tree built and routed with 0 violations on the
+mended RTL. Its ECO stages found two faults of the flow, now mended: the
+router stopped the first ECO round with DRT-1231 (commit f083b47 routes
+the named pin's net anew and runs the round again), and the stages' setup
+and slew repairs took the HB delay cells, freed for hold repair, as
+repeaters, which left -234 ps of setup at SS after `5_4_modes` (commit
+22a5f94 keeps them to hold repair). The top's stages were running again
+from `5_3_eco` when these documents were written. Until the run has passed
+the top's whole sign-off run and the project's checks, the top's layout and
+sign-off figures below are those of top-route-15, built from the RTL before
+the mends, and say nothing of the current RTL. In top-route-16 the slice
+was rebuilt to its views, and its whole sign-off run passes with
+slice-final-2's figures (SIGNOFF PASS, 28 checks, its record 20 of 20).
 
 On the RTL before the mends both levels passed their whole sign-off runs,
 SIGNOFF PASS in every mode at every corner, and every one of the project's
@@ -187,7 +193,12 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
 - **The top is not laid out with the mended RTL.** The RTL change at
   commit c9afea5 means that the top's layout, its whole sign-off run, the
   project checks and the hand-off must all be made again (run top-route-16,
-  not finished). Release 1.0, whose run on commit 0215572 passed its build,
+  not finished: its ECO stages are running again from `5_3_eco` on the two
+  flow mends above). Each ECO stage that routes takes at least half an hour
+  on 10 threads, since the router's first two iterations sweep the whole
+  die (14.4 minutes each in `5_3_eco`, for 1,197 and for 363 changed nets),
+  and the cause of DRT-1231 inside the router was not found; the remedy
+  costs a run of the stage up to the stop (about 40 minutes in round 1). Release 1.0, whose run on commit 0215572 passed its build,
   both levels' whole runs, the project checks and `signoff run --release`,
   but whose `make handoff` was never run, will not be cut from the RTL
   before the mends. `make signoff` from a clean checkout takes about nine
@@ -288,7 +299,12 @@ routed again), `5_9_clock_vt` (the buffers of the slices' clock trunk
 swapped for their SLVT twins, one at a time while the largest offset of a
 slice's registers from the top's mean at SS falls, and every endpoint read
 again in each sign-off mode at each corner), `final` (database, DEF, netlist, SPEF and timing) and the
-GDS merge. The top's stages from `5_8_vt` on load the SLVT libraries
+GDS merge. Where the router stops an ECO stage with DRT-1231 (a pin without
+an access point), the stage runs again from its input, up to four runs, with
+the named pins' nets unrouted so that they are routed anew
+(`flow/scripts/eco_route.tcl`). The top's ECO stages free the HB delay
+cells, which the platform bars, for hold repair only, and bar them again
+around their setup and slew repairs (`flow/scripts/hold_cells.tcl`). The top's stages from `5_8_vt` on load the SLVT libraries
 besides the LVT ones; every other stage loads LVT alone. The slice then writes its timing views, one
 corner a session.
 
