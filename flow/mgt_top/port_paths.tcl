@@ -202,10 +202,25 @@ proc repair_port_hold {hold_margin setup_margin {max_cells 800} {max_chain 3} {p
       if {[pin_slack $endpoint slack_min] >= $hold_margin} {
         continue
       }
-      # Input pins of the path's cells, clock pins and the start excluded.
+      # Input pins of the path's data part: the pins run from the launch
+      # clock's source, so those up to the launching register's clock pin
+      # are the clock tree's. In the flow's mode tck also reaches data pins
+      # through the test clock gates, which leaves the tree's pins between
+      # those gates and the clock muxes with a setup slack of their own
+      # (about 1,100 ps); a delay cell there moved the clock of every
+      # register on the branch and mended no hold (a trial on top-route-16's
+      # 5_5_port_clock database: 30 cells ahead of one clock buffer, with
+      # the endpoints' hold unchanged).
+      set first 1
+      for {set i 0} {$i < [llength $pins]} {incr i} {
+        set pin [get_pins [lindex $pins $i 0]]
+        if {[get_property $pin is_register_clock]} {
+          set first [expr {$i + 1}]
+        }
+      }
       set best {}
       set best_setup -1e9
-      foreach entry [lrange $pins 1 end] {
+      foreach entry [lrange $pins $first end] {
         lassign $entry name direction
         if {$direction ne "input"} {
           continue
@@ -229,6 +244,7 @@ proc repair_port_hold {hold_margin setup_margin {max_cells 800} {max_chain 3} {p
       set load $best
       set chain 0
       while {$chain < $max_chain && $placed < $max_cells} {
+        set through_before [pin_slack $load slack_min]
         set net [[[sta::sta_to_db_pin [get_pins $load]] getNet] getName]
         set index 0
         set buffer [insert_delay $load [lindex $cells $index]]
@@ -266,6 +282,18 @@ proc repair_port_hold {hold_margin setup_margin {max_cells 800} {max_chain 3} {p
           }
         }
         set hold [pin_slack $endpoint slack_min]
+        # A cell that gains the hold paths through its load nothing is
+        # bypassed, and the endpoint given up: a longer chain there would
+        # gain nothing either.
+        set gain [expr {[pin_slack $load slack_min] - $through_before}]
+        if {![dict exists $given_up $endpoint] && $gain < 0.5} {
+          move_load $load $net
+          incr bypassed
+          dict set given_up $endpoint 1
+          puts [format "port paths: %s ahead of %s gained %.1f ps of hold through it, bypassed (%s)" \
+            $buffer $load $gain $endpoint]
+          break
+        }
         puts [format "port paths: %s ahead of %s (%s), hold %.1f ps, setup at its input %.1f ps" \
           $buffer $load [lindex $cells $index] $hold [pin_slack $input slack_max]]
         if {![dict exists $given_up $endpoint]} {
