@@ -140,12 +140,15 @@ proc pin_slack {name property} {
   return [get_property [get_pins $name] $property]
 }
 
-# The pins of a path from its start to its end, as names: an edit updates
-# the timing, which frees the path objects.
+# The pins of a path from its start to its end, as names with their
+# direction and whether each is a register's clock pin: an edit updates the
+# timing, which frees the path objects. A port's name is no pin's name, so
+# these are read here, on the objects.
 proc path_pin_names {end} {
   set names {}
   foreach pin [lreverse [[$end path] pins]] {
-    lappend names [list [get_full_name $pin] [get_property $pin direction]]
+    lappend names [list [get_full_name $pin] [get_property $pin direction] \
+                     [get_property $pin is_register_clock]]
   }
   return $names
 }
@@ -213,8 +216,7 @@ proc repair_port_hold {hold_margin setup_margin {max_cells 800} {max_chain 3} {p
       # the endpoints' hold unchanged).
       set first 1
       for {set i 0} {$i < [llength $pins]} {incr i} {
-        set pin [get_pins [lindex $pins $i 0]]
-        if {[get_property $pin is_register_clock]} {
+        if {[lindex $pins $i 2]} {
           set first [expr {$i + 1}]
         }
       }
