@@ -71,6 +71,15 @@ TOP_SLICE_CLOCK_LATENCY_SLOW = 245.0
 TOP_SLICE_CLOCK_LATENCY_FAST = 150.4
 TOP_CLOCK_VT_HOLD_MARGIN     = 10.0
 TOP_CLOCK_VT_SETUP_MARGIN    = 50.0
+# Registers left under the hold margin (ps) by the endpoint ECO get their
+# clock leaf's buffers, and then tck's own branch into the clock mux above
+# them, in the same Vt (stage 5_10_leaf_vt), one buffer a round, as long as
+# no endpoint falls under the least of its own figure and these margins, in
+# any sign-off mode at any corner. The margins are the endpoint ECO's.
+TOP_LEAF_VT_HOLD_MARGIN  = 2.0
+TOP_LEAF_VT_SETUP_MARGIN = 3.0
+TOP_LEAF_VT_ROUNDS       = 4
+TOP_LEAF_VT_BRANCHES     = tck
 TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))
 TOP_ECO_ENV  = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT)"
 TOP_ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_ECO_TAG)_1x_220121a.lef
@@ -291,7 +300,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_9_clock_vt.odb
+top-route: build/mgt_top/5_10_leaf_vt.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -424,8 +433,19 @@ build/mgt_top/5_9_clock_vt.odb: build/mgt_top/5_9_clock_vt.signature
 	  CLOCK_VT_HOLD_MARGIN=$(TOP_CLOCK_VT_HOLD_MARGIN) CLOCK_VT_SETUP_MARGIN=$(TOP_CLOCK_VT_SETUP_MARGIN))
 	$(record_inputs)
 
+# Hold at registers on a late clock leaf, by Vt swaps of the leaf's buffers.
+$(call stage_signature,build/mgt_top/5_10_leaf_vt.signature,build/mgt_top/5_10_leaf_vt.odb, \
+  build/mgt_top/5_9_clock_vt.odb flow/mgt_top/leaf_vt.tcl flow/mgt_top/endpoint_table.tcl \
+  $(TOP_SCRIPTS) $(BACKEND_SCRIPTS), \
+  TOP_ECO_VT TOP_LEAF_VT_HOLD_MARGIN TOP_LEAF_VT_SETUP_MARGIN TOP_LEAF_VT_ROUNDS TOP_LEAF_VT_BRANCHES)
+build/mgt_top/5_10_leaf_vt.odb: build/mgt_top/5_10_leaf_vt.signature
+	$(call run_stage,mgt_top,5_10_leaf_vt,flow/mgt_top/leaf_vt.tcl,$(TOP_ECO_ENV) \
+	  LEAF_VT_HOLD_MARGIN=$(TOP_LEAF_VT_HOLD_MARGIN) LEAF_VT_SETUP_MARGIN=$(TOP_LEAF_VT_SETUP_MARGIN) \
+	  LEAF_VT_ROUNDS=$(TOP_LEAF_VT_ROUNDS) LEAF_VT_BRANCHES="$(TOP_LEAF_VT_BRANCHES)")
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_9_clock_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
+  build/mgt_top/5_10_leaf_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
 $(TOP_FINAL) &: build/mgt_top/final.signature
 	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl,$(TOP_ECO_ENV))
 	$(record_inputs)
