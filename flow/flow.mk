@@ -71,13 +71,15 @@ TOP_SLICE_CLOCK_LATENCY_SLOW = 245.0
 TOP_SLICE_CLOCK_LATENCY_FAST = 150.4
 TOP_CLOCK_VT_HOLD_MARGIN     = 10.0
 TOP_CLOCK_VT_SETUP_MARGIN    = 50.0
-# Registers left under the hold margin (ps) by the endpoint ECO get their
-# clock leaf's buffers, and then tck's own branch into the clock mux above
-# them, in the same Vt (stage 5_10_leaf_vt), one buffer a round, as long as
-# no endpoint falls under the least of its own figure and these margins, in
-# any sign-off mode at any corner. The margins are the endpoint ECO's.
+# Registers that still miss hold get tck's own branch into the clock mux
+# above them, and then their clock leaf's buffers, in the same Vt (stage
+# 5_10_leaf_vt), one buffer a round, as long as no endpoint falls under the
+# least of its own figure and these margins (ps), in any sign-off mode at
+# any corner. The hold margin is the endpoint ECO's. The stage reads its
+# figures in sessions that time as sign-off does, with no estimate in them,
+# so it keeps 1 ps of setup where the endpoint ECO, which predicts, keeps 3.
 TOP_LEAF_VT_HOLD_MARGIN  = 2.0
-TOP_LEAF_VT_SETUP_MARGIN = 3.0
+TOP_LEAF_VT_SETUP_MARGIN = 1.0
 TOP_LEAF_VT_ROUNDS       = 4
 TOP_LEAF_VT_BRANCHES     = tck
 TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))

@@ -162,6 +162,79 @@ setup repair in ``5_3_eco``, ``5_4_modes`` and ``5_6_port_paths``
 top's stages run again from ``5_3_eco``; the figures above are of the
 superseded stages and stand only as the record of the fault.
 
+The ECO stages again, from commit 22a5f94
+=========================================
+
+``make THREADS=10 NUM_CORES=10 top-final``, resuming at ``5_3_eco``. This
+time neither round of ``5_3_eco`` stopped on DRT-1231::
+
+    STAGE mgt_top eco round 1: setup -51.6 ps, hold -121.6 ps, 19 slew misses
+    STAGE mgt_top eco changed nets 1217 new cells 296
+    STAGE mgt_top eco DRC violations 0
+    STAGE mgt_top eco round 1 routed: setup -35.8 ps, hold -23.5 ps, 5 slew misses
+    STAGE mgt_top eco changed nets 321 new cells 92
+    STAGE mgt_top eco DRC violations 0
+    STAGE mgt_top eco round 2 routed: setup -76.7 ps, hold 4.3 ps, 0 slew misses
+    STAGE mgt_top 5_3_eco 5040 s
+    STAGE mgt_top modes changed nets 717 new cells 524
+    STAGE mgt_top modes routed: setup -22.4 ps, hold -17.9 ps, 0 slew misses
+    STAGE mgt_top port clock nets routed again 34
+    STAGE mgt_top port clock DRC violations 0
+    STAGE mgt_top port_clock slow setup WNS -24.8 TNS -258.4 hold WNS -3.0 TNS -3.0 ps
+    STAGE mgt_top port_clock fast setup WNS 0.0 TNS 0.0 hold WNS -43.0 TNS -822.3 ps
+
+Against the superseded stages, ``5_4_modes`` came out at -22.4 ps of setup
+in place of -233.9, and no HB cell in ``5_4_modes``'s log is named as a
+fanout, wire or slew repeater. Round 2 of ``5_3_eco`` still ended 40 ps
+worse in setup than it began, which ``5_4_modes`` then recovered.
+
+Hold cells on the clock tree in ``5_6_port_paths``
+--------------------------------------------------
+
+The session that ran these stages ended during ``5_6_port_paths``, which
+ran again from its start. Its hold repair (``repair_port_hold``) put three
+``HB4xp67`` cells at a time ahead of one clock buffer,
+``clkbuf_1_0__f_clonenet_1__23339_``, for endpoint after endpoint, while
+each endpoint's hold stayed where it was::
+
+    port paths: port_path_hold133578 ahead of clkbuf_1_0__f_clonenet_1__23339_/A (HB4xp67_ASAP7_75t_L), hold -19.8 ps, setup at its input 1093.1 ps
+    port paths: port_path_hold233579 ahead of port_path_hold133578/A (HB4xp67_ASAP7_75t_L), hold -19.8 ps, setup at its input 1093.1 ps
+
+The superseded stage had done the same 30 times or more before its
+second pass found 2,000 endpoints under the margin. The stage was stopped.
+Read on the ``5_5_port_clock`` database in a session with the stage's own
+set-up (its script up to the repair, on 8 threads): the buffer belongs to
+the tree that the clock tree stage built below tck's test clock gate
+(``_42213_``, cloned as ``clone_1__42213_``), which drives the ring's clock
+mux in shift. Of the 160 hold endpoints under 6 ps, 38 have a launch clock
+path through that tree. The repair chooses, on the endpoint's worst hold
+path, the input pin with the most setup slack, and it took the path's pins
+from the launch clock's source; in the flow's mode tck also reaches data
+pins through that gate, so the tree's pins there have a setup slack of
+their own (1,093 ps) and won. A cell there delays the clock of the
+launching and the capturing registers alike, so no endpoint gained.
+
+Commits 59ce082 and dc1bff1 take the candidate pins only after the
+launching register's clock pin, and bypass a cell that gains the hold
+paths through its load less than 0.5 ps (the endpoint is then given up).
+A trial of the new repair on the same database (40 cells at most, one
+session of 4 threads) placed 40 cells, none on a clock tree, and took hold
+at FF from -43.0 to -12.2 ps. ``5_4_modes`` chooses its pins in the same
+way; its log in this run names no clock buffer as a load, and it was left
+as it is. The stage then ran again from its start::
+
+    STAGE mgt_top port paths long-wire repeaters 3
+    STAGE mgt_top port_paths_trimmed slow setup WNS -4.4 TNS -20.4 hold WNS -3.0 TNS -3.0 ps
+    STAGE mgt_top port_paths_repaired slow setup WNS 0.0 TNS 0.0 hold WNS 8.2 TNS 0.0 ps
+    STAGE mgt_top port_paths_repaired fast setup WNS 0.0 TNS 0.0 hold WNS -13.7 TNS -128.8 ps
+    STAGE mgt_top port paths changed nets 663 new cells 235
+    STAGE mgt_top port paths routed: setup -9.6 ps, hold -11.2 ps, 0 slew misses
+    STAGE mgt_top 5_6_port_paths 2415 s
+
+Its four calls of the hold repair placed 91, 39, 48 and 53 delay cells and
+bypassed 9, 29, 15 and 41; none was bypassed for gaining nothing, so every
+bypass was of a cell that broke the setup margin at its input.
+
 What is left
 ============
 

@@ -26,25 +26,25 @@
 #      targets. Those that keep some hold but less than the margin are left:
 #      in a trial on top-route-16's 5_7_endpoints database, taking them too
 #      swapped three more leaves and broke the setup of 20 endpoints.
-#   2. Each round swaps, for every target still missing hold, one
-#      buffer of its clock branch: in the first round the buffer that drives
-#      its clock pin, in each later round the buffer that drives the one
-#      swapped before, as long as that buffer drives nothing else, so that
-#      no register off the branch moves.
-#      Where a target's branch has no such buffer left, the round swaps
-#      one on the branch by which a clock port named in LEAF_VT_BRANCHES
-#      enters the clock mux above the register (next_branch_buffer below):
-#      in top-route-16, tck's branch into the core clock mux, which only
-#      shift times, so that the registers behind that mux move earlier in
-#      shift alone.
+#   2. Each round swaps, for every target still missing hold, one buffer
+#      of its clock. First the buffers of the branch by which a clock port
+#      named in LEAF_VT_BRANCHES enters the clock mux above the register,
+#      each driving the one below alone (next_branch_buffer below): in
+#      top-route-16, tck's branch into the core clock mux, which only shift
+#      times, so that the registers behind that mux move earlier in shift
+#      alone. Then the buffer that drives the register's clock pin, and
+#      in later rounds the buffer that drives the one swapped before, as
+#      long as that buffer drives nothing else, so that no register off the
+#      leaf moves.
 #   3. After each round the tables are made again on the round's database.
 #      The round is kept only where every endpoint keeps, in every mode and
 #      at every corner, the least of its figure before the round and the
 #      margin (LEAF_VT_HOLD_MARGIN of hold, LEAF_VT_SETUP_MARGIN of setup;
 #      the scan lockup latches' setup is left out, as they read 0 ps where
-#      they borrow). A round that breaks this is undone and the stage ends.
-#      The stage also ends when no target is left, when a
-#      round has nothing to swap, or after LEAF_VT_ROUNDS rounds.
+#      they borrow). A round that breaks this is undone, and its buffers
+#      are not tried again, nor those above them. The stage ends when no
+#      target is left, when a round has nothing to swap, or after
+#      LEAF_VT_ROUNDS rounds.
 # Reads build/mgt_top/5_9_clock_vt.odb, its extraction and its tables,
 # writes build/mgt_top/5_10_leaf_vt.odb, its extraction (the input's, since
 # no wire changes) and its tables.
@@ -329,6 +329,9 @@ proc next_buffer {register} {
   set buffer [driving_buffer [clock_net $register]]
   while {$buffer ne ""} {
     if {![is_swapped $buffer]} {
+      if {[dict exists $::refused [$buffer getName]]} {
+        return ""
+      }
       return $buffer
     }
     set net [[input_iterm $buffer] getNet]
@@ -425,6 +428,9 @@ proc next_branch_buffer {register} {
           break
         }
         if {![is_swapped $buffer]} {
+          if {[dict exists $::refused [$buffer getName]]} {
+            break
+          }
           return $buffer
         }
         set below [input_iterm $buffer]
@@ -440,6 +446,7 @@ proc next_branch_buffer {register} {
 set tables [read_tables $input_stage]
 report_tables $tables start
 set swapped {}
+set ::refused [dict create]
 set rounds 0
 while {$rounds < $max_rounds} {
   set targets [hold_targets $tables]
@@ -456,9 +463,12 @@ while {$rounds < $max_rounds} {
       append_report $report $line
       continue
     }
-    set buffer [next_buffer $register]
-    if {$buffer eq "" && [llength $branches]} {
+    set buffer ""
+    if {[llength $branches]} {
       set buffer [next_branch_buffer $register]
+    }
+    if {$buffer eq ""} {
+      set buffer [next_buffer $register]
     }
     if {$buffer eq ""} {
       set line [format "leaf Vt: %s hold %.1f ps: no buffer left to swap on its clock branch" $name $hold]
@@ -495,9 +505,10 @@ while {$rounds < $max_rounds} {
     }
     dict for {name master} $round_swaps {
       replace_cell $name $master
+      dict set ::refused $name 1
     }
     puts "STAGE $level leaf_vt round $rounds undone: [llength $broken] figures broken"
-    break
+    continue
   }
   lappend swapped {*}[dict keys $round_swaps]
   set tables $new_tables
