@@ -235,6 +235,85 @@ Its four calls of the hold repair placed 91, 39, 48 and 53 delay cells and
 bypassed 9, 29, 15 and 41; none was bypassed for gaining nothing, so every
 bypass was of a cell that broke the setup margin at its input.
 
+The endpoint and Vt stages
+==========================
+
+``5_7_endpoints`` reads every endpoint in each sign-off mode at each corner
+(a session each, as sign-off times them) and mends what it can by swaps and
+delay cells; ``5_8_vt`` swaps setup paths to SLVT; ``5_9_clock_vt`` sets the
+slices' clock trunk on the top's mean::
+
+    STAGE mgt_top endpoints routed func slow setup -5.5 ps (3 under 0) hold 8.9 ps (0 under 0)
+    STAGE mgt_top endpoints routed shift fast setup 858.3 ps (0 under 0) hold -6.6 ps (3 under 0)
+    STAGE mgt_top endpoints swaps 17, delay cells 7, predicted 4 under 3.0 ps of setup, 10 under 2.0 ps of hold
+    STAGE mgt_top endpoints DRC violations 0
+    STAGE mgt_top 5_7_endpoints 2289 s
+    STAGE mgt_top endpoints swaps 205, delay cells 0, predicted 58 under 5.0 ps of setup, 7 under 2.0 ps of hold
+    STAGE mgt_top 5_8_vt 1559 s
+    STAGE mgt_top clock_vt nothing swapped
+    STAGE mgt_top clock_vt routed: setup 4.6 ps outside the lockup latches, hold -6.4 ps over every sign-off mode and corner
+
+The three hold misses are the update skid buffer's ``second_data[64]``,
+``[66]`` and ``[67]`` at FF in shift. Read in a session of the sign-off
+shift mode at FF on ``5_7_endpoints``'s database and extraction, the worst
+path of ``second_data[64]`` runs from ``update_valid`` (its input delay
+counted from the tck register nearest the mean, 557.1 ps) through the
+valid's fan-out tree and a delay cell (``port_hold7133120``, HB2xp67) to the
+register, which its clock reaches at 679.0 ps through ``clkbuf_leaf_84``
+behind a balancing buffer (``eco_balance_19_clkbuf32670``, 26.5 ps): -6.6
+ps. The endpoint ECO found no swap that kept its margins, and no delay
+cell: its setup at SS in func was 13.9 ps, where a delay cell costs about
+2.75 ps of setup at SS for each ps of hold at FF. The leaf clocks exactly
+the three missing registers, ``out_data[64]``, ``[66]``, ``[67]`` and two
+of the dispatcher's credit registers.
+
+The ECO's last violations by Vt swaps (``5_10_leaf_vt``)
+--------------------------------------------------------
+
+A new stage (``flow/mgt_top/leaf_vt.tcl``, commits f731cb0 and 7cffeb8)
+swaps, one buffer a round, the buffers of tck's own branch into the clock
+mux above a missing register (which only shift times) and then the
+register's clock leaf and the buffers above it that drive it alone, to the
+same cell in SLVT, with no cell moved and no wire changed, and keeps a round
+only where every endpoint keeps, in every mode at every corner, the least
+of its own figure and 2 ps of hold and 1 ps of setup (the sessions time as
+sign-off does). Trials on ``5_7_endpoints``'s database read the leaf and
+balancing buffers' swaps as 5.0 ps of hold at FF for 11.3 ps of setup at
+SS, and tck's branch buffer as 1.6 ps more in shift alone. The first
+version took every endpoint under 2 ps of hold as a target, which swapped
+three more leaves and broke 26 figures; the second took the leaf before
+tck's branch and stopped at the balancing buffer, which left 2.2 ps of
+setup against its first margin of 3 ps. The stage as committed::
+
+    leaf Vt: u_update_skid.second_data[64]$_SDFFE_PN0P_/D hold -6.4 ps: clkbuf_1_1__f_clonenet_1__23339_ (BUFx12_ASAP7_75t_L) to BUFx12_ASAP7_75t_SL
+    STAGE mgt_top leaf_vt round1 shift fast setup 858.3 ps (0 under 0) hold -5.4 ps (3 under 0)
+    leaf Vt: u_update_skid.second_data[64]$_SDFFE_PN0P_/D hold -5.4 ps: clkbuf_leaf_84_core_clock (BUFx8_ASAP7_75t_L) to BUFx8_ASAP7_75t_SL
+    STAGE mgt_top leaf_vt round2 shift fast setup 858.3 ps (0 under 0) hold -3.7 ps (3 under 0)
+    leaf Vt: u_update_skid.second_data[64]$_SDFFE_PN0P_/D hold -3.7 ps: eco_balance_19_clkbuf32670 (BUFx12_ASAP7_75t_L) to BUFx12_ASAP7_75t_SL
+    STAGE mgt_top leaf_vt round3 shift fast setup 858.3 ps (0 under 0) hold -0.3 ps (1 under 0)
+    leaf Vt: u_update_skid.second_data[64]$_SDFFE_PN0P_/D hold -0.3 ps: no buffer left to swap on its clock branch
+    STAGE mgt_top leaf_vt routed: setup 2.2 ps outside the lockup latches, hold -0.3 ps over every sign-off mode and corner
+    STAGE mgt_top 5_10_leaf_vt 163 s
+
+tck's branch gained 1.0 ps here where the trial read 1.6: the swap moves
+the registers' mean arrival in shift, and the port budgets are counted
+from the register nearest that mean. The buffer above the balancing buffer
+drives 17 leaves and is not tried; every cell left on the path's data side
+is LVT, and no slower cell of the same outline is loaded. One endpoint,
+``second_data[64]``, is left 0.3 ps short of hold at FF in shift.
+
+The final stage and GDS merge::
+
+    STAGE mgt_top final slow setup WNS 0.0 TNS 0.0 hold WNS 8.0 TNS 0.0 ps
+    STAGE mgt_top final fast setup WNS 0.0 TNS 0.0 hold WNS 6.3 TNS 0.0 ps
+    STAGE mgt_top final utilization 64.7%
+    STAGE mgt_top final cells 44084 area 6469.5 um2
+
+(the flow's own mode, which leaves test_mode free; the lockup latches read
+0.0 ps where they borrow). The slices' clock pins lie from 400.5 to
+424.2 ps at SS and 264.2 to 281.9 ps at FF (``5_9_clock_vt``, which swapped
+nothing), 23.7 and 17.7 ps apart.
+
 What is left
 ============
 

@@ -218,6 +218,48 @@ proc is_clock_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
+# The clock that a buffer passes on: the first cell above it that is not a
+# buffer (a clock mux or a clock gate), or the port, by name. A leaf moves
+# only to a driver with the same root: the leaf drivers include the buffers
+# of the copy buffers' gated clocks, and in top-route-16 this stage moved a
+# leaf of ungated core registers (clkbuf_leaf_129_core_clock, copy buffer 6's
+# control registers) onto a buffer behind copy buffer 4's clock gate, which
+# changed the function of 50 registers (the sign-off equivalence check).
+set ::clock_roots [dict create]
+proc clock_root {inst} {
+  set name [$inst getName]
+  if {[dict exists $::clock_roots $name]} {
+    return [dict get $::clock_roots $name]
+  }
+  set root ""
+  set current $inst
+  for {set steps 0} {$steps < 64} {incr steps} {
+    set net [[$current findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      set root "port [[lindex $ports 0] getName]"
+      break
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {![is_clock_buffer $driver]} {
+      set root "cell [$driver getName]"
+      break
+    }
+    set current $driver
+  }
+  if {$root eq ""} {
+    error "port_clock.tcl: no clock root above [$inst getName]"
+  }
+  dict set ::clock_roots $name $root
+  return $root
+}
+
 # -----------------------------------------------------------------------------
 # Late leaves: plan, on the extraction of 5_4_modes before any edit
 # -----------------------------------------------------------------------------
@@ -397,8 +439,13 @@ foreach entry [lsort -real -decreasing -index 0 $ranked] {
   set best ""
   set best_missing $missing
   set best_deltas {}
+  set leaf_root [clock_root $leaf]
   dict for {driver_name driver} $leaf_drivers {
     if {$parent ne "" && $driver_name eq [$parent getName]} {
+      continue
+    }
+    # A leaf hung on this driver takes the driver's root.
+    if {[clock_root $driver] ne $leaf_root} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -502,6 +549,10 @@ append_report $report "port clock: $rehung loads moved ahead of hold buffers on 
 # -----------------------------------------------------------------------------
 # 2. Late leaves
 # -----------------------------------------------------------------------------
+set ::leaf_roots_before {}
+foreach move $planned {
+  lappend ::leaf_roots_before [list [lindex $move 0] [clock_root [$block findInst [lindex $move 0]]]]
+}
 foreach move $planned {
   lassign $move name driver_name
   set iterm [[$block findInst $name] findITerm A]
@@ -509,6 +560,16 @@ foreach move $planned {
   $iterm connect [[[$block findInst $driver_name] findITerm Y] getNet]
 }
 append_report $report "port clock: [llength $planned] leaf buffers moved to another driver"
+# Every moved leaf keeps its clock root.
+set ::clock_roots [dict create]
+foreach move $planned {
+  lassign $move name driver_name
+  set before [lindex [lsearch -inline -index 0 $::leaf_roots_before $name] 1]
+  set after [clock_root [$block findInst $name]]
+  if {$after ne $before} {
+    error "port_clock.tcl: leaf $name moved from the clock of $before to that of $after"
+  }
+}
 
 # -----------------------------------------------------------------------------
 # 3. Far branches, found after the leaves moved
