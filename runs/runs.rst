@@ -326,7 +326,7 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      -
    * - top-route-16
      - top
-     - in progress: the mended RTL, routed with 0 violations; the ECO stages running again from 5_3_eco after two flow mends (figures of the global and detailed route stages)
+     - in progress: the mended RTL, routed with 0 violations and taken to GDS once; its sign-off run found a function fault of the port clock stage, and the stages run again from 5_5_port_clock after four flow mends (figures of the global and detailed route stages)
      - -53.6
      - -1,182
      - -115.7

@@ -235,9 +235,11 @@ Its four calls of the hold repair placed 91, 39, 48 and 53 delay cells and
 bypassed 9, 29, 15 and 41; none was bypassed for gaining nothing, so every
 bypass was of a cell that broke the setup margin at its input.
 
-The endpoint and Vt stages
-==========================
+The endpoint and Vt stages, first pass
+======================================
 
+This pass ran on the ``5_5_port_clock`` database that the sign-off run below
+found faulty; its figures stand as the record of the new stage's trials.
 ``5_7_endpoints`` reads every endpoint in each sign-off mode at each corner
 (a session each, as sign-off times them) and mends what it can by swaps and
 delay cells; ``5_8_vt`` swaps setup paths to SLVT; ``5_9_clock_vt`` sets the
@@ -314,12 +316,76 @@ The final stage and GDS merge::
 424.2 ps at SS and 264.2 to 281.9 ps at FF (``5_9_clock_vt``, which swapped
 nothing), 23.7 and 17.7 ps apart.
 
+The whole sign-off run of the first pass
+========================================
+
+``signoff run signoff/mgt_top.toml -j 11 --record --out
+build/signoff/mgt_top`` on the first pass's final database, GDS and netlist
+(the project checks beside it on 4 threads). It was stopped after 680 s,
+once the verdicts below showed a fault of function; its drc and record
+checks had not ended, and nothing was recorded::
+
+    PASS  lock, size, placement, structure, design, grid, crossings, parasitics,
+          macros, bench, electrical, corners, coverage, exceptions, constrained,
+          sdc, lvs, routing
+    FAIL  slack        62 of 63 items passed
+            fail hold/shift/FF: -0.000337 ns (at least 0), update_valid to u_update_skid.second_data[64]$_SDFFE_PN0P_/D
+    ERROR power, ir    the workload test=workload fails on the final netlist
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 50 of 6221 registers' next states differ from the synthesised netlist: g_copy_buffer[6].u_copy_buffer.arrived, g_copy_buffer[6].u_copy_buffer.count[0], g_copy_buffer[6].u_copy_buffer.reset_n, ...
+    FAIL  gatesim      12 of 24 items passed (every bench run on the final netlist)
+    FAIL  clocks       21 of 27 items passed
+            fail port_skew/func/SS/core_clk: 0.070997 ns (at most 0.05), u_regfile.copies_event[3]$_SDFF_PP0_/CLK at 0.7336, mean 0.6626; 2 of 582 port registers over
+            (the same at TT and FF, in func and bist)
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 612 of 6179 registers' next states differ from the RTL
+
+The slack figure is the one that ``5_10_leaf_vt`` left (-0.3 ps). The
+project checks had passed scan shift at the slice and the four-state reset
+simulation of both levels when they were stopped.
+
+``5_5_port_clock`` hung ungated registers on gated clocks
+---------------------------------------------------------
+
+The registers that differ are copy buffer 6's control registers on the
+free-running core clock. Traced on each stage's database from the
+register's clock pin up through the buffers to the first cell that is not
+one: in ``5_4_modes`` the leaf ``clkbuf_leaf_129_core_clock`` hangs, through
+balancing buffers and the core tree, on the core clock mux (``_42214_``); in
+``5_5_port_clock`` and every later database it hangs on
+``clkbuf_3_7_0_g_copy_buffer[4].u_copy_buffer.g_entry[0].u_clock_gate.gated_clk``,
+behind copy buffer 4's entry 0 clock gate. The port clock stage moves a
+late port leaf to another leaf driver within 30 um, and its drivers
+included the buffers of the copy buffers' gated clocks; in this run it
+planned five such moves (leaves 129, 153, 195, 196 and 197, the last four
+onto copy buffer 3's entry 0 clock). The registers on such a leaf are then
+clocked only when another entry's clock enable is set. The equivalence check
+named 50 registers, all of them copy buffer 6's. The stage's own figures (clock arrivals)
+could not show it, nor could any stage after it; the sign-off run's
+equivalence and gate-level checks did.
+
+Commit 0052ea1 lets a leaf move only to a driver whose clock root (the
+first cell above it that is not a buffer, or the port) is the leaf's own,
+and stops the stage if a moved leaf's root changed. That check, applied by
+the stage's own ``clock_root`` to the leaf on the saved databases, reads::
+
+    5_4_modes               clkbuf_leaf_129_core_clock  cell _42214_
+    5_5_port_clock (faulty) clkbuf_leaf_129_core_clock  cell g_copy_buffer\[4\].u_copy_buffer.g_entry\[0\].u_clock_gate.u_icg
+
+so it fails on the faulty move. The stages run again from
+``5_5_port_clock`` (from 17:48 UTC on 2026-12-29, 10 threads).
+
+Besides the fault, the first pass left two figures open that the new pass
+may not mend: the port skew of ``u_regfile.copies_event[3]`` (71.0 ps at SS
+against 50; the port clock stage read two port registers over 40 ps before
+and after its moves), and the hold of ``second_data[64]``.
+
 What is left
 ============
 
-The top's stages from ``5_3_eco`` on (running again from commit 22a5f94
-when this record was written), its final stage and GDS merge, its
+The top's stages from ``5_5_port_clock`` on (running again from commit
+0052ea1 when this record was written), its final stage and GDS merge, its
 whole sign-off run with ``--record``, the project checks on both final
 netlists, the layout pictures and figures, the chain tables of the test
-description and the hand-off. Nothing of the top's sign-off has been run on
-this build.
+description and the hand-off. No sign-off figure of the top in this record
+is of a layout without the fault above.

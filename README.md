@@ -22,17 +22,30 @@ without reset, as the ring node now also does. The testbench shows each fault
 on the RTL before the mends and passes on the mended RTL (12 of 12 runs);
 coverage and mutants pass at both levels. The slice's RTL is unchanged.
 
-**The top has not yet been laid out with the mends.** Its run, top-route-16
-(`runs/top-route-16.rst`), builds both levels from an empty `build/`. The
-top is placed, its clock tree built and routed with 0 violations on the
-mended RTL. Its ECO stages found two faults of the flow, now mended: the
-router stopped the first ECO round with DRT-1231 (commit f083b47 routes
-the named pin's net anew and runs the round again), and the stages' setup
-and slew repairs took the HB delay cells, freed for hold repair, as
-repeaters, which left -234 ps of setup at SS after `5_4_modes` (commit
-22a5f94 keeps them to hold repair). The top's stages were running again
-from `5_3_eco` when these documents were written. Until the run has passed
-the top's whole sign-off run and the project's checks, the top's layout and
+**The top has not yet been laid out and signed off with the mends.** Its
+run, top-route-16 (`runs/top-route-16.rst`), builds both levels from an
+empty `build/`. The top was placed, its clock tree built and routed with 0
+violations on the mended RTL, and taken through every stage to a final
+database and GDS once; its whole sign-off run then failed, on a fault of
+the flow. The run found four faults of the flow, each mended: the router
+stopped the first ECO round with DRT-1231 (commit f083b47 routes the named
+pin's net anew and runs the round again); the setup and slew repairs took
+the HB delay cells, freed for hold repair, as repeaters (commit 22a5f94
+keeps them to hold repair); the port-path hold repair put delay cells ahead
+of a clock buffer of tck's test clock gate (commits 59ce082 and dc1bff1
+take only the data side of a path); and `5_5_port_clock` moved leaves of
+ungated core registers onto buffers behind the copy buffers' clock gates,
+which changed the function of copy buffer 6 (the sign-off equivalence and
+gate-level checks failed; commit 0052ea1 keeps a leaf on its own clock
+root). A new stage, `5_10_leaf_vt`, mends the last hold misses by Vt swaps
+of clock buffers. On that first pass, besides the fault, the top's sign-off
+run read one hold miss of 0.3 ps at FF in shift (`update_valid` to the
+update skid buffer's `second_data[64]`) and a port skew of 71.0 ps (limit
+50) on `u_regfile.copies_event[3]`. The top's stages were running again
+from `5_5_port_clock` when these documents were written. The mends were laid
+out by a new run of the top, not by an ECO of the signed-off layout, so no
+ECO script or metal patch was written for them. Until the run has passed the
+top's whole sign-off run and the project's checks, the top's layout and
 sign-off figures below are those of top-route-15, built from the RTL before
 the mends, and say nothing of the current RTL. In top-route-16 the slice
 was rebuilt to its views, and its whole sign-off run passes with
@@ -193,8 +206,11 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
 - **The top is not laid out with the mended RTL.** The RTL change at
   commit c9afea5 means that the top's layout, its whole sign-off run, the
   project checks and the hand-off must all be made again (run top-route-16,
-  not finished: its ECO stages are running again from `5_3_eco` on the two
-  flow mends above). Each ECO stage that routes takes at least half an hour
+  not finished: its stages are running again from `5_5_port_clock` on the
+  four flow mends above; on its first pass the top's sign-off run failed on
+  the function fault of `5_5_port_clock`, and also read a hold miss of
+  0.3 ps at FF in shift and a port skew of 71.0 ps, which the new pass may
+  keep). Each ECO stage that routes takes at least half an hour
   on 10 threads, since the router's first two iterations sweep the whole
   die (14.4 minutes each in `5_3_eco`, for 1,197 and for 363 changed nets),
   and the cause of DRT-1231 inside the router was not found; the remedy
@@ -286,10 +302,13 @@ and detailed routing), `5_3_eco` (repair on the extracted parasitics, and
 routing of the nets that it changed, in rounds that each start from a new
 extraction, two at the top), at the top `5_4_modes` (hold of the sign-off
 shift mode's port checks, mended by delay cells on the extraction, and
-routing of the changed nets), `5_5_port_clock` (clock buffers of the port
-registers moved to their leaves, with a repeater on the input wire) and
+routing of the changed nets), `5_5_port_clock` (late leaves of the port
+registers moved to another leaf driver of the same clock root, the first
+cell above that is not a buffer, and clock buffers of the port registers
+moved to their leaves, with a repeater on the input wire) and
 `5_6_port_paths` (delay cells shortened where hold allows, hold and setup
-mended on the new clock arrivals), `5_7_endpoints` (every endpoint read
+mended on the new clock arrivals, with delay cells only on the data side of
+a path, after the launching register's clock pin), `5_7_endpoints` (every endpoint read
 in each sign-off mode at each corner, a session apiece, the last misses
 mended by swapping cells for other sizes, with a delay cell where no swap
 serves, and the swapped cells' nets routed again) and `5_8_vt` (the same
@@ -298,7 +317,12 @@ twins, which have the same outline and pins, so that nothing is placed or
 routed again), `5_9_clock_vt` (the buffers of the slices' clock trunk
 swapped for their SLVT twins, one at a time while the largest offset of a
 slice's registers from the top's mean at SS falls, and every endpoint read
-again in each sign-off mode at each corner), `final` (database, DEF, netlist, SPEF and timing) and the
+again in each sign-off mode at each corner), `5_10_leaf_vt` (registers
+that still miss hold get tck's own branch into the clock mux above them, and
+then their clock leaf and the buffers above it that drive it alone, swapped
+for SLVT twins one buffer a round, each round kept only where every endpoint
+in each sign-off mode at each corner keeps the least of its own figure and
+the margins), `final` (database, DEF, netlist, SPEF and timing) and the
 GDS merge. Where the router stops an ECO stage with DRT-1231 (a pin without
 an access point), the stage runs again from its input, up to four runs, with
 the named pins' nets unrouted so that they are routed anew
