@@ -43,6 +43,10 @@
 #    and 2 ps later at SS. A leaf buffer of port registers whose registers
 #    cannot all be mended by delay cells moves to the output of a nearby leaf
 #    driver where, on the measured arrivals, they can (rehang_port_leaves).
+#    A leaf whose port registers lie more than 40 ps from the core clock's
+#    mean at either corner (sign-off's port skew limit is 50) moves to the
+#    driver that brings them nearest that bound, and no move takes a port
+#    register past it. A leaf moves only to a driver of its own clock root.
 #
 # 3. Far branches (top-route-8): a buffer of the core clock tree that drives
 #    leaf buffers of port registers (registers that an input port reaches
@@ -396,6 +400,52 @@ foreach inst $registers {
 set corner_fast [lindex $corners end]
 set corner_slow [lindex $corners 0]
 set reach [expr {30 * $dbu}]
+
+# Port skew: sign-off holds every port register within 50 ps of the mean
+# arrival of the core clock's registers at each corner; the stage keeps them
+# within 40. In top-route-16's first pass two port registers
+# (u_regfile.copies_event[3] among them, on clkbuf_leaf_201_core_clock) lay
+# 60 ps after the mean before this stage and 71 ps after it, and sign-off
+# failed the port skew; no late-leaf move had looked at it.
+set skew_limit 40.0
+set port_set [dict create]
+foreach inst $registers {
+  dict set port_set [$inst getName] 1
+}
+foreach corner [list $corner_fast $corner_slow] {
+  set port_mean($corner) [mean_clock_arrival core_clk $corner]
+}
+
+# Offsets from the mean, {fast slow}, of the port registers on a leaf.
+proc leaf_port_offsets {leaf} {
+  global port_set port_mean corner_fast corner_slow
+  set offsets {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $port_set [$sink getName]]} {
+      continue
+    }
+    set fast [register_arrival $sink $corner_fast]
+    set slow [register_arrival $sink $corner_slow]
+    if {$fast eq "" || $slow eq ""} {
+      continue
+    }
+    lappend offsets [list [expr {$fast - $port_mean($corner_fast)}] [expr {$slow - $port_mean($corner_slow)}]]
+  }
+  return $offsets
+}
+
+# How far past the skew limit the farthest of those registers lies, with the
+# leaf's output delta_fast and delta_slow ps later; negative within it.
+proc skew_over {offsets delta_fast delta_slow} {
+  global skew_limit
+  set worst -1e9
+  foreach offset $offsets {
+    lassign $offset fast slow
+    set worst [expr {max($worst, abs($fast + $delta_fast), abs($slow + $delta_slow))}]
+  }
+  return [expr {$worst - $skew_limit}]
+}
 set planned {}
 set added [dict create]
 set ranked {}
@@ -420,13 +470,15 @@ dict for {name leaf} $port_leaves {
     continue
   }
   lassign [leaf_score $terms 0 0] missing reached
-  if {$missing > 0} {
-    lappend ranked [list $missing $name $terms]
+  set offsets [leaf_port_offsets $leaf]
+  if {$missing > 0 || [skew_over $offsets 0 0] > 0} {
+    lappend ranked [list $missing $name $terms $offsets]
   }
 }
 
 foreach entry [lsort -real -decreasing -index 0 $ranked] {
-  lassign $entry missing name terms
+  lassign $entry missing name terms offsets
+  set skew_now [skew_over $offsets 0 0]
   set reached [lindex [leaf_score $terms 0 0] 1]
   set leaf [$block findInst $name]
   set parent [driver_inst [[$leaf findITerm A] getNet]]
@@ -439,6 +491,7 @@ foreach entry [lsort -real -decreasing -index 0 $ranked] {
   set best ""
   set best_missing $missing
   set best_deltas {}
+  set best_skew $skew_now
   set leaf_root [clock_root $leaf]
   dict for {driver_name driver} $leaf_drivers {
     if {$parent ne "" && $driver_name eq [$parent getName]} {
@@ -486,23 +539,43 @@ foreach entry [lsort -real -decreasing -index 0 $ranked] {
       lappend deltas [expr {$arrival - [dict get $leaf_out $corner]}]
     }
     lassign $deltas delta_fast delta_slow
-    if {abs($delta_fast) > 20 || abs($delta_slow) > 20} {
+    # A leaf past the skew limit may move further, as far as it needs.
+    set max_delta [expr {$skew_now > 0 ? 40 : 20}]
+    if {abs($delta_fast) > $max_delta || abs($delta_slow) > $max_delta} {
       continue
     }
     lassign [leaf_score $terms $delta_fast $delta_slow] candidate now_reached
-    if {$candidate < $best_missing && [keeps_reach $reached $now_reached]} {
+    if {![keeps_reach $reached $now_reached]} {
+      continue
+    }
+    # No move takes a port register past the skew limit, or further past it.
+    set skew [skew_over $offsets $delta_fast $delta_slow]
+    if {$skew > max(0.0, $skew_now)} {
+      continue
+    }
+    if {$skew_now > 0} {
+      # A leaf past the limit: the move that brings it nearest the limit,
+      # with no more registers out of reach than before.
+      set better [expr {$skew < $best_skew - 0.1 && $candidate <= $missing}]
+    } else {
+      set better [expr {$candidate < $best_missing}]
+    }
+    if {$better} {
       set best $driver_name
       set best_missing $candidate
+      set best_skew $skew
       set best_deltas [list $delta_fast $delta_slow [expr {$distance / double($dbu)}]]
     }
   }
-  set line [format "port clock: leaf %s, %d register terms, %.1f ps out of reach" $name [llength $terms] $missing]
-  if {$best ne "" && $best_missing < 0.7 * $missing && $best_missing < $missing - 5.0} {
+  set line [format "port clock: leaf %s, %d register terms, %.1f ps out of reach, %.1f ps past the skew limit" \
+    $name [llength $terms] $missing $skew_now]
+  if {$best ne "" && (($skew_now > 0 && $best_skew < $skew_now - 0.1) \
+                      || ($skew_now <= 0 && $best_missing < 0.7 * $missing && $best_missing < $missing - 5.0))} {
     lassign $best_deltas delta_fast delta_slow distance
     lappend planned [list $name $best]
     dict incr added $best
-    append line [format ", moves from %s to %s (%.0f um): %+.1f ps at FF, %+.1f ps at SS, %.1f ps out of reach" \
-      [expr {$parent eq "" ? "none" : [$parent getName]}] $best $distance $delta_fast $delta_slow $best_missing]
+    append line [format ", moves from %s to %s (%.0f um): %+.1f ps at FF, %+.1f ps at SS, %.1f ps out of reach, %.1f ps past the skew limit" \
+      [expr {$parent eq "" ? "none" : [$parent getName]}] $best $distance $delta_fast $delta_slow $best_missing $best_skew]
   } else {
     append line ", stays"
   }
