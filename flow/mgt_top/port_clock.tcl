@@ -637,10 +637,10 @@ append_report $report "port clock: [llength $planned] leaf buffers moved to anot
 set ::clock_roots [dict create]
 foreach move $planned {
   lassign $move name driver_name
-  set before [lindex [lsearch -inline -index 0 $::leaf_roots_before $name] 1]
-  set after [clock_root [$block findInst $name]]
-  if {$after ne $before} {
-    error "port_clock.tcl: leaf $name moved from the clock of $before to that of $after"
+  set root_before [lindex [lsearch -inline -index 0 $::leaf_roots_before $name] 1]
+  set root_after [clock_root [$block findInst $name]]
+  if {$root_after ne $root_before} {
+    error "port_clock.tcl: leaf $name moved from the clock of $root_before to that of $root_after"
   }
 }
 
