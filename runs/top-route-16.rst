@@ -372,8 +372,35 @@ the stage's own ``clock_root`` to the leaf on the saved databases, reads::
     5_4_modes               clkbuf_leaf_129_core_clock  cell _42214_
     5_5_port_clock (faulty) clkbuf_leaf_129_core_clock  cell g_copy_buffer\[4\].u_copy_buffer.g_entry\[0\].u_clock_gate.u_icg
 
-so it fails on the faulty move. The stages run again from
-``5_5_port_clock`` (from 17:48 UTC on 2026-12-29, 10 threads).
+so it fails on the faulty move.
+
+The stages again from ``5_5_port_clock``
+========================================
+
+``make THREADS=10 NUM_CORES=10 top-final`` from ``5_5_port_clock``. Two
+more changes came before the pass that runs now:
+
+- Commit 9fe8892 lets the stage move a leaf whose port registers lie over
+  40 ps from the core clock's mean (sign-off's port skew limit is 50), to
+  the driver that brings them nearest that bound, and bars any move that
+  takes a port register past it. On this database it finds
+  ``clkbuf_leaf_201_core_clock`` (``u_regfile.copies_event[3]`` among its 8
+  registers) 20.1 ps past the bound and no driver of its root within 30 um
+  that brings it nearer, so the leaf stays::
+
+      port clock: leaf clkbuf_leaf_201_core_clock, 8 register terms, 0.0 ps out of reach, 20.1 ps past the skew limit, stays
+
+  The leaf hangs on ``wire21969``, which the stage's far-branch rule moves
+  82 um to the centre of its leaves; in the first pass the register went
+  from 60.1 to 71.0 ps after the mean across this stage.
+- The first run of that commit's stage counted every net as changed (44,711
+  against the first pass's 34) and was stopped before routing: the root
+  check's loop variable overwrote the nets' pins read before the edits.
+  Commit 28546fd renames it; the stage then routes 28 nets again.
+
+The five moves onto gated clocks are gone: leaves 195 and 153 move to
+``eco_balance_56_clkbuf32707`` and ``eco_balance_55_clkbuf32706``, and
+leaves 129, 196 and 197 stay.
 
 Besides the fault, the first pass left two figures open that the new pass
 may not mend: the port skew of ``u_regfile.copies_event[3]`` (71.0 ps at SS
@@ -384,7 +411,7 @@ What is left
 ============
 
 The top's stages from ``5_5_port_clock`` on (running again from commit
-0052ea1 when this record was written), its final stage and GDS merge, its
+28546fd, from 17:58 UTC, when this record was written), its final stage and GDS merge, its
 whole sign-off run with ``--record``, the project checks on both final
 netlists, the layout pictures and figures, the chain tables of the test
 description and the hand-off. No sign-off figure of the top in this record

@@ -41,8 +41,11 @@ root). A new stage, `5_10_leaf_vt`, mends the last hold misses by Vt swaps
 of clock buffers. On that first pass, besides the fault, the top's sign-off
 run read one hold miss of 0.3 ps at FF in shift (`update_valid` to the
 update skid buffer's `second_data[64]`) and a port skew of 71.0 ps (limit
-50) on `u_regfile.copies_event[3]`. The top's stages were running again
-from `5_5_port_clock` when these documents were written. The mends were laid
+50) on `u_regfile.copies_event[3]`. The port clock stage now also moves a leaf
+whose port registers lie over 40 ps from the mean, where a driver of its
+root brings them nearer; on this run it found none for the late one. The
+top's stages were running again from `5_5_port_clock` when these documents
+were written. The mends were laid
 out by a new run of the top, not by an ECO of the signed-off layout, so no
 ECO script or metal patch was written for them. Until the run has passed the
 top's whole sign-off run and the project's checks, the top's layout and
