@@ -400,7 +400,29 @@ more changes came before the pass that runs now:
 
 The five moves onto gated clocks are gone: leaves 195 and 153 move to
 ``eco_balance_56_clkbuf32707`` and ``eco_balance_55_clkbuf32706``, and
-leaves 129, 196 and 197 stay.
+leaves 129, 196 and 197 stay. The stage::
+
+    STAGE mgt_top port clock nets routed again 28
+    STAGE mgt_top port clock DRC violations 0
+    STAGE mgt_top port clock antenna nets 0
+    STAGE mgt_top port clock after slow: 681 port registers from -25.7 to +77.7 ps of the mean (662.1 ps), 2 over 40 ps
+    STAGE mgt_top port clock after fast: 681 port registers from -6.9 to +74.0 ps of the mean (421.3 ps), 2 over 40 ps
+    STAGE mgt_top port_clock slow setup WNS -14.4 TNS -123.7 hold WNS 12.0 TNS 0.0 ps
+    STAGE mgt_top port_clock fast setup WNS 0.0 TNS 0.0 hold WNS -12.5 TNS -195.2 ps
+    STAGE mgt_top 5_5_port_clock 2423 s
+
+So the port skew stays open: the two port registers over 40 ps are now
+77.7 ps after the mean at SS, against 50. Read on ``5_4_modes``'s database:
+``clkbuf_leaf_201_core_clock`` stands at (259, 18) um on the south edge, and
+the only buffer that drives leaf buffers within 80 um of it is its own
+driver ``wire21969``, 92 um away at (240, 91), which drives six leaves
+(201 to 206) and is fed from ``clkbuf_4_4_0_core_clock`` at (215, 153) with
+nine loads. The far-branch rule moves ``wire21969`` 82 um south to the
+centre of its leaves; its input net has nine loads, so it gets no repeater,
+and the longer input wire makes those leaves later still. Neither the leaf
+move (no driver in reach) nor the Vt stage (a few ps a buffer) closes 28 ps;
+the south leaves need an earlier feed from the tree, which no stage of the
+flow makes.
 
 Besides the fault, the first pass left two figures open that the new pass
 may not mend: the port skew of ``u_regfile.copies_event[3]`` (71.0 ps at SS

@@ -43,7 +43,11 @@ run read one hold miss of 0.3 ps at FF in shift (`update_valid` to the
 update skid buffer's `second_data[64]`) and a port skew of 71.0 ps (limit
 50) on `u_regfile.copies_event[3]`. The port clock stage now also moves a leaf
 whose port registers lie over 40 ps from the mean, where a driver of its
-root brings them nearer; on this run it found none for the late one. The
+root brings them nearer; on this run it found none for the late one, whose
+leaf on the south edge is fed over 92 um by a repeater of the tree, and
+after the stage those two registers lie 77.7 ps after the mean at SS, so
+the port skew is still missed and needs an earlier feed from the clock tree,
+which no stage of the flow makes yet. The
 top's stages were running again from `5_5_port_clock` when these documents
 were written. The mends were laid
 out by a new run of the top, not by an ECO of the signed-off layout, so no
