@@ -51,8 +51,8 @@
 # 3. Far branches (top-route-8): a buffer of the core clock tree that drives
 #    leaf buffers of port registers (registers that an input port reaches
 #    through logic alone) and stands more than 60 um from the centre of its
-#    loads moves to that centre, and a repeater goes midway on its input wire
-#    where that wire would be longer than 60 um.
+#    loads moves to that centre, and a repeater that drives it alone goes
+#    midway on its input wire where that wire would be longer than 60 um.
 #
 # The moved and new cells are legalised with every other cell locked, and
 # only the nets whose pins changed are routed again.
@@ -708,7 +708,12 @@ dict for {name branch} $branches {
   append_report $report $line
 
   set feed_length [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
-  if {[llength [$input getITerms]] == 2 && $feed_length > $limit} {
+  # The repeater drives the moved buffer alone, also where its feeder
+  # drives other loads: in top-route-16's second pass wire21969 moved 82 um
+  # south, 134 um from its feeder, a tree buffer with nine loads, got no
+  # repeater, and its six leaves' port registers came out 77.7 ps after the
+  # mean at SS (60.1 before the stage), past the port skew limit of 50.
+  if {$feed_length > $limit} {
     set mid_x [expr {($x + $feed_x) / 2.0 / $dbu}]
     set mid_y [expr {($y + $feed_y) / 2.0 / $dbu}]
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$tag -load_pins [get_pins $name/A] \
