@@ -424,6 +424,23 @@ move (no driver in reach) nor the Vt stage (a few ps a buffer) closes 28 ps;
 the south leaves need an earlier feed from the tree, which no stage of the
 flow makes.
 
+Commit 4d6390e gives a moved far branch its repeater also where its feeder
+drives other loads, and the stage ran again (from 18:49 UTC)::
+
+    port clock: repeater port_clock_repeater_0 at (219.1, 90.4) on the 134 um from clkbuf_4_4_0_core_clock
+    STAGE mgt_top port clock nets routed again 29
+    STAGE mgt_top port clock after slow: 681 port registers from -26.0 to +73.3 ps of the mean (661.9 ps), 2 over 40 ps
+    STAGE mgt_top port clock after fast: 681 port registers from -6.6 to +63.5 ps of the mean (421.0 ps), 2 over 40 ps
+    STAGE mgt_top port_clock slow setup WNS -15.0 TNS -124.7 hold WNS 13.1 TNS 0.0 ps
+    STAGE mgt_top port_clock fast setup WNS 0.0 TNS 0.0 hold WNS -10.5 TNS -159.8 ps
+    STAGE mgt_top 5_5_port_clock 2555 s
+
+The two registers come out 4.4 ps earlier than without the repeater, still
+13.2 ps later than before the stage and 23.3 ps past sign-off's limit. The
+far-branch move itself makes them later; whether to keep ``wire21969`` in
+place, or feed it from higher in the tree, was not tried. The later stages
+run on from this database.
+
 Besides the fault, the first pass left two figures open that the new pass
 may not mend: the port skew of ``u_regfile.copies_event[3]`` (71.0 ps at SS
 against 50; the port clock stage read two port registers over 40 ps before
@@ -432,8 +449,8 @@ and after its moves), and the hold of ``second_data[64]``.
 What is left
 ============
 
-The top's stages from ``5_5_port_clock`` on (running again from commit
-28546fd, from 17:58 UTC, when this record was written), its final stage and GDS merge, its
+The top's stages from ``5_6_port_paths`` on (running from commit 4d6390e
+when this record was written), the port skew of the two south registers, its final stage and GDS merge, its
 whole sign-off run with ``--record``, the project checks on both final
 netlists, the layout pictures and figures, the chain tables of the test
 description and the hand-off. No sign-off figure of the top in this record

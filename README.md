@@ -45,9 +45,10 @@ update skid buffer's `second_data[64]`) and a port skew of 71.0 ps (limit
 whose port registers lie over 40 ps from the mean, where a driver of its
 root brings them nearer; on this run it found none for the late one, whose
 leaf on the south edge is fed over 92 um by a repeater of the tree, and
-after the stage those two registers lie 77.7 ps after the mean at SS, so
-the port skew is still missed and needs an earlier feed from the clock tree,
-which no stage of the flow makes yet. The
+after the stage, with a repeater now on that branch's input, those two
+registers lie 73.3 ps after the mean at SS, so the port skew is still missed
+and needs an earlier feed from the clock tree, which no stage of the flow
+makes yet. The
 top's stages were running again from `5_5_port_clock` when these documents
 were written. The mends were laid
 out by a new run of the top, not by an ECO of the signed-off layout, so no
