@@ -49,7 +49,7 @@ after the stage, with a repeater now on that branch's input, those two
 registers lie 73.3 ps after the mean at SS, so the port skew is still missed
 and needs an earlier feed from the clock tree, which no stage of the flow
 makes yet. The
-top's stages were running again from `5_5_port_clock` when these documents
+top's stages were running on from `5_6_port_paths` when these documents
 were written. The mends were laid
 out by a new run of the top, not by an ECO of the signed-off layout, so no
 ECO script or metal patch was written for them. Until the run has passed the
@@ -214,11 +214,12 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
 - **The top is not laid out with the mended RTL.** The RTL change at
   commit c9afea5 means that the top's layout, its whole sign-off run, the
   project checks and the hand-off must all be made again (run top-route-16,
-  not finished: its stages are running again from `5_5_port_clock` on the
-  four flow mends above; on its first pass the top's sign-off run failed on
-  the function fault of `5_5_port_clock`, and also read a hold miss of
-  0.3 ps at FF in shift and a port skew of 71.0 ps, which the new pass may
-  keep). Each ECO stage that routes takes at least half an hour
+  not finished: its stages run on from `5_6_port_paths` after the flow
+  mends above; on its first pass the top's sign-off run failed on the
+  function fault of `5_5_port_clock`, and also read a hold miss of 0.3 ps
+  at FF in shift and a port skew of 71.0 ps; the new pass's port clock stage
+  leaves that skew at 73.3 ps, so that sign-off check will fail again
+  unless a later change feeds the south leaves earlier). Each ECO stage that routes takes at least half an hour
   on 10 threads, since the router's first two iterations sweep the whole
   die (14.4 minutes each in `5_3_eco`, for 1,197 and for 363 changed nets),
   and the cause of DRT-1231 inside the router was not found; the remedy
