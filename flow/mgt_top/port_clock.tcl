@@ -47,6 +47,9 @@
 #    mean at either corner (sign-off's port skew limit is 50) moves to the
 #    driver that brings them nearest that bound, and no move takes a port
 #    register past it. A leaf moves only to a driver of its own clock root.
+#    A leaf still past the bound, with no driver in reach, gets a chain of
+#    repeaters of its own from the buffer of its root, up to 250 um away,
+#    whose predicted arrival brings its port registers nearest the mean.
 #
 # 3. Far branches (top-route-8): a buffer of the core clock tree that drives
 #    leaf buffers of port registers (registers that an input port reaches
@@ -447,6 +450,7 @@ proc skew_over {offsets delta_fast delta_slow} {
   return [expr {$worst - $skew_limit}]
 }
 set planned {}
+set feed_wanted {}
 set added [dict create]
 set ranked {}
 dict for {name leaf} $port_leaves {
@@ -578,6 +582,199 @@ foreach entry [lsort -real -decreasing -index 0 $ranked] {
       [expr {$parent eq "" ? "none" : [$parent getName]}] $best $distance $delta_fast $delta_slow $best_missing $best_skew]
   } else {
     append line ", stays"
+    # A feed is a new branch, so it is kept for leaves within 5 ps of
+    # sign-off's limit or past it.
+    if {$skew_now > 5.0} {
+      lappend feed_wanted [list $name $offsets $terms $reached $skew_now]
+    }
+  }
+  puts $line
+  append_report $report $line
+}
+
+# -----------------------------------------------------------------------------
+# Late leaves that no driver in reach brings within the skew limit: a feed
+# from higher in the tree
+# -----------------------------------------------------------------------------
+# In top-route-16 clkbuf_leaf_201_core_clock stood on the south edge at
+# (259, 18) um, at the end of a 92 um branch of wire21969, whose tree path
+# climbs from the root at (446, 86) to the level-2 to level-4 buffers along
+# y = 153 and comes back south: its port registers (u_regfile.copies_event)
+# lay 60 ps after the core clock's mean before this stage, and no driver
+# within 30 um was of its root. Such a leaf gets a chain of repeaters of its
+# own, from the output of the clock buffer of its root whose predicted
+# arrival at the leaf brings the leaf's port registers nearest the mean, up
+# to 250 um away. The prediction counts, at each corner, the buffer's output
+# arrival, a repeater's delay and the wire's delay per micron, fitted on the
+# tree's own single-load repeater hops on this extraction, and the leaf's
+# own delay as it is now.
+set feed_cell  BUFx16f_ASAP7_75t_$tag
+set feed_reach [expr {250 * $dbu}]
+set feed_hop   [expr {100 * $dbu}]
+
+# Least-squares fit of delay = a + b * distance over the tree's hops from a
+# clock buffer that drives at most three loads, all clock buffers, to each of
+# them, per corner, in ps and ps per um; {a b samples}. The tree has too few
+# single-load hops of one cell to fit on.
+proc fit_feed_hops {cell} {
+  global corner_fast corner_slow dbu
+  set block [ord::get_db_block]
+  set samples [dict create $corner_fast {} $corner_slow {}]
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set all_buffers 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+        if {![is_clock_buffer [$iterm getInst]]} {
+          set all_buffers 0
+        }
+      }
+    }
+    if {![llength $loads] || [llength $loads] > 3 || !$all_buffers} {
+      continue
+    }
+    set from [core_arrivals [$inst getName]/A]
+    lassign [$inst getLocation] x0 y0
+    foreach load $loads {
+      set to [core_arrivals [$load getName]/A]
+      lassign [$load getLocation] x1 y1
+      set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      foreach corner [list $corner_fast $corner_slow] {
+        if {[dict exists $from $corner] && [dict exists $to $corner]} {
+          dict lappend samples $corner [list $distance [expr {[dict get $to $corner] - [dict get $from $corner]}]]
+        }
+      }
+    }
+  }
+  set fits [dict create]
+  foreach corner [list $corner_fast $corner_slow] {
+    set points [dict get $samples $corner]
+    set n [llength $points]
+    if {$n < 4} {
+      error "port_clock.tcl: only $n hops of the tree to fit the feed's delays on at $corner"
+    }
+    set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+    foreach point $points {
+      lassign $point x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+      set sxx [expr {$sxx + $x * $x}]; set sxy [expr {$sxy + $x * $y}]
+    }
+    set det [expr {$n * $sxx - $sx * $sx}]
+    if {$det <= 0} {
+      error "port_clock.tcl: the tree's hops all have one length"
+    }
+    set b [expr {($n * $sxy - $sx * $sy) / $det}]
+    set a [expr {($sy - $b * $sx) / $n}]
+    dict set fits $corner [list $a $b $n]
+  }
+  return $fits
+}
+
+set feeds {}
+if {[llength $feed_wanted]} {
+  set feed_fits [fit_feed_hops $feed_cell]
+  dict for {corner fit} $feed_fits {
+    lassign $fit a b n
+    set line [format "port clock: feed model at %s: %.1f ps a repeater and %.3f ps/um, from %d hops of the tree" \
+      $corner $a $b $n]
+    puts $line
+    append_report $report $line
+  }
+  # Clock buffers that may feed: of the core clock's tree, not a leaf of
+  # registers, not a chain that balances a group, the slices or tck.
+  set feeders {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_clock_buffer $inst] || [regexp {^(slice_|test_align|align_|gate_align|eco_slice|eco_tap|eco_ring|port_buffer)} $name]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {!$drives_register} {
+      lappend feeders $inst
+    }
+  }
+}
+foreach entry $feed_wanted {
+  lassign $entry name offsets terms reached skew_now
+  set leaf [$block findInst $name]
+  set leaf_root [clock_root $leaf]
+  set leaf_in  [core_arrivals $name/A]
+  set leaf_out [core_arrivals $name/Y]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set parent [driver_inst [[$leaf findITerm A] getNet]]
+  set best ""
+  set best_skew $skew_now
+  foreach feeder $feeders {
+    if {$parent ne "" && [$feeder getName] eq [$parent getName]} {
+      continue
+    }
+    lassign [$feeder getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance > $feed_reach || [clock_root $feeder] ne $leaf_root} {
+      continue
+    }
+    set feeder_out [core_arrivals [$feeder getName]/Y]
+    set count [expr {max(1, int(ceil(double($distance) / $feed_hop)))}]
+    set deltas {}
+    foreach corner [list $corner_fast $corner_slow] {
+      if {![dict exists $feeder_out $corner]} {
+        break
+      }
+      lassign [dict get $feed_fits $corner] a b
+      set own [expr {[dict get $leaf_out $corner] - [dict get $leaf_in $corner]}]
+      set arrival [expr {[dict get $feeder_out $corner] + $count * $a + $b * $distance / double($dbu) + $own}]
+      lappend deltas [expr {$arrival - [dict get $leaf_out $corner]}]
+    }
+    if {[llength $deltas] != 2} {
+      continue
+    }
+    lassign $deltas delta_fast delta_slow
+    # Of the feeds that bring the port registers within the bound, the one
+    # that leaves the fewest ps out of reach of delay cells; with none, the
+    # one that brings them nearest it. What a feed puts out of reach is left
+    # to the port path stage.
+    set skew [skew_over $offsets $delta_fast $delta_slow]
+    set missing [lindex [leaf_score $terms $delta_fast $delta_slow] 0]
+    if {$best eq ""} {
+      set better [expr {$skew < $skew_now - 0.1}]
+    } elseif {$skew <= 0} {
+      set better [expr {$best_skew > 0 || $missing < $best_missing - 0.1}]
+    } else {
+      set better [expr {$best_skew > 0 && $skew < $best_skew - 0.1}]
+    }
+    if {$better} {
+      set best $feeder
+      set best_skew $skew
+      set best_missing $missing
+      set best_plan [list $delta_fast $delta_slow $count [expr {$distance / double($dbu)}]]
+    }
+  }
+  if {$best eq ""} {
+    set line [format "port clock: leaf %s, %.1f ps past the skew limit: no buffer of its root within 250 um feeds it nearer the mean" \
+      $name $skew_now]
+  } else {
+    lassign $best_plan delta_fast delta_slow count distance
+    lappend feeds [list $name [$best getName] $count]
+    set line [format "port clock: leaf %s, %.1f ps past the skew limit, fed from %s (%.0f um) through %d repeater(s): %+.1f ps at FF, %+.1f ps at SS, %.1f ps past the skew limit, %.1f ps out of reach" \
+      $name $skew_now [$best getName] $distance $count $delta_fast $delta_slow $best_skew $best_missing]
   }
   puts $line
   append_report $report $line
@@ -644,6 +841,42 @@ foreach move $planned {
   }
 }
 
+# Feeds: the repeaters go evenly along the way from the feeding buffer to
+# the leaf, the last one driving the leaf alone.
+set fed 0
+foreach feed $feeds {
+  lassign $feed name feeder_name count
+  set leaf [$block findInst $name]
+  set feeder [$block findInst $feeder_name]
+  set root_before [clock_root $leaf]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  lassign [$feeder getLocation] feed_x feed_y
+  set load $leaf
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [expr {($feed_x + $fraction * ($leaf_x - $feed_x)) / double($dbu)}]
+    set y [expr {($feed_y + $fraction * ($leaf_y - $feed_y)) / double($dbu)}]
+    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins [$load getName]/A] -location [list $x $y] \
+      -buffer_name port_feed_${fed}_${index}_ -net_name port_feed_net_${fed}_${index}_
+    set load [driver_inst [[$load findITerm A] getNet]]
+    if {$load eq "" || ![string match port_feed_* [$load getName]]} {
+      error "port_clock.tcl: no repeater found ahead of the feed of $name"
+    }
+  }
+  set first [$load findITerm A]
+  $first disconnect
+  $first connect [[$feeder findITerm Y] getNet]
+  set ::clock_roots [dict create]
+  set root_after [clock_root $leaf]
+  if {$root_after ne $root_before} {
+    error "port_clock.tcl: leaf $name fed from the clock of $root_after, not $root_before"
+  }
+  set line [format "port clock: leaf %s fed from %s through %d repeater(s) of %s" $name $feeder_name $count $feed_cell]
+  puts $line
+  append_report $report $line
+  incr fed
+}
+
 # -----------------------------------------------------------------------------
 # 3. Far branches, found after the leaves moved
 # -----------------------------------------------------------------------------
@@ -664,6 +897,10 @@ foreach inst $registers {
 set moved 0
 set moved_names {}
 dict for {name branch} $branches {
+  # A feed's repeaters stand where they were put, on the way to their leaf.
+  if {[string match port_feed_* $name]} {
+    continue
+  }
   set output [[$branch findITerm Y] getNet]
   set x 0
   set y 0
@@ -726,7 +963,7 @@ dict for {name branch} $branches {
   }
   incr moved
 }
-if {$moved == 0 && ![llength $planned] && $rehung == 0} {
+if {$moved == 0 && ![llength $planned] && $rehung == 0 && $fed == 0} {
   error "port_clock.tcl: no edit: no setup path runs through a hold buffer, no leaf moves and no branch stands over 60 um from its leaves"
 }
 
@@ -736,7 +973,7 @@ if {$moved == 0 && ![llength $planned] && $rehung == 0} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in $moved_names || [string match port_clock_repeater_* $name]} {
+  if {$name in $moved_names || [string match port_clock_repeater_* $name] || [string match port_feed_* $name]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
