@@ -326,7 +326,17 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      -
    * - top-route-16
      - top
-     - in progress: the mended RTL, routed with 0 violations and taken to GDS once; its sign-off run found a function fault of the port clock stage, and the stages run again from 5_5_port_clock after four flow mends (figures of the global and detailed route stages)
+     - stopped in 5_6_port_paths of its second pass: the mended RTL, routed with 0 violations and taken to GDS once; its sign-off run found a function fault of the port clock stage, and the stages ran again from 5_5_port_clock after four flow mends; its build is not kept, and top-route-17 lays the same RTL out again (figures of the global and detailed route stages)
+     - -53.6
+     - -1,182
+     - -115.7
+     - 0
+     - 0
+     - 238,854 (every instance)
+     - 64.6%
+   * - top-route-17
+     - top
+     - stopped in 5_6_port_paths: the slice built again and signed off (SIGNOFF PASS); the top's stages to 5_4_modes repeat top-route-16's, and 5_5_port_clock's new feed took every port register within 40 ps of the mean (figures of the global and detailed route stages)
      - -53.6
      - -1,182
      - -115.7

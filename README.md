@@ -10,66 +10,38 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Routed top level](runs/mgt_top_routed.png)
 
-The top's RTL changed at commit c9afea5, which mends three faults at the
-top: the dispatcher held a request behind two older requests of the other
-port whatever their banks; the ring node answered a new request from the
-held result of an abandoned equal one; and the TAP loaded its held request at
-the edge that raised the request, and reset it from `trst_n`. The dispatcher
-now compares a head with both older requests of the other port, the ring
-node takes an equal copy as a repeat only within 96 `ring_clk` cycles, and the
-TAP loads its held request a `tck` cycle before the request and keeps it
-without reset, as the ring node now also does. The testbench shows each fault
-on the RTL before the mends and passes on the mended RTL (12 of 12 runs);
-coverage and mutants pass at both levels. The slice's RTL is unchanged.
+**The top is not laid out and signed off on the current RTL.** Since
+commit c9afea5 the top's RTL carries three mends: the dispatcher compares a
+request's head with both older requests of the other port, so that an
+update no longer holds up lookups to other banks; the ring node takes an
+equal copy of a request as a repeat only within 96 `ring_clk` cycles, so
+that a request after an abandoned equal one is served anew; and the TAP
+loads its held request (type, address and data) a `tck` cycle before it
+raises the request, and keeps it without reset. The testbench shows each
+fault on the RTL before the mends and passes on the mended RTL (12 of 12
+runs); coverage and mutants pass at both levels. The slice's RTL is
+unchanged.
 
-**The top has not yet been laid out and signed off with the mends.** Its
-run, top-route-16 (`runs/top-route-16.rst`), builds both levels from an
-empty `build/`. The top was placed, its clock tree built and routed with 0
-violations on the mended RTL, and taken through every stage to a final
-database and GDS once; its whole sign-off run then failed, on a fault of
-the flow. The run found four faults of the flow, each mended: the router
-stopped the first ECO round with DRT-1231 (commit f083b47 routes the named
-pin's net anew and runs the round again); the setup and slew repairs took
-the HB delay cells, freed for hold repair, as repeaters (commit 22a5f94
-keeps them to hold repair); the port-path hold repair put delay cells ahead
-of a clock buffer of tck's test clock gate (commits 59ce082 and dc1bff1
-take only the data side of a path); and `5_5_port_clock` moved leaves of
-ungated core registers onto buffers behind the copy buffers' clock gates,
-which changed the function of copy buffer 6 (the sign-off equivalence and
-gate-level checks failed; commit 0052ea1 keeps a leaf on its own clock
-root). A new stage, `5_10_leaf_vt`, mends the last hold misses by Vt swaps
-of clock buffers. On that first pass, besides the fault, the top's sign-off
-run read one hold miss of 0.3 ps at FF in shift (`update_valid` to the
-update skid buffer's `second_data[64]`) and a port skew of 71.0 ps (limit
-50) on `u_regfile.copies_event[3]`. The port clock stage now also moves a leaf
-whose port registers lie over 40 ps from the mean, where a driver of its
-root brings them nearer; on this run it found none for the late one, whose
-leaf on the south edge is fed over 92 um by a repeater of the tree, and
-after the stage, with a repeater now on that branch's input, those two
-registers lie 73.3 ps after the mean at SS, so the port skew is still missed
-and needs an earlier feed from the clock tree, which no stage of the flow
-makes yet. The
-top's stages were running on from `5_6_port_paths` when these documents
-were written. The mends were laid
-out by a new run of the top, not by an ECO of the signed-off layout, so no
-ECO script or metal patch was written for them. Until the run has passed the
-top's whole sign-off run and the project's checks, the top's layout and
-sign-off figures below are those of top-route-15, built from the RTL before
-the mends, and say nothing of the current RTL. In top-route-16 the slice
-was rebuilt to its views, and its whole sign-off run passes with
-slice-final-2's figures (SIGNOFF PASS, 28 checks, its record 20 of 20).
+The last layout of the top that was finished and signed off is
+top-route-15, built again byte for byte by the release run at commit
+0215572 (`runs/release-1.0.rst`). It is of the RTL before c9afea5 and
+carries all three faults, and so do the hand-off views built from it. The
+top's layout and sign-off figures below are of that layout and say nothing
+of the current RTL. The layout of the current RTL is run top-route-17
+(`runs/top-route-17.rst`): it built the slice again, whose whole sign-off
+run passes as before, and had taken the top through `5_5_port_clock`, with every port register
+within 40 ps of the core clock's mean, when it was stopped. What it still misses is listed under Open items. The mends
+are laid out by a new run of the top, not by an ECO of the signed-off
+layout, so the tree holds no ECO script or metal patch for them.
 
 On the RTL before the mends both levels passed their whole sign-off runs,
-SIGNOFF PASS in every mode at every corner, and every one of the project's
-own checks passed on the final netlists and layouts, flat timing across both
-levels included. The slice's whole run and `signoff run --release` on it
-pass (run slice-final-2). The top was routed to GDS through `make top-final`
-(run top-route-15) with no routing violation; its whole run passed with 29
-checks. A release run of that RTL, `make signoff` from an empty `build/` on
-commit 0215572, repeated both levels byte for byte and passed both levels'
-whole runs, the project checks and `signoff run --release`
-(`runs/release-1.0.rst`); `make handoff` was not run on it, and no release
-has been made. The design is not released. See Open items.
+SIGNOFF PASS in every mode at every corner (the slice in slice-final-2, the
+top in top-route-15 with 29 checks, routed with no violation), and every one
+of the project's own checks passed on the final netlists and layouts, flat
+timing across both levels included. The release run passed both levels'
+whole runs, the project checks and `signoff run --release`; `make handoff`
+was not run on it, and no release has been made. The design is not
+released. See Open items.
 
 The layout figures below come from the databases of runs top-route-15 and
 slice-final-2, which `make` made and found up to date at the commit that
@@ -211,26 +183,33 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **The top is not laid out with the mended RTL.** The RTL change at
-  commit c9afea5 means that the top's layout, its whole sign-off run, the
-  project checks and the hand-off must all be made again (run top-route-16,
-  not finished: its stages run on from `5_6_port_paths` after the flow
-  mends above; on its first pass the top's sign-off run failed on the
-  function fault of `5_5_port_clock`, and also read a hold miss of 0.3 ps
-  at FF in shift and a port skew of 71.0 ps; the new pass's port clock stage
-  leaves that skew at 73.3 ps, so that sign-off check will fail again
-  unless a later change feeds the south leaves earlier). Each ECO stage that routes takes at least half an hour
-  on 10 threads, since the router's first two iterations sweep the whole
-  die (14.4 minutes each in `5_3_eco`, for 1,197 and for 363 changed nets),
-  and the cause of DRT-1231 inside the router was not found; the remedy
-  costs a run of the stage up to the stop (about 40 minutes in round 1). Release 1.0, whose run on commit 0215572 passed its build,
-  both levels' whole runs, the project checks and `signoff run --release`,
-  but whose `make handoff` was never run, will not be cut from the RTL
-  before the mends. `make signoff` from a clean checkout takes about nine
-  hours of building on 8 threads (`runs/release-1.0.rst`), more than one
-  working session holds, so a run is carried from session to session on the
-  stages' signatures where its build is kept. The timing views in the
-  hand-off rest on the typical-only SRAM model and are estimates.
+- **The top is not laid out and signed off with the mended RTL** (run
+  top-route-17, `runs/top-route-17.rst`). It was stopped in `5_6_port_paths`. Its
+  stages up to `5_4_modes` repeat top-route-16's figures, and
+  `5_5_port_clock`, which now feeds a late port leaf from higher in the
+  tree, brought every port register within 40 ps of the core clock's mean
+  in the flow's mode (-24.0 to +24.6 ps at SS, up to +34.2 ps at FF, where
+  top-route-16 left two at +73.3 ps at SS), leaving setup -33.1 ps at SS
+  and hold -32.0 ps at FF for the port path stage. Still to come: the
+  stages from `5_6_port_paths` on, the final stage and GDS, the top's whole
+  sign-off run with `--record`, the project checks on both final netlists,
+  and the hand-off views. Two misses of top-route-16's first pass may come
+  back: the hold of the update skid buffer's `second_data[64]` at FF in
+  shift (-0.3 ps after `5_10_leaf_vt`, with every buffer of its clock
+  branch already in SLVT and no slower Vt loaded), and the port skew, which
+  the new feed of `5_5_port_clock` is meant to mend. The build of both
+  levels takes longer than a working session: the top's stages to
+  `5_5_port_clock` took about four and a half hours on 10 threads, and each
+  later stage that routes about 40 minutes. Each ECO stage that routes
+  costs at least half an hour, since the router's first iterations sweep
+  the whole die whatever the change: on the routed slice, with 21 nets
+  unrouted, its first iteration took 10.9 minutes on 4 threads (the full
+  route's took 6.8 on 8), and the router's single-step mode read the same
+  in both modes tried (top-route-17). A run is therefore carried from
+  session to session on the stages' signatures, where its build is kept.
+  Release 1.0 (commit 0215572), whose `make handoff` was never run, will not
+  be cut from the RTL before the mends. The timing views in the hand-off
+  rest on the typical-only SRAM model and are estimates.
 - Flat timing passes (top-route-15), but lists only its worst paths per
   clock, all of them the top's lockup latches, which borrow: the worst
   setup outside the latches, +6.2 ps at SS on `out_data[34]`, was read in
@@ -256,8 +235,9 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   same.
 
 `signoff/pending` is empty. Every sign-off check and every project check
-passed on the builds named above, which are of the RTL before the mends; the
-whole runs have not been made on the current RTL.
+passed on the builds named above, which are of the RTL before the mends. On
+the current RTL the slice's whole run passes (top-route-17); the top's whole
+run and the project checks have not been made on it.
 
 ## Layout
 
@@ -313,8 +293,10 @@ extraction, two at the top), at the top `5_4_modes` (hold of the sign-off
 shift mode's port checks, mended by delay cells on the extraction, and
 routing of the changed nets), `5_5_port_clock` (late leaves of the port
 registers moved to another leaf driver of the same clock root, the first
-cell above that is not a buffer, and clock buffers of the port registers
-moved to their leaves, with a repeater on the input wire) and
+cell above that is not a buffer; a leaf that no driver in reach brings
+within 45 ps of the core clock's mean fed by repeaters of its own from a
+buffer of its root higher in the tree; and clock buffers of the port
+registers moved to their leaves, with a repeater on the input wire) and
 `5_6_port_paths` (delay cells shortened where hold allows, hold and setup
 mended on the new clock arrivals, with delay cells only on the data side of
 a path, after the launching register's clock pin), `5_7_endpoints` (every endpoint read
