@@ -336,7 +336,7 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 64.6%
    * - top-route-17
      - top
-     - stopped in 5_6_port_paths: the slice built again and signed off (SIGNOFF PASS); the top's stages to 5_4_modes repeat top-route-16's, and 5_5_port_clock's new feed took every port register within 40 ps of the mean (figures of the global and detailed route stages)
+     - stopped in 5_7_endpoints: the slice built again and signed off (SIGNOFF PASS); the top's stages to 5_4_modes repeat top-route-16's, and 5_5_port_clock's new feed took every port register within 40 ps of the mean (figures of the global and detailed route stages)
      - -53.6
      - -1,182
      - -115.7

@@ -117,39 +117,26 @@ Before the port clock stage ran on ``5_4_modes``, its edits were tried on
 of legalisation: three feeds planned and made, each leaf on its own root
 after the edit.
 
+The port path stage
+===================
+
+::
+
+    STAGE mgt_top port paths changed nets 549 new cells 227
+    STAGE mgt_top port paths routed: setup -10.4 ps, hold -8.8 ps, 0 slew misses
+    STAGE mgt_top 5_6_port_paths 2497 s
+
+(SS setup, FF hold, flow mode with shift's port checks.)
+
 Where the run stopped
 =====================
 
-``5_6_port_paths`` started at 05:17 UTC on 2026-12-30 on ``5_5_port_clock``'s
-database and was stopped with the build before it ended. No later stage,
-final database, GDS, whole sign-off run of the top or project check of
-this run exists. Still missing: the setup and hold that ``5_5_port_clock``
-left (-33.1 ps at SS, -32.0 ps at FF, flow mode), everything from
-``5_6_port_paths`` on, the top's whole sign-off run with ``--record``,
-which alone can judge the port skew and the hold of ``second_data[64]``
-(-0.3 ps at FF in shift in top-route-16's first pass), the project checks
-on both final netlists, and the hand-off views. Rerunning
-``make THREADS=10 NUM_CORES=10 top-final`` on a build that keeps these
-stages goes on from ``5_6_port_paths``.
-
-The cost of an ECO's detailed route
-===================================
-
-Each stage that routes an ECO takes at least half an hour on 10 threads at
-the top. Two probes on the slice's routed database (``5_2_route``), each on 4
-threads beside the build, took the wires off 21 signal nets (every 500th
-with three pins or more), routed them again globally and ran the router:
-
-- ``detailed_route`` as the stages call it: pin access 3.4 minutes, then
-  the first iteration swept the whole die in 10.9 minutes and left 231
-  violations. The slice's full route took 6.8 minutes over its first
-  iteration on 8 threads (7,141 violations).
-- ``detailed_route -single_step_dr`` with ``drt::step_dr`` (size 7, offset
-  0, the ripup mode given as 3, then as 0): the first step took 685 s and
-  left 229 violations; the second had swept 80% of the die in 9.9 minutes
-  when it was stopped.
-
-Neither mode routed only the changed nets' regions, so a stage that routes
-costs about a full iteration of the router over the die for each of its
-first iterations, whatever its change. The probes were stopped and nothing
-of them entered the flow.
+``5_7_endpoints`` started on ``5_6_port_paths``'s database and was stopped
+with the build before it ended. No later stage, final database, GDS, whole
+sign-off run of the top or project check of this run exists. Still
+missing: everything from ``5_7_endpoints`` on, the top's whole sign-off
+run with ``--record``, which alone can judge the port skew and the hold of
+``second_data[64]`` (-0.3 ps at FF in shift in top-route-16's first pass),
+the project checks on both final netlists, and the hand-off views.
+Rerunning ``make THREADS=10 NUM_CORES=10 top-final`` on a build that keeps
+these stages goes on from ``5_7_endpoints``.

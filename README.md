@@ -30,7 +30,8 @@ top's layout and sign-off figures below are of that layout and say nothing
 of the current RTL. The layout of the current RTL is run top-route-17
 (`runs/top-route-17.rst`): it built the slice again, whose whole sign-off
 run passes as before, and had taken the top through `5_5_port_clock`, with every port register
-within 40 ps of the core clock's mean, when it was stopped. What it still misses is listed under Open items. The mends
+within 40 ps of the core clock's mean, and through `5_6_port_paths`, when it was
+stopped. What it still misses is listed under Open items. The mends
 are laid out by a new run of the top, not by an ECO of the signed-off
 layout, so the tree holds no ECO script or metal patch for them.
 
@@ -184,14 +185,14 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
 - **The top is not laid out and signed off with the mended RTL** (run
-  top-route-17, `runs/top-route-17.rst`). It was stopped in `5_6_port_paths`. Its
+  top-route-17, `runs/top-route-17.rst`). It was stopped in `5_7_endpoints`. Its
   stages up to `5_4_modes` repeat top-route-16's figures, and
   `5_5_port_clock`, which now feeds a late port leaf from higher in the
   tree, brought every port register within 40 ps of the core clock's mean
   in the flow's mode (-24.0 to +24.6 ps at SS, up to +34.2 ps at FF, where
-  top-route-16 left two at +73.3 ps at SS), leaving setup -33.1 ps at SS
-  and hold -32.0 ps at FF for the port path stage. Still to come: the
-  stages from `5_6_port_paths` on, the final stage and GDS, the top's whole
+  top-route-16 left two at +73.3 ps at SS), and `5_6_port_paths` left setup
+  -10.4 ps at SS and hold -8.8 ps at FF, routed. Still to come: the
+  stages from `5_7_endpoints` on, the final stage and GDS, the top's whole
   sign-off run with `--record`, the project checks on both final netlists,
   and the hand-off views. Two misses of top-route-16's first pass may come
   back: the hold of the update skid buffer's `second_data[64]` at FF in
