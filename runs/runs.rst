@@ -344,3 +344,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 238,854 (every instance)
      - 64.6%
+   * - top-route-18
+     - top
+     - stopped in 5_3_eco: both levels built again from an empty build, the top on 14 threads; the slice signed off again (SIGNOFF PASS); the top's stages to global routing repeat top-route-17's, and detailed routing is new and clean (figures of the global and detailed route stages)
+     - -53.6
+     - -1,182
+     - -115.7
+     - 0
+     - 0
+     - 238,854 (every instance)
+     - 64.6%

@@ -22,18 +22,22 @@ fault on the RTL before the mends and passes on the mended RTL (12 of 12
 runs); coverage and mutants pass at both levels. The slice's RTL is
 unchanged.
 
-The last layout of the top that was finished and signed off is
-top-route-15, built again byte for byte by the release run at commit
-0215572 (`runs/release-1.0.rst`). It is of the RTL before c9afea5 and
-carries all three faults, and so do the hand-off views built from it. The
-top's layout and sign-off figures below are of that layout and say nothing
-of the current RTL. The layout of the current RTL is run top-route-17
-(`runs/top-route-17.rst`): it built the slice again, whose whole sign-off
-run passes as before, and had taken the top through `5_5_port_clock`, with every port register
-within 40 ps of the core clock's mean, and through `5_6_port_paths`, when it was
-stopped. What it still misses is listed under Open items. The mends
-are laid out by a new run of the top, not by an ECO of the signed-off
-layout, so the tree holds no ECO script or metal patch for them.
+The last layout of the top that was finished and signed off is top-route-15,
+built again byte for byte by the release run at commit 0215572
+(`runs/release-1.0.rst`). It is of the RTL before c9afea5 and carries all
+three faults, and so do the hand-off views built from it. The top's layout
+and sign-off figures below are of that layout and say nothing of the current
+RTL. The current RTL has gone through the flow in runs top-route-17
+(`runs/top-route-17.rst`) and top-route-18 (`runs/top-route-18.rst`),
+neither finished. Each built the slice again, whose whole sign-off run
+passes as before. top-route-17 took the top through `5_5_port_clock`, with
+every port register within 40 ps of the core clock's mean, and through
+`5_6_port_paths`, when it was stopped; its build was not kept. top-route-18
+built both levels again from an empty build, the top on 14 threads, and
+routed the top with no violation; it was stopped in `5_3_eco`. What they
+still miss is listed under Open items. The mends are laid out by a new run
+of the top, not by an ECO of the signed-off layout, so the tree holds no ECO
+script or metal patch for them.
 
 On the RTL before the mends both levels passed their whole sign-off runs,
 SIGNOFF PASS in every mode at every corner (the slice in slice-final-2, the
@@ -184,31 +188,45 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **The top is not laid out and signed off with the mended RTL** (run
-  top-route-17, `runs/top-route-17.rst`). It was stopped in `5_7_endpoints`. Its
-  stages up to `5_4_modes` repeat top-route-16's figures, and
-  `5_5_port_clock`, which now feeds a late port leaf from higher in the
-  tree, brought every port register within 40 ps of the core clock's mean
-  in the flow's mode (-24.0 to +24.6 ps at SS, up to +34.2 ps at FF, where
-  top-route-16 left two at +73.3 ps at SS), and `5_6_port_paths` left setup
-  -10.4 ps at SS and hold -8.8 ps at FF, routed. Still to come: the
-  stages from `5_7_endpoints` on, the final stage and GDS, the top's whole
-  sign-off run with `--record`, the project checks on both final netlists,
-  and the hand-off views. Two misses of top-route-16's first pass may come
-  back: the hold of the update skid buffer's `second_data[64]` at FF in
-  shift (-0.3 ps after `5_10_leaf_vt`, with every buffer of its clock
-  branch already in SLVT and no slower Vt loaded), and the port skew, which
-  the new feed of `5_5_port_clock` is meant to mend. The build of both
-  levels takes longer than a working session: the top's stages to
-  `5_5_port_clock` took about four and a half hours on 10 threads, and each
-  later stage that routes about 40 minutes. Each ECO stage that routes
-  costs at least half an hour, since the router's first iterations sweep
-  the whole die whatever the change: on the routed slice, with 21 nets
-  unrouted, its first iteration took 10.9 minutes on 4 threads (the full
-  route's took 6.8 on 8), and the router's single-step mode read the same
-  in both modes tried (top-route-17). A run is therefore carried from
-  session to session on the stages' signatures, where its build is kept.
-  Release 1.0 (commit 0215572), whose `make handoff` was never run, will not
+- **The top is not laid out and signed off with the mended RTL** (runs
+  top-route-17 and top-route-18, `runs/top-route-17.rst` and
+  `runs/top-route-18.rst`). top-route-17 got furthest: its stages up to
+  `5_4_modes` repeat top-route-16's figures, `5_5_port_clock`, which feeds a
+  late port leaf from higher in the tree, brought every port register within
+  40 ps of the core clock's mean in the flow's mode (-24.0 to +24.6 ps at
+  SS, up to +34.2 ps at FF, where top-route-16 left two at +73.3 ps at SS),
+  and `5_6_port_paths` left setup -10.4 ps at SS and hold -8.8 ps at FF,
+  routed; it was stopped in `5_7_endpoints`, and its build was not kept.
+  top-route-18 built both levels again from an empty build, the top on 14
+  threads, routed it with no violation (`5_2_route`) and was stopped in
+  `5_3_eco`. Still to come: the stages of top-route-17's layout from
+  `5_7_endpoints` on, or of top-route-18's from `5_3_eco` on, the final
+  stage and GDS, the top's whole sign-off run with `--record`, the project
+  checks on both final netlists, and the hand-off views. Two misses of
+  top-route-16's first pass may come back: the hold of the update skid
+  buffer's `second_data[64]` at FF in shift (-0.3 ps after `5_10_leaf_vt`,
+  with every buffer of its clock branch already in SLVT and no slower Vt
+  loaded), and the port skew, which the feed of `5_5_port_clock` is meant to
+  mend.
+- **The whole build does not fit a working session, and no build has been
+  kept from one session to the next.** On the machine of top-route-17 the
+  top's stages to `5_5_port_clock` took about four and a half hours on 10
+  threads, and each later stage that routes about 40 minutes: about seven
+  hours for the slice and the top, before the top's sign-off run (about 50
+  minutes). The machine of top-route-18 ran the same stages 1.3 to 2.2 times
+  slower (top-route-18: detailed routing 5,392 s on 14 threads against 2,503
+  s on 10; global routing, mostly on one thread, 3,103 s against 2,007).
+  Each ECO stage that routes costs at least half an hour, since the router's
+  first iterations sweep the whole die whatever the change: on the routed
+  slice, with 21 nets unrouted, its first iteration took 10.9 minutes on 4
+  threads (the full route's took 6.8 on 8), and the router's single-step
+  mode read the same in both modes tried (top-route-17); the router of this
+  OpenROAD lists no incremental mode. The stages' signatures let a kept
+  build go on where it stopped, but the build folder was empty at the start
+  of the sessions of top-route-17 and top-route-18. So a layout of the top
+  is finished only by a build that is kept, or by a flow with fewer stages
+  that route; neither exists yet.
+- Release 1.0 (commit 0215572), whose `make handoff` was never run, will not
   be cut from the RTL before the mends. The timing views in the hand-off
   rest on the typical-only SRAM model and are estimates.
 - Flat timing passes (top-route-15), but lists only its worst paths per
@@ -237,8 +255,9 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
 
 `signoff/pending` is empty. Every sign-off check and every project check
 passed on the builds named above, which are of the RTL before the mends. On
-the current RTL the slice's whole run passes (top-route-17); the top's whole
-run and the project checks have not been made on it.
+the current RTL the slice's whole run passes (top-route-17 and
+top-route-18); the top's whole run and the project checks have not been made
+on it.
 
 ## Layout
 
