@@ -354,3 +354,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      - 0
      - 238,854 (every instance)
      - 64.6%
+   * - signoff-9a22619
+     - both
+     - ``make signoff`` of commit 9a22619 on 8 threads, to its end, on two other machines; its build was not kept, and only the failing item of the top's sign-off run was read: hold at FF in shift (``runs/signoff-9a22619.rst``)
+     -
+     -
+     - -0.945 (FF, shift)
+     -
+     -
+     -
+     -

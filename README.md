@@ -10,7 +10,7 @@ ORFS synthesis and the project's own Tcl stages.
 
 ![Routed top level](runs/mgt_top_routed.png)
 
-**The top is not laid out and signed off on the current RTL.** Since
+**The top is not signed off on the current RTL.** Since
 commit c9afea5 the top's RTL carries three mends: the dispatcher compares a
 request's head with both older requests of the other port, so that an
 update no longer holds up lookups to other banks; the ring node takes an
@@ -34,10 +34,15 @@ passes as before. top-route-17 took the top through `5_5_port_clock`, with
 every port register within 40 ps of the core clock's mean, and through
 `5_6_port_paths`, when it was stopped; its build was not kept. top-route-18
 built both levels again from an empty build, the top on 14 threads, and
-routed the top with no violation; it was stopped in `5_3_eco`. What they
-still miss is listed under Open items. The mends are laid out by a new run
-of the top, not by an ECO of the signed-off layout, so the tree holds no ECO
-script or metal patch for them.
+routed the top with no violation; it was stopped in `5_3_eco`. `make
+signoff` of commit 9a22619 on its default 8 threads, run signoff-9a22619
+(`runs/signoff-9a22619.rst`), went to its end on two other machines, whose
+build was not kept here: its sign-off of the top fails on hold at FF in
+shift, -0.945 ps on the update skid buffer's `second_data[64]` (2 of 13,435
+endpoints, 1.446 ps in all), which `signoff/pending` lists. No other figure
+of that run was read. What is still missing is listed under Open items. The
+mends are laid out by a new run of the top, not by an ECO of the signed-off
+layout, so the tree holds no ECO script or metal patch for them.
 
 On the RTL before the mends both levels passed their whole sign-off runs,
 SIGNOFF PASS in every mode at every corner (the slice in slice-final-2, the
@@ -188,7 +193,20 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   and bypassed delay cells leave 383 cells that drive nothing (5 of them
   from the endpoint stage), since deleting one in the same session stopped
   the timer.
-- **The top is not laid out and signed off with the mended RTL** (runs
+- **The top misses hold at FF in shift with the mended RTL**, -0.945 ps
+  on the update skid buffer's `second_data[64]`, with a second endpoint
+  under 0, 1.446 ps in all (run signoff-9a22619, `make signoff` of
+  9a22619 on 8 threads, on two other machines; only this failing item of
+  it was read, `runs/signoff-9a22619.rst`). It is listed in
+  `signoff/pending`. The same endpoint was left -0.3 ps in top-route-16's
+  first pass, where `5_10_leaf_vt` had no buffer of its clock branch left
+  to swap to SLVT, every cell of its data side is LVT with no slower Vt of
+  the same outline loaded, and a delay cell costs more setup at SS (about
+  2.75 ps for each ps of hold at FF) than the path kept; whether the
+  8-thread layout misses for the same cause was not read. Not tried:
+  loading RVT for the data-side cells, so that a stage can slow one of
+  them in place of a delay cell.
+- **No layout of the top with the mended RTL is recorded in full here** (runs
   top-route-17 and top-route-18, `runs/top-route-17.rst` and
   `runs/top-route-18.rst`). top-route-17 got furthest: its stages up to
   `5_4_modes` repeat top-route-16's figures, `5_5_port_clock`, which feeds a
@@ -202,12 +220,11 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   `5_3_eco`. Still to come: the stages of top-route-17's layout from
   `5_7_endpoints` on, or of top-route-18's from `5_3_eco` on, the final
   stage and GDS, the top's whole sign-off run with `--record`, the project
-  checks on both final netlists, and the hand-off views. Two misses of
-  top-route-16's first pass may come back: the hold of the update skid
-  buffer's `second_data[64]` at FF in shift (-0.3 ps after `5_10_leaf_vt`,
-  with every buffer of its clock branch already in SLVT and no slower Vt
-  loaded), and the port skew, which the feed of `5_5_port_clock` is meant to
-  mend.
+  checks on both final netlists, and the hand-off views. Of the two misses
+  of top-route-16's first pass, the hold of `second_data[64]` misses in
+  signoff-9a22619 (above); of the port skew, which the feed of
+  `5_5_port_clock` is meant to mend, no figure has been read on a layout
+  of the mended RTL.
 - **The whole build does not fit a working session, and no build has been
   kept from one session to the next.** On the machine of top-route-17 the
   top's stages to `5_5_port_clock` took about four and a half hours on 10
@@ -253,11 +270,13 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   register write and no port selects it, so their sign-off figures are the
   same.
 
-`signoff/pending` is empty. Every sign-off check and every project check
-passed on the builds named above, which are of the RTL before the mends. On
-the current RTL the slice's whole run passes (top-route-17 and
-top-route-18); the top's whole run and the project checks have not been made
-on it.
+`signoff/pending` holds one row: the top's hold at FF in shift on the
+mended RTL (-0.945 ps, run signoff-9a22619). Every sign-off check and every
+project check passed on the builds named above, which are of the RTL before
+the mends. On the current RTL the slice's whole run passes (top-route-17
+and top-route-18); the top's whole run and the project checks have been made
+on it only in signoff-9a22619, of which only the failing item above was
+read.
 
 ## Layout
 
