@@ -82,12 +82,29 @@ TOP_LEAF_VT_HOLD_MARGIN  = 2.0
 TOP_LEAF_VT_SETUP_MARGIN = 1.0
 TOP_LEAF_VT_ROUNDS       = 4
 TOP_LEAF_VT_BRANCHES     = tck
+# Endpoints still under 2 ps of hold after 5_10_leaf_vt get slower cells on
+# their worst hold paths (stage 5_11_hold_vt): each cell may take its twin
+# in the next slower Vt (SLVT to LVT, LVT to TOP_HOLD_VT), which has the
+# same outline and pins, as long as no endpoint's setup falls under the
+# least of its own figure and these margins (ps). An endpoint whose worst
+# setup path starts at a data input keeps 3 ps: flat timing counts the port
+# budgets from a reference 1.9 ps after the top's own at SS (top-route-15),
+# and 1.1 ps is left for the figures' drift between layouts. The stage and
+# those after it load TOP_HOLD_VT's libraries too.
+TOP_HOLD_VT               = RVT
+TOP_HOLD_SETUP_MARGIN      = 1.0
+TOP_HOLD_PORT_SETUP_MARGIN = 3.0
+TOP_HOLD_MAX_STEPS         = 8
 TOP_ECO_TAG  = $(patsubst %VT,%,$(TOP_ECO_VT))
 TOP_ECO_ENV  = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT)"
 TOP_ECO_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_ECO_TAG)_1x_220121a.lef
 TOP_ECO_GDS  = $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(TOP_ECO_TAG)_220121a.gds
-TOP_MACRO_LEFS = build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef $(TOP_ECO_LEFS)
-TOP_MACRO_GDS  = build/mgt_slice/final.gds $(TOP_ECO_GDS)
+TOP_HOLD_TAG  = $(patsubst %VT,%,$(TOP_HOLD_VT))
+TOP_FINAL_ENV = ASAP7_USE_VT="$(ASAP7_USE_VT) $(TOP_ECO_VT) $(TOP_HOLD_VT)"
+TOP_HOLD_LEFS = $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(TOP_HOLD_TAG)_1x_220121a.lef
+TOP_HOLD_GDS  = $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(TOP_HOLD_TAG)_220121a.gds
+TOP_MACRO_LEFS = build/mgt_slice/mgt_slice.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef $(TOP_ECO_LEFS) $(TOP_HOLD_LEFS)
+TOP_MACRO_GDS  = build/mgt_slice/final.gds $(TOP_ECO_GDS) $(TOP_HOLD_GDS)
 
 # Streams a level's final DEF and merges the cells' layouts into it, as the
 # ORFS flow does. The .lyt names its LEFs relative to the DEF's folder, and
@@ -302,7 +319,7 @@ top-floorplan: build/mgt_top/2_floorplan.odb
 top-pdn: build/mgt_top/3_pdn.odb
 top-place: build/mgt_top/4_place.odb
 top-cts: build/mgt_top/5_cts.odb
-top-route: build/mgt_top/5_10_leaf_vt.odb
+top-route: build/mgt_top/5_11_hold_vt.odb
 top-final: $(TOP_FINAL) build/mgt_top/final.gds
 top-image: build/mgt_top/mgt_top.png
 top-image-final: build/mgt_top/mgt_top_final.png
@@ -446,14 +463,27 @@ build/mgt_top/5_10_leaf_vt.odb: build/mgt_top/5_10_leaf_vt.signature
 	  LEAF_VT_ROUNDS=$(TOP_LEAF_VT_ROUNDS) LEAF_VT_BRANCHES="$(TOP_LEAF_VT_BRANCHES)")
 	$(record_inputs)
 
+# The last hold misses, by slower cells on their paths (endpoint_eco.tcl's
+# slow_vt kind): nothing is placed or routed again.
+$(call stage_signature,build/mgt_top/5_11_hold_vt.signature,build/mgt_top/5_11_hold_vt.odb, \
+  build/mgt_top/5_10_leaf_vt.odb flow/mgt_top/endpoint_eco.tcl flow/scripts/eco_route.tcl flow/mgt_top/endpoint_table.tcl \
+  $(TOP_SCRIPTS) $(BACKEND_SCRIPTS), \
+  TOP_ECO_VT TOP_HOLD_VT TOP_HOLD_SETUP_MARGIN TOP_HOLD_PORT_SETUP_MARGIN TOP_HOLD_MAX_STEPS)
+build/mgt_top/5_11_hold_vt.odb: build/mgt_top/5_11_hold_vt.signature
+	$(call run_stage,mgt_top,5_11_hold_vt,flow/mgt_top/endpoint_eco.tcl,$(TOP_FINAL_ENV) ENDPOINT_SWAP=slow_vt \
+	  ENDPOINT_INPUT=5_10_leaf_vt ENDPOINT_OUTPUT=5_11_hold_vt ENDPOINT_TAG=5_11_hold_vt \
+	  ENDPOINT_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) ENDPOINT_PORT_SETUP_MARGIN=$(TOP_HOLD_PORT_SETUP_MARGIN) \
+	  ENDPOINT_MAX_STEPS=$(TOP_HOLD_MAX_STEPS))
+	$(record_inputs)
+
 $(call stage_signature,build/mgt_top/final.signature,$(TOP_FINAL), \
-  build/mgt_top/5_10_leaf_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT)
+  build/mgt_top/5_11_hold_vt.odb flow/mgt_top/final.tcl $(TOP_SCRIPTS) $(BACKEND_SCRIPTS),TOP_ECO_VT TOP_HOLD_VT)
 $(TOP_FINAL) &: build/mgt_top/final.signature
-	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl,$(TOP_ECO_ENV))
+	$(call run_stage,mgt_top,final,flow/mgt_top/final.tcl,$(TOP_FINAL_ENV))
 	$(record_inputs)
 
 $(call stage_signature,build/mgt_top/final_gds.signature,build/mgt_top/final.gds, \
-  build/mgt_top/final.def build/mgt_slice/final.gds build/mgt_slice/mgt_slice.lef,TOP_ECO_VT)
+  build/mgt_top/final.def build/mgt_slice/final.gds build/mgt_slice/mgt_slice.lef,TOP_ECO_VT TOP_HOLD_VT)
 build/mgt_top/final.gds: build/mgt_top/final_gds.signature
 	$(call merge_gds,mgt_top,$(TOP_MACRO_LEFS),$(TOP_MACRO_GDS))
 	$(record_inputs)
@@ -468,7 +498,7 @@ build/mgt_top/mgt_top.png: build/mgt_top/image.signature
 $(call stage_signature,build/mgt_top/image_final.signature,build/mgt_top/mgt_top_final.png, \
   build/mgt_top/final.odb flow/scripts/image.tcl $(TOP_SETUP) flow/scripts/floorplan_util.tcl)
 build/mgt_top/mgt_top_final.png: build/mgt_top/image_final.signature
-	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,$(TOP_ECO_ENV) IMAGE_STAGE=final)
+	$(call run_stage,mgt_top,image_final,flow/scripts/image.tcl,$(TOP_FINAL_ENV) IMAGE_STAGE=final)
 	$(record_inputs)
 
 # Probe of the slices' clock trunk layers (run top-grt-1). No stage reads

@@ -149,7 +149,7 @@ endef
 
 HANDOFF_SLICE_ENV = LEVEL=mgt_slice HANDOFF_DATABASE=$(HANDOFF_SLICE_ODB) \
                     HANDOFF_SPEF_SLOW=$(HANDOFF_SLICE_SPEF_SLOW) HANDOFF_SPEF_FAST=$(HANDOFF_SLICE_SPEF_FAST)
-HANDOFF_TOP_ENV   = LEVEL=mgt_top $(TOP_ECO_ENV) HANDOFF_DATABASE=$(HANDOFF_TOP_ODB) \
+HANDOFF_TOP_ENV   = LEVEL=mgt_top $(TOP_FINAL_ENV) HANDOFF_DATABASE=$(HANDOFF_TOP_ODB) \
                     HANDOFF_SPEF_SLOW=$(HANDOFF_TOP_SPEF_SLOW) HANDOFF_SPEF_FAST=$(HANDOFF_TOP_SPEF_FAST)
 
 $(HANDOFF_SLICE_OUT)/mgt_slice_lvs.v:
@@ -201,7 +201,7 @@ $(HANDOFF_READBACK)/mgt_slice_spef_%.log: $(HANDOFF_SLICE_OUT)/mgt_slice.v $(HAN
 
 $(HANDOFF_READBACK)/mgt_top_spef_%.log: $(HANDOFF_TOP_OUT)/mgt_top.v $(HANDOFF_TOP_OUT)/mgt_top_%.spef \
                                         $(HANDOFF_SLICE_OUT)/mgt_slice_%.lib
-	$(call handoff_check,LEVEL=mgt_top $(TOP_ECO_ENV) HANDOFF_NETLIST=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_CORNER=$* \
+	$(call handoff_check,LEVEL=mgt_top $(TOP_FINAL_ENV) HANDOFF_NETLIST=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_CORNER=$* \
 	  HANDOFF_MACRO_LIBERTY="$(word 3,$^)" $(HANDOFF_STA) scripts/handoff_spef.tcl)
 
 $(HANDOFF_READBACK)/mgt_slice_sdc_%.log: $(HANDOFF_SLICE_OUT)/mgt_slice.v $(HANDOFF_SLICE_OUT)/mgt_slice_slow.spef \
@@ -211,5 +211,5 @@ $(HANDOFF_READBACK)/mgt_slice_sdc_%.log: $(HANDOFF_SLICE_OUT)/mgt_slice.v $(HAND
 
 $(HANDOFF_READBACK)/mgt_top_sdc_%.log: $(HANDOFF_TOP_OUT)/mgt_top.v $(HANDOFF_TOP_OUT)/mgt_top_slow.spef \
                                       $(HANDOFF_TOP_OUT)/mgt_top_%.sdc $(HANDOFF_SLICE_OUT)/mgt_slice_slow.lib
-	$(call handoff_check,LEVEL=mgt_top $(TOP_ECO_ENV) HANDOFF_NETLIST=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
+	$(call handoff_check,LEVEL=mgt_top $(TOP_FINAL_ENV) HANDOFF_NETLIST=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	  HANDOFF_MACRO_LIBERTY="$(word 4,$^)" $(HANDOFF_STA) scripts/handoff_sdc.tcl)

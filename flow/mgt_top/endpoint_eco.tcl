@@ -49,13 +49,19 @@
 #                                    endpoints whose worst setup path starts
 #                                    at an input port (0, the default: none);
 #   ENDPOINT_MAX_STEPS               swaps tried in turn on one endpoint (6);
-#   ENDPOINT_SWAP                    sizes (the default, as above) or vt: each
-#                                    cell on an endpoint's worst setup path may
-#                                    take the same cell of the last Vt that
-#                                    ASAP7_USE_VT names, which has the same
-#                                    outline and pins, so that no cell moves
-#                                    and no net is routed again. Hold is then
-#                                    only kept, not mended.
+#   ENDPOINT_SWAP                    sizes (the default, as above), vt or
+#                                    slow_vt. vt: each cell on an endpoint's
+#                                    worst setup path may take the same cell
+#                                    of the last Vt that ASAP7_USE_VT names,
+#                                    which has the same outline and pins, so
+#                                    that no cell moves and no net is routed
+#                                    again; hold is then only kept, not
+#                                    mended. slow_vt: the hold misses alone,
+#                                    each cell on an endpoint's worst hold
+#                                    path may take the same cell of the next
+#                                    slower Vt loaded (SLVT to LVT, LVT to
+#                                    RVT), again with nothing placed or
+#                                    routed; see 'Hold by slower cells' below.
 # Routing the swapped cells' nets again moved this round's setup figures by
 # up to 5.3 ps where a net was long (top-route-11: copies_event[1], predicted
 # 5.0 ps, read 0.3 ps; out_data[70], untouched, from 4.5 to -0.4 ps behind a
@@ -83,9 +89,17 @@ set ::tag_prefix [setting ENDPOINT_TAG 5_7]
 set ::cell_prefix [setting ENDPOINT_CELL_PREFIX endpoint_hold]
 set ::max_net_um [setting ENDPOINT_MAX_NET_UM 0]
 set ::swap_kind [setting ENDPOINT_SWAP sizes]
-if {$::swap_kind ni {sizes vt}} {
-  error "endpoint ECO: ENDPOINT_SWAP is '$::swap_kind', not sizes or vt"
+if {$::swap_kind ni {sizes vt slow_vt}} {
+  error "endpoint ECO: ENDPOINT_SWAP is '$::swap_kind', not sizes, vt or slow_vt"
 }
+# Hold by slower cells: a delay cell buys a picosecond of hold at FF for
+# about 2.75 ps of setup at SS, and the smallest one costs more setup than
+# some port paths have. A cell swapped for its twin in the next slower Vt
+# keeps its outline, pins and wires and adds a fraction of its own delay,
+# so hold comes in steps of a picosecond or less. The swaps are chosen as
+# the size swaps are (step 2 above). The sign-off tables are then made
+# again, and a swap whose cone holds an endpoint that fell under the least
+# of its earlier figure and a margin is undone, at most three times over.
 
 set report $build/reports/${output_stage}_timing.txt
 file delete $report
@@ -216,6 +230,19 @@ puts "STAGE mgt_top endpoints start: [llength $setup_misses] endpoints under $se
 read_db $input_db
 # A Vt swap's masters come from the last Vt named, whose cells the database
 # may not hold yet.
+if {$::swap_kind eq "slow_vt"} {
+  # The loaded Vts, slowest last, and their cells' LEFs.
+  set ::loaded_tags {}
+  foreach tag {SL L R} {
+    if {[lsearch -exact [lmap vt $vts {vt_tag $vt}] $tag] >= 0} {
+      lappend ::loaded_tags $tag
+      set lef [glob $platform/lef/asap7sc7p5t_28_${tag}_1x_*.lef]
+      if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef -library $lef
+      }
+    }
+  }
+}
 if {$::swap_kind eq "vt"} {
   set ::swap_tag [vt_tag [lindex $vts end]]
   if {[llength $vts] < 2} {
@@ -349,6 +376,27 @@ proc size_order {master} {
 # Up to three sizes on the side asked for: faster (stronger) for setup,
 # slower (weaker) for hold.
 proc swap_masters {master side} {
+  if {$::swap_kind eq "slow_vt"} {
+    if {$side ne "hold" || ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base own]} {
+      return {}
+    }
+    set index [lsearch -exact $::loaded_tags $own]
+    if {$index < 0 || $index == [llength $::loaded_tags] - 1} {
+      return {}
+    }
+    set twin ${base}_ASAP7_75t_[lindex $::loaded_tags [expr {$index + 1}]]
+    if {![llength [get_lib_cells -quiet */$twin]] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+      return {}
+    }
+    if {![regexp {^HB[1-4]xp67_} $twin]} {
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $twin]} {
+          return {}
+        }
+      }
+    }
+    return [list $twin]
+  }
   if {$::swap_kind eq "vt"} {
     if {$side ne "setup" || ![regexp "^(.*)_ASAP7_75t_$::tag\$" $master -> base]} {
       return {}
@@ -434,8 +482,8 @@ proc path_cells {pin delay} {
       if {[is_endpoint_master [$inst getMaster]]} {
         continue
       }
-      if {$::swap_kind eq "vt"} {
-        if {[llength [swap_masters $master setup]]} {
+      if {$::swap_kind in {vt slow_vt}} {
+        if {[llength [swap_masters $master [expr {$delay eq "max" ? "setup" : "hold"}]]]} {
           lappend gates [$inst getName]
         }
         continue
@@ -453,7 +501,7 @@ proc path_cells {pin delay} {
       }
     }
   }
-  if {$::swap_kind eq "vt"} {
+  if {$::swap_kind in {vt slow_vt}} {
     return $gates
   }
   return [concat $buffers [lrange $gates end-5 end]]
@@ -594,6 +642,12 @@ proc endpoint_figure {row side} {
 
 set ::swapped [dict create]
 set ::mend_swaps {}
+# The least gain of a swap at its endpoint, in ps: a slower Vt buys hold in
+# smaller steps than a size does.
+set ::min_gain [expr {$::swap_kind eq "slow_vt" ? 0.1 : 0.3}]
+# The endpoints that each swapped cell can change (its cone), for undoing a
+# slower-Vt swap that the sign-off tables show to break a figure.
+set ::swap_cones [dict create]
 set ::eco_start [clock seconds]
 
 # Mends one endpoint on one side, a swap at a time. Returns the table with
@@ -628,7 +682,7 @@ proc mend_endpoint {table name side} {
           continue
         }
         set value [endpoint_figure [dict get $predicted $name] $side]
-        if {$value < $figure + 0.3} {
+        if {$value < $figure + $::min_gain} {
           continue
         }
         # The endpoint's figure up to the margin first, then the least
@@ -662,6 +716,9 @@ proc mend_endpoint {table name side} {
     if {![dict exists $::swapped $cell]} {
       dict set ::swapped $cell $old
     }
+    dict set ::swap_cones $cell [lsort -unique [concat \
+      [expr {[dict exists $::swap_cones $cell] ? [dict get $::swap_cones $cell] : {}}] \
+      [dict keys $predicted]]]
     set line [format "endpoint ECO: %s %s %.1f -> %.1f ps: %s %s -> %s (%d s)" \
       $name $side $figure $value $cell $old $master [expr {[clock seconds] - $::eco_start}]]
     puts $line
@@ -852,8 +909,9 @@ if {$::swap_kind eq "sizes"} {
   global_route -start_incremental
 }
 
-# A Vt swap mends setup only: the faster cells cannot give hold back.
-set sides [expr {$::swap_kind eq "vt" ? {setup} : {setup hold}}]
+# A Vt swap to a faster cell mends setup only, since it cannot give hold
+# back; one to a slower cell mends hold only.
+set sides [dict get {sizes {setup hold} vt setup slow_vt hold} $::swap_kind]
 set table $base
 foreach side $sides {
   lassign [table_misses $table] setup_misses hold_misses
@@ -892,11 +950,12 @@ if {[dict size $::swapped] == 0 && [dict size $::new_cells] == 0} {
 # -----------------------------------------------------------------------------
 # Legalisation and routing of the swapped cells
 # -----------------------------------------------------------------------------
-if {$::swap_kind eq "vt"} {
+if {$::swap_kind in {vt slow_vt}} {
   # Same outlines and pins: every cell and wire stays where it was.
+  set counted [expr {$::swap_kind eq "vt" ? $::swap_tag : [lindex $::loaded_tags end]}]
   set vt_cells 0
   foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_$::swap_tag [[$inst getMaster] getName]]} {
+    if {[string match *_ASAP7_75t_$counted [[$inst getMaster] getName]]} {
       incr vt_cells
     }
   }
@@ -966,9 +1025,72 @@ if {$::swap_kind eq "vt"} {
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own (as in 5_6_port_paths).
 set output_spef $build/reports/$output_stage.spef
-exec env EXTRACT_DB=$build/$output_stage.odb EXTRACT_SPEF=$output_spef \
-  openroad -no_init -no_splash -exit -threads 1 flow/scripts/extract.tcl >@ stdout 2>@ stderr
+if {$::swap_kind eq "slow_vt"} {
+  # No wire changed, so the input's extraction is the output's.
+  file copy -force $input_spef $output_spef
+} else {
+  exec env EXTRACT_DB=$build/$output_stage.odb EXTRACT_SPEF=$output_spef \
+    openroad -no_init -no_splash -exit -threads 1 flow/scripts/extract.tcl >@ stdout 2>@ stderr
+}
 set result [endpoint_tables $build/$output_stage.odb $output_spef routed]
+
+# Slower-Vt swaps whose cone holds an endpoint that the tables show under
+# the least of its earlier figure and the margins are undone, and the
+# tables made again. A swap's setup cost is predicted in the flow's mode,
+# and the sign-off modes may differ from it by a few tenths of a ps; 0.1 ps
+# is allowed for that.
+proc broken_endpoints {before after} {
+  set broken {}
+  dict for {name row} $after {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [dict get $before $name]
+    foreach value $row reference $old margin [list [setup_target $name] $::hold_margin $::hold_margin $::hold_margin] \
+            side {setup hold_slow hold_typical hold_fast} {
+      if {$value >= 1e8 || $reference >= 1e8 || ($side eq "setup" && [string match scan_lockup_* $name])} {
+        continue
+      }
+      if {$value < min($margin, $reference) - 0.1} {
+        lappend broken [list $name $side $value $reference]
+      }
+    }
+  }
+  return $broken
+}
+if {$::swap_kind eq "slow_vt"} {
+  for {set check 1} {$check <= 3} {incr check} {
+    set broken [broken_endpoints $base $result]
+    if {![llength $broken]} {
+      break
+    }
+    set undo [dict create]
+    foreach item $broken {
+      lassign $item name side value reference
+      set line [format "endpoint ECO: routed, %s %s %.1f ps, was %.1f" $name $side $value $reference]
+      puts $line
+      append_report $report $line
+      dict for {cell cone} $::swap_cones {
+        if {[dict exists $::swapped $cell] && [lsearch -exact $cone $name] >= 0} {
+          dict set undo $cell 1
+        }
+      }
+    }
+    if {![dict size $undo]} {
+      puts "STAGE $level endpoints [llength $broken] figures broken by no swap's cone"
+      break
+    }
+    foreach cell [dict keys $undo] {
+      replace_cell $cell [dict get $::swapped $cell]
+      dict unset ::swapped $cell
+    }
+    puts "STAGE $level endpoints check $check: [llength $broken] figures broken,\
+      [dict size $undo] swaps undone, [dict size $::swapped] kept"
+    write_stage $output_stage
+    set result [endpoint_tables $build/$output_stage.odb $output_spef routed_check$check]
+  }
+  puts "STAGE $level endpoints slower-Vt swaps kept [dict size $::swapped]: [dict keys $::swapped]"
+}
 lassign [table_misses $result] setup_misses hold_misses
 foreach item [concat $setup_misses $hold_misses] {
   set line [format "endpoint ECO: routed, under the margins: %s" $item]

@@ -4,16 +4,17 @@
 # =============================================================================
 
 # The shared final stage (flow/scripts/final.tcl), read from the top's last
-# repair stage, the Vt swaps of late clock leaves (flow/mgt_top/leaf_vt.tcl,
-# stage 5_10_leaf_vt, after those of the slices' clock trunk in 5_9_clock_vt
-# and the endpoint ECO's in 5_8_vt). The slice keeps the shared script. The top's cells are
-# LVT with a few SLVT from those stages, whose libraries the flow loads here
-# too.
+# repair stage, the slower-Vt swaps of the last hold misses
+# (flow/mgt_top/endpoint_eco.tcl, stage 5_11_hold_vt, after the Vt swaps of
+# late clock leaves in 5_10_leaf_vt, of the slices' clock trunk in
+# 5_9_clock_vt and of the endpoint ECO in 5_8_vt). The slice keeps the
+# shared script. The top's cells are LVT with a few SLVT and RVT from those
+# stages, whose libraries the flow loads here too.
 
 source flow/scripts/setup.tcl
 source flow/scripts/report_util.tcl
 
-read_db $build/5_10_leaf_vt.odb
+read_db $build/5_11_hold_vt.odb
 
 set block [ord::get_db_block]
 
