@@ -642,7 +642,7 @@ uncertainty of 30 ps for setup and 8 ps for hold. The slice's timing views are
 written from constraints with no case analysis and no driving cell, one corner
 per session, and the project's flat timing runs every mode at both corners.
 The main Vt is LVT, and SLVT may be used for at most 32% of the cells. At
-the top, the last stage swaps cells of the worst setup paths for their SLVT
+the top, stage ``5_8_vt`` swaps cells of the worst setup paths for their SLVT
 twins, which have the same outline and pins, so that nothing is placed or
 routed again: every endpoint gets 5 ps of setup, and an endpoint whose worst
 path starts at a data input 27 ps where hold allows, since flat timing
@@ -650,7 +650,11 @@ counted the port budgets from a late reference 24.1 ps after the top's own
 at SS (run top-route-14: 122 SLVT cells). The slices' clock trunk then
 takes SLVT buffers to set the slices' registers on the top's mean (Clock
 trees), after which that reference is 1.9 ps after the top's own at SS
-(run top-route-15: 127 SLVT cells, 0.3% of the top's).
+(run top-route-15: 127 SLVT cells, 0.3% of the top's). The top's last stage,
+``5_11_hold_vt``, slows the paths of the endpoints still under 2 ps of hold
+by the same kind of swap towards a slower Vt (SLVT to LVT, LVT to RVT),
+because a delay cell buys a picosecond of hold at FF for about 2.75 ps of
+setup at SS, more than some paths from the data inputs have.
 
 Protocol models
 ===============

@@ -40,7 +40,10 @@ signoff` of commit 9a22619 on its default 8 threads, run signoff-9a22619
 build was not kept here: its sign-off of the top fails on hold at FF in
 shift, -0.945 ps on the update skid buffer's `second_data[64]` (2 of 13,435
 endpoints, 1.446 ps in all), which `signoff/pending` lists. No other figure
-of that run was read. What is still missing is listed under Open items. The
+of that run was read. Since commit 637916c the flow has a stage for such
+misses, `5_11_hold_vt`, which slows the paths with cells of a slower Vt; it
+has not yet run on a layout. What is still missing is listed under Open
+items. The
 mends are laid out by a new run of the top, not by an ECO of the signed-off
 layout, so the tree holds no ECO script or metal patch for them.
 
@@ -200,12 +203,16 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   it was read, `runs/signoff-9a22619.rst`). It is listed in
   `signoff/pending`. The same endpoint was left -0.3 ps in top-route-16's
   first pass, where `5_10_leaf_vt` had no buffer of its clock branch left
-  to swap to SLVT, every cell of its data side is LVT with no slower Vt of
+  to swap to SLVT, every cell of its data side was LVT with no slower Vt of
   the same outline loaded, and a delay cell costs more setup at SS (about
-  2.75 ps for each ps of hold at FF) than the path kept; whether the
-  8-thread layout misses for the same cause was not read. Not tried:
-  loading RVT for the data-side cells, so that a stage can slow one of
-  them in place of a delay cell.
+  2.75 ps for each ps of hold at FF) than the path kept. The flow now ends
+  with `5_11_hold_vt` (commit 637916c), which gives every endpoint still
+  under 2 ps of hold slower-Vt twins on its worst hold path while setup
+  allows; no layout has been made with it, so whether it meets this hold
+  is not known, and the row stays until a sign-off run meets it. The
+  path's own setup at SS bounds what the stage can buy: in top-route-16 it
+  kept 2.2 ps after `5_10_leaf_vt`, and the stage keeps 3 ps on paths from
+  data inputs for flat timing.
 - **No layout of the top with the mended RTL is recorded in full here** (runs
   top-route-17 and top-route-18, `runs/top-route-17.rst` and
   `runs/top-route-18.rst`). top-route-17 got furthest: its stages up to
@@ -271,7 +278,8 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   same.
 
 `signoff/pending` holds one row: the top's hold at FF in shift on the
-mended RTL (-0.945 ps, run signoff-9a22619). Every sign-off check and every
+mended RTL (-0.945 ps, run signoff-9a22619), which no layout made with
+`5_11_hold_vt` has yet been signed off against. Every sign-off check and every
 project check passed on the builds named above, which are of the RTL before
 the mends. On the current RTL the slice's whole run passes (top-route-17
 and top-route-18); the top's whole run and the project checks have been made
@@ -352,14 +360,20 @@ that still miss hold get tck's own branch into the clock mux above them, and
 then their clock leaf and the buffers above it that drive it alone, swapped
 for SLVT twins one buffer a round, each round kept only where every endpoint
 in each sign-off mode at each corner keeps the least of its own figure and
-the margins), `final` (database, DEF, netlist, SPEF and timing) and the
-GDS merge. Where the router stops an ECO stage with DRT-1231 (a pin without
+the margins), `5_11_hold_vt` (every endpoint still under 2 ps of hold gets
+cells of its worst hold path swapped for their twins in the next slower Vt,
+SLVT to LVT or LVT to RVT, with the same outline and pins, chosen as in
+`5_7_endpoints` while every endpoint keeps the least of its own setup and
+1 ps, or 3 ps on paths from data inputs; the tables are then made again,
+and a swap is undone where they show it to break a figure), `final`
+(database, DEF, netlist, SPEF and timing) and the GDS merge. Where the router stops an ECO stage with DRT-1231 (a pin without
 an access point), the stage runs again from its input, up to four runs, with
 the named pins' nets unrouted so that they are routed anew
 (`flow/scripts/eco_route.tcl`). The top's ECO stages free the HB delay
 cells, which the platform bars, for hold repair only, and bar them again
 around their setup and slew repairs (`flow/scripts/hold_cells.tcl`). The top's stages from `5_8_vt` on load the SLVT libraries
-besides the LVT ones; every other stage loads LVT alone. The slice then writes its timing views, one
+besides the LVT ones, and those from `5_11_hold_vt` on the RVT ones too;
+every other stage loads LVT alone. The slice then writes its timing views, one
 corner a session.
 
 A stage of the flow is redone when the content of its inputs changes, not
