@@ -49,6 +49,8 @@
 #                                    endpoints whose worst setup path starts
 #                                    at an input port (0, the default: none);
 #   ENDPOINT_MAX_STEPS               swaps tried in turn on one endpoint (6);
+#   ENDPOINT_ONLY                    a glob of the endpoints mended, for a
+#                                    probe on a few of them (all by default);
 #   ENDPOINT_SWAP                    sizes (the default, as above), vt or
 #                                    slow_vt. vt: each cell on an endpoint's
 #                                    worst setup path may take the same cell
@@ -89,6 +91,7 @@ set ::tag_prefix [setting ENDPOINT_TAG 5_7]
 set ::cell_prefix [setting ENDPOINT_CELL_PREFIX endpoint_hold]
 set ::max_net_um [setting ENDPOINT_MAX_NET_UM 0]
 set ::swap_kind [setting ENDPOINT_SWAP sizes]
+set ::only [setting ENDPOINT_ONLY *]
 if {$::swap_kind ni {sizes vt slow_vt}} {
   error "endpoint ECO: ENDPOINT_SWAP is '$::swap_kind', not sizes, vt or slow_vt"
 }
@@ -918,6 +921,9 @@ foreach side $sides {
   set misses [expr {$side eq "setup" ? $setup_misses : $hold_misses}]
   foreach item $misses {
     set name [lindex $item 0]
+    if {![string match $::only $name]} {
+      continue
+    }
     if {![dict exists $::endpoint_pins $name]} {
       puts "endpoint ECO: $name is not an endpoint of this session, left"
       continue
@@ -928,7 +934,9 @@ foreach side $sides {
 lassign [table_misses $table] setup_misses hold_misses
 if {$::swap_kind eq "sizes"} {
   foreach item $hold_misses {
-    set table [insert_hold_cell $table [lindex $item 0]]
+    if {[string match $::only [lindex $item 0]]} {
+      set table [insert_hold_cell $table [lindex $item 0]]
+    }
   }
 }
 lassign [table_misses $table] setup_misses hold_misses
