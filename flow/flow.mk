@@ -515,6 +515,22 @@ top-probe-trunk-layers: build/mgt_top/5_cts.odb build/mgt_top/5_9_clock_vt.odb
 	$(call run_stage,mgt_top,probe_trunk_M4-M5,flow/mgt_top/trunk_layers_probe.tcl, \
 	  PROBE=global CLOCK_LAYERS=M4-M5 PROBE_OUT=build/mgt_top/probes/M4-M5)
 
+# Probe of the slower-Vt hold swaps (stage 5_11_hold_vt's script) on the
+# routed top, for the update skid buffer's second_data registers alone. No
+# stage reads its results. It reads 5_2_route.odb without making it, so that
+# it can run beside a build that has got that far, and extracts its own copy.
+.PHONY: top-probe-hold-vt
+top-probe-hold-vt:
+	@test -f build/mgt_top/5_2_route.odb || { echo "top-probe-hold-vt: no build/mgt_top/5_2_route.odb"; exit 1; }
+	@mkdir -p build/mgt_top/reports build/mgt_top/logs
+	cp build/mgt_top/5_2_route.odb build/mgt_top/probe_route.odb
+	LEVEL=mgt_top EXTRACT_DB=build/mgt_top/probe_route.odb EXTRACT_SPEF=build/mgt_top/reports/probe_route.spef \
+	  openroad -no_init -no_splash -exit -threads 1 flow/scripts/extract.tcl > build/mgt_top/logs/probe_route_extract.log 2>&1
+	$(call run_stage,mgt_top,probe_hold_vt,flow/mgt_top/endpoint_eco.tcl,$(TOP_FINAL_ENV) ENDPOINT_SWAP=slow_vt \
+	  ENDPOINT_INPUT=probe_route ENDPOINT_OUTPUT=probe_hold_vt ENDPOINT_TAG=probe_hold_vt \
+	  ENDPOINT_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) ENDPOINT_PORT_SETUP_MARGIN=$(TOP_HOLD_PORT_SETUP_MARGIN) \
+	  ENDPOINT_MAX_STEPS=$(TOP_HOLD_MAX_STEPS) ENDPOINT_ONLY='u_update_skid.second_data*')
+
 # -----------------------------------------------------------------------------
 # CI and cleaning
 # -----------------------------------------------------------------------------
