@@ -364,3 +364,13 @@ instance, those of top-route-4 to top-route-8 leave out fill and taps.
      -
      -
      -
+   * - top-route-19
+     - top
+     - running in 5_3_eco: both levels built again from an empty build with the flow that adds 5_11_hold_vt, the top on 14 threads; the slice signed off again (SIGNOFF PASS); the top's stages to detailed routing repeat top-route-18's figures; a probe of the slower-Vt hold swaps on its routed database (figures of the global and detailed route stages)
+     - -53.6
+     - -1,182
+     - -115.7
+     - 0
+     - 0
+     - 238,854 (every instance)
+     - 64.6%

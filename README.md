@@ -41,8 +41,10 @@ build was not kept here: its sign-off of the top fails on hold at FF in
 shift, -0.945 ps on the update skid buffer's `second_data[64]` (2 of 13,435
 endpoints, 1.446 ps in all), which `signoff/pending` lists. No other figure
 of that run was read. Since commit 637916c the flow has a stage for such
-misses, `5_11_hold_vt`, which slows the paths with cells of a slower Vt; it
-has not yet run on a layout. What is still missing is listed under Open
+misses, `5_11_hold_vt`, which slows the paths with cells of a slower Vt.
+Run top-route-19 (`runs/top-route-19.rst`) is laying the top out with it
+and had reached `5_3_eco` when last recorded; a probe of the stage's swaps
+on its routed database predicted their hold within 0.05 ps. What is still missing is listed under Open
 items. The
 mends are laid out by a new run of the top, not by an ECO of the signed-off
 layout, so the tree holds no ECO script or metal patch for them.
@@ -208,11 +210,13 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   2.75 ps for each ps of hold at FF) than the path kept. The flow now ends
   with `5_11_hold_vt` (commit 637916c), which gives every endpoint still
   under 2 ps of hold slower-Vt twins on its worst hold path while setup
-  allows; no layout has been made with it, so whether it meets this hold
-  is not known, and the row stays until a sign-off run meets it. The
-  path's own setup at SS bounds what the stage can buy: in top-route-16 it
-  kept 2.2 ps after `5_10_leaf_vt`, and the stage keeps 3 ps on paths from
-  data inputs for flat timing.
+  allows; no layout has been made with it to its end, so whether it meets
+  this hold is not known, and the row stays until a sign-off run meets it.
+  The path's own setup at SS bounds what the stage can buy: an LVT to RVT
+  swap costs 2.3 to 2.6 ps of setup at SS for each ps of hold at FF, in
+  steps of about 10 ps at SS (`runs/top-route-19.rst`), the path kept 2.2
+  ps of setup after `5_10_leaf_vt` in top-route-16, and the stage keeps 3
+  ps on paths from data inputs for flat timing.
 - **No layout of the top with the mended RTL is recorded in full here** (runs
   top-route-17 and top-route-18, `runs/top-route-17.rst` and
   `runs/top-route-18.rst`). top-route-17 got furthest: its stages up to
@@ -224,8 +228,11 @@ both simulations again on its final netlists and passed (`runs/top-route-15.rst`
   routed; it was stopped in `5_7_endpoints`, and its build was not kept.
   top-route-18 built both levels again from an empty build, the top on 14
   threads, routed it with no violation (`5_2_route`) and was stopped in
-  `5_3_eco`. Still to come: the stages of top-route-17's layout from
-  `5_7_endpoints` on, or of top-route-18's from `5_3_eco` on, the final
+  `5_3_eco`. top-route-19 did the same with the flow that adds
+  `5_11_hold_vt`, with the same figures to detailed routing, and its slice
+  passes its whole sign-off run again; it was in `5_3_eco` when last
+  recorded. Still to come: the stages of top-route-19's layout from
+  `5_3_eco` on, the final
   stage and GDS, the top's whole sign-off run with `--record`, the project
   checks on both final netlists, and the hand-off views. Of the two misses
   of top-route-16's first pass, the hold of `second_data[64]` misses in
